@@ -1,0 +1,484 @@
+Interface and behaviour
+=======================
+
+This is what a user sees at the ports of ``aeq`` and in its registers. It fixes every
+width, rounding and cycle that the reference model and the testbench compare, so the
+block can be verified from this page alone. ``TAPS`` is 7 unless stated otherwise.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 9 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``sample_valid``
+     - in
+     - 1
+     - clk
+     - The four sample buses carry a pair of samples
+   * - ``sample_x_i``, ``sample_x_q``, ``sample_y_i``, ``sample_y_q``
+     - in
+     - 12
+     - clk
+     - Two 6-bit two's complement samples, bits 5:0 the earlier, 11:6 the later
+   * - ``symbol_valid``
+     - out
+     - 1
+     - clk
+     - The four symbol buses carry a new symbol
+   * - ``symbol_x_i``, ``symbol_x_q``, ``symbol_y_i``, ``symbol_y_q``
+     - out
+     - 9
+     - clk
+     - Equalized symbol, two's complement
+   * - ``frame_start``
+     - in
+     - 1
+     - clk
+     - Marks the first symbol of a pilot frame
+   * - ``switch_event``
+     - in
+     - 1
+     - clk
+     - The line has moved to another fiber path
+   * - ``switch_path``
+     - in
+     - 1
+     - clk
+     - Fiber path in use (a level)
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     -
+     - APB clock (100 MHz, asynchronous to ``clk``) and reset, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - ``paddr``
+     - in
+     - 13
+     - pclk
+     - Byte address, bits 1:0 ignored
+   * - ``pwdata`` / ``prdata``
+     - in / out
+     - 32
+     - pclk
+     - Write and read data
+   * - ``pready``, ``pslverr``
+     - out
+     - 1
+     - pclk
+     - Transfer done, transfer failed
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 8
+     -
+     - One scan chain per bit. ``scan_out`` is 0 in the RTL
+
+Every ``clk`` input is captured by a register at the rising edge, and every ``clk``
+output comes straight from a register.
+
+Counting cycles
+---------------
+
+We count rising edges of ``clk``. A sample pair is *captured* at edge 1 when
+``sample_valid`` is 1 at that edge. Every latency below is a number of edges after the
+capture edge, and a value registered at edge *k* is on the output pins from edge *k*
+until the next change.
+
+Data path
+---------
+
+Samples
+~~~~~~~
+
+For polarization *p* (``x`` or ``y``) the complex samples are numbered in time order.
+The pair captured for symbol *n* holds s\ :sub:`p`\ [2n] (bits 5:0) and
+s\ :sub:`p`\ [2n+1] (bits 11:6). Only captured pairs count. A cycle with
+``sample_valid`` at 0 carries nothing, and the sample buses are then ignored.
+
+Window
+~~~~~~
+
+Let c = (TAPS-1)/2 be the centre tap and a = c mod 2. Tap *k* (k = 0 to TAPS-1, tap 0 the
+newest) of symbol *n* multiplies
+
+   w\ :sub:`p,k` = s\ :sub:`p`\ [2n + a - k]
+
+so the centre tap always takes an earlier sample s[2n - 2] (TAPS = 5, 7) or s[2n - 4]
+(TAPS = 9). At TAPS = 7 the window is s[2n+1] down to s[2n-5]. Samples from before the
+last core reset are 0.
+
+Taps and coefficients
+~~~~~~~~~~~~~~~~~~~~~
+
+There are four FIRs: ``xx`` and ``xy`` form output X, ``yx`` and ``yy`` form output Y.
+Each tap h\ :sub:`f,k` is complex, with an 18-bit signed real part and an 18-bit signed
+imaginary part. The filter uses the coefficient c\ :sub:`f,k` = h\ :sub:`f,k` >> 8 (bits
+17:8 of each part, 10 bits signed), whose unit is 1/256.
+
+The *centre-spike default* sets the real part of taps ``xx`` and ``yy`` at k = c to 65536
+(coefficient 256, that is 1.0) and every other part of every tap to 0.
+
+Filter
+~~~~~~
+
+For symbol *n*, with complex products (a + jb)(u + jv) = (au - bv) + j(av + bu) taken
+exactly:
+
+   S\ :sub:`x` = sum over k of c\ :sub:`xx,k` w\ :sub:`x,k` + c\ :sub:`xy,k` w\ :sub:`y,k`
+
+   S\ :sub:`y` = sum over k of c\ :sub:`yx,k` w\ :sub:`x,k` + c\ :sub:`yy,k` w\ :sub:`y,k`
+
+Each part of S is an exact integer of at most 21 bits. The symbol is
+
+   y\ :sub:`p` = sat9(rne(S\ :sub:`p`, 6))
+
+for the real and the imaginary part alike, where rne(v, m) is v / 2\ :sup:`m` rounded to
+the nearest integer with ties to even, and sat9 clamps to -256 to 255. The real part goes
+to ``symbol_p_i`` and the imaginary part to ``symbol_p_q``. With the centre-spike default
+the symbol is 4 times the centre sample, so 16QAM at input levels of 8 and 24 leaves at 32
+and 96.
+
+The taps used for symbol *n* are those held in the tap registers between edges 1 and 2
+of its capture, that is after every update applied at edge 1 or earlier.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after capture
+     - Event
+   * - 1
+     - Pair captured, delay line shifted by two samples
+   * - 5
+     - Symbol registered, ``symbol_valid`` = 1 for one cycle (filter latency 5)
+   * - 6 to 8
+     - Error of a selected symbol formed (error unit)
+   * - 11
+     - Tap update from a selected symbol applied
+
+The pipeline moves at every edge. A gap in ``sample_valid`` becomes a gap in
+``symbol_valid`` five edges later, and while ``symbol_valid`` is 0 the symbol buses hold
+the last symbol. The update latency, from the oldest sample of a selected window on the
+pins to the first cycle in which the filter multiplies with the updated tap, is 11 plus
+the age of that sample in pairs: 14 at TAPS = 7, 15 at TAPS = 9. The testbench sees the
+update four edges later at the outputs.
+
+Adaptation
+----------
+
+Selection
+~~~~~~~~~
+
+A counter of captured symbols picks the first of every four, starting from the last
+*restart* (below). The picked symbol is *selected*. Its window is kept until its error
+is formed. Whether it yields an update is decided at edge 6:
+
+* In a blind entry, every selected symbol gives an update.
+* In a training entry, a selected symbol gives an update only if it is a pilot (see
+  Pilots). Other selected symbols give nothing and do not count.
+
+Entry 0 of the schedule is always a training entry, whatever its mode bit says.
+
+Error
+~~~~~
+
+For each output polarization *p*, from the registered symbol y = y\ :sub:`p` (9-bit
+parts):
+
+* Training: e = sat10(d - y) for each part, where d is the pilot point.
+* Blind (constant modulus): r = y\ :sub:`i`\ :sup:`2` + y\ :sub:`q`\ :sup:`2`,
+  m = R - r (R from ``CM_RADIUS``), and e = sat10(rne(y m, 12)) for each part.
+
+sat10 clamps to -512 to 511. The pilot point of a 4-bit index q is
+(L(q[1:0]) + j L(q[3:2])) times ``PILOT_AMP``, with L(0) = -3, L(1) = -1, L(2) = 1 and
+L(3) = 3.
+
+Gradient and update
+~~~~~~~~~~~~~~~~~~~
+
+For an update with step exponent s (from the schedule entry in force at edge 6), each
+tap of FIR *pq* gets
+
+   g = e\ :sub:`p` times conj(w\ :sub:`q,k`), exact (at most 17 bits a part)
+
+   h <= sat18(h + rne(g, s)) for the real and the imaginary part
+
+at edge 11, where w is the selected symbol's own window and sat18 clamps to -131072 to
+131071. Updates apply in the order of their symbols. No update is applied while a
+snapshot is being taken (see Snapshots).
+
+Schedule
+~~~~~~~~
+
+``SCHED0`` to ``SCHED7`` each hold a mode, a step exponent s (0 to 15) and a length in
+blocks (0 holds the entry). A block is counted at edge 6 of each selected symbol that
+gives an update, so training entries count only pilot blocks, and the schedule waits
+while the pilots are not aligned. The entry in force for a symbol is the one before its
+own block is counted. When an entry has counted its length, the next one takes over.
+Entry 7 holds once reached.
+
+A restart sets the entry to 0, the block count to 0, the selection counter to 0, clears
+lock and its averages, and clears the snapshot timer. Restarts happen when the core
+reset ends, when a switch sequence completes, and on a write of 1 to ``CTRL.RESTART``. An
+APB restart keeps the taps, the pilot alignment and the updates in flight.
+
+Pilots
+~~~~~~
+
+``frame_start`` at 1 marks the pair captured at the same edge, or the next captured pair
+when ``sample_valid`` is 0. Several pulses before that pair mark it once. Captured
+symbols are then counted from 0 at the marked one (u = 0, 1, 2, ...), in captured
+symbols, not cycles.
+
+The pilots are aligned once ``ALIGN_FRAMES`` marks (0 counts as 1) have been seen since
+the core reset or the last switch event, from the last of those marks on. A symbol is a
+pilot when the pilots are aligned and ``OFFSET`` <= u < ``OFFSET`` + ``LENGTH``. Its pilot
+index is i = u - ``OFFSET``, which selects nibble i mod 8 (bits 4(i mod 8)+3 to 4(i mod 8))
+of word i / 8 of each polarization's template.
+
+The pilot reader fetches each template word once per frame, in order, ahead of the
+word's first pilot. For a word written while pilots are due, whether the old or the new
+word is used in that frame is free. Software writes templates while no pilots are due
+(``LENGTH`` at 0, or before alignment).
+
+Lock detector
+~~~~~~~~~~~~~
+
+For every selected symbol that gives an update, at edge 8 the detector adds
+E = |e\ :sub:`x`\|\ :sup:`2` + |e\ :sub:`y`\|\ :sup:`2` and
+P = |y\ :sub:`x`\|\ :sup:`2` + |y\ :sub:`y`\|\ :sup:`2` into two sums. After 64 such
+symbols it sets
+
+   lock = (sum E >> 6 <= ``LOCK_ERR``) and (``PWR_MIN`` <= sum P >> 6 <= ``PWR_MAX``)
+
+and clears the sums. A restart clears lock and the sums, so lock needs a whole window of
+errors taken since then. The power window keeps a dead fiber, whose blind error also
+vanishes, from reporting lock.
+
+Switch events and restores
+--------------------------
+
+The core holds, for each fiber path, 12 snapshot slots, a valid flag and the latest slot.
+``switch_path`` is read at every ``switch_event`` and when the core reset ends, and gives
+the *current path*.
+
+A ``switch_event`` captured at edge E0 starts the switch sequence:
+
+1. At edge E0 + 1 the current path is loaded (from ``switch_path`` as captured at E0), a
+   snapshot in progress is aborted (its slot is not marked), and the pilot alignment is
+   cleared. Symbols captured from edge E0 + 1 on count marks towards the new alignment.
+   No update is applied at edges E0 + 2 to R, and every update in flight is dropped.
+2. If the path has no valid set, the centre-spike default is loaded at edge E0 + 2, and
+   the sequence completes there (R = E0 + 2).
+3. Otherwise the latest slot is restored. Word *w* of the slot (w = 0 to W-1) is loaded
+   into the taps at edge E0 + 5 + w, and the sequence completes at R = E0 + 4 + W.
+4. At R the schedule restarts. Only symbols captured after edge R are selected, so
+   adaptation resumes with the first symbol filtered entirely with the restored taps.
+
+A new ``switch_event`` captured at E0' during a sequence starts it again with the newer
+path. Words of the old sequence are still loaded at edges up to E0' + 2 as scheduled,
+and none later. At E0' + 2 a centre-spike load takes precedence over such a word. Symbols
+stay valid throughout, and symbols computed during a restore use the taps as they stand.
+
+A slot holds the tap vector V of 4 x TAPS x 36 bits in W = ceil(4 x TAPS x 36 / 64)
+64-bit words (16 at TAPS = 7, 21 at TAPS = 9). V lists FIRs ``xx``, ``xy``, ``yx``,
+``yy``, within each tap 0 to TAPS-1, within each tap the real then the imaginary part,
+each 18 bits with its least significant bit first. Bit b of V is bit b mod 64 of word b /
+64, and unused high bits of the last word are 0. Slot *j* starts at word j x W.
+
+Snapshots
+---------
+
+A snapshot copies the taps into the next slot of the current path (slot 0 when the path
+has no valid set, else the latest plus one, modulo 12). It starts on a write of 1 to
+``CTRL.SNAPSHOT``, or automatically when the lock detector has reported lock for
+``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off). A request raised at edge P
+(the edge at which the core performs the write, or at which the timer reaches its count)
+is taken at edge S = P + 1, unless a switch sequence or a snapshot is running at P, in
+which case it is dropped.
+
+A snapshot taken at edge S freezes the taps: no update is applied at edges S+1 to C,
+where C = S + 1 + W. Word *w* of V is written to the SRAM at edge S + 2 + w. At C the
+slot becomes the path's latest and its valid flag is set, and the taps are free again.
+An automatic snapshot is marked only if lock still holds at C. The snapshot timer starts
+again from 0 after each snapshot and whenever lock is 0.
+
+Register file
+-------------
+
+All registers are 32 bits in the core domain. Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RESTART``, bit 1 ``SNAPSHOT``: a 1 starts the action, reads 0
+   * - 0x004
+     - ``STATUS``
+     - R
+     - see text
+     - bit 0 lock, 1 current path, 2 switch sequence running, 3 snapshot running,
+       4 pilots aligned, 10:8 schedule entry, 16 path 0 valid, 17 path 1 valid,
+       23:20 path 0 latest slot, 27:24 path 1 latest slot
+   * - 0x008
+     - ``CM_RADIUS``
+     - RW
+     - 13517
+     - 17:0 R, unsigned
+   * - 0x00C
+     - ``PILOT_AMP``
+     - RW
+     - 32
+     - 7:0 amplitude, unsigned
+   * - 0x010
+     - ``PILOT_FRAME``
+     - RW
+     - 0x1000_0000
+     - 10:0 ``OFFSET``, 27:16 ``LENGTH`` (0 to 2048), 31:28 ``ALIGN_FRAMES``
+   * - 0x014
+     - ``LOCK_ERR``
+     - RW
+     - 0
+     - 20:0 threshold on the mean of E
+   * - 0x018
+     - ``PWR_MIN``
+     - RW
+     - 0
+     - 18:0 lowest mean of P
+   * - 0x01C
+     - ``PWR_MAX``
+     - RW
+     - 0
+     - 18:0 highest mean of P
+   * - 0x020
+     - ``SNAP_INTERVAL``
+     - RW
+     - 0
+     - 7:0 interval in units of 1024 cycles, 0 off
+   * - 0x040 + 4j
+     - ``SCHEDj``
+     - RW
+     - 0x81 (j = 0), 0
+     - bit 0 mode (1 training, 0 blind), 7:4 step exponent, 27:16 length in blocks
+   * - 0x800 + 4a
+     - template X
+     - RW
+     - none
+     - word a (0 to 255), eight 4-bit pilot indices
+   * - 0xC00 + 4a
+     - template Y
+     - RW
+     - none
+     - as template X
+   * - 0x1000 + 8a (+4)
+     - snapshot path 0
+     - R
+     - none
+     - word a, bits 31:0 (bits 63:32 at +4)
+   * - 0x1800 + 8a (+4)
+     - snapshot path 1
+     - R
+     - none
+     - as path 0
+
+A read of ``STATUS`` after the core reset gives 0 but for the current path. An access to
+any other address or a write to a read-only address ends with ``pslverr`` = 1 and has
+no effect (reads return 0).
+
+Each SRAM serves one access per cycle. Snapshot SRAMs serve a restore first, then a
+snapshot, then APB. Template SRAMs serve the pilot reader first, then APB. An APB access
+waits for its slot. An APB read of a snapshot word that a snapshot is writing returns
+the word as it stands when the APB read is performed.
+
+APB transfers and the crossing
+------------------------------
+
+A transfer follows AMBA APB (setup phase, then access phase with ``penable`` = 1 until
+``pready`` = 1). ``pready`` is 0 in the first access cycle of every transfer, so every
+transfer has wait states. The front end captures the transfer into holding registers at
+its setup phase and raises a request, which is synchronised into ``clk`` by two
+flip-flops. The core performs the access at the edge after the request is seen, raises an
+acknowledge with the read data held, and the acknowledge is synchronised back. The front
+end then ends the transfer with ``pready`` and both levels return to 0 (four-phase).
+
+The request rises at the ``pclk`` edge that samples the setup phase (``psel`` = 1,
+``penable`` = 0). The first ``clk`` edge after it is the first synchroniser stage, and the
+core performs the access at the third ``clk`` edge after it (for an SRAM access, at the
+first such edge at which the SRAM is free). A register write takes effect there, so the
+value written is used from the next edge. The acknowledge is raised at that edge, or when
+the SRAM read data is held, and a register transfer takes about 5 ``pclk`` cycles. The
+testbench keeps the ``clk`` and ``pclk`` edges apart, so that this count is exact in
+simulation.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and are synchronised in their own domain by two
+flip-flops and a register tree two stages deep, so each takes effect four edges of its
+own clock after the pin changes.
+
+Core reset alone (``rst_n``)
+   The core is in reset at every edge E such that ``rst_n`` was 0 at edge E - 4. Then the
+   taps take the centre-spike default, the valid flags are cleared (the SRAM contents
+   stay), the registers take their reset values, the pilot alignment is cleared, the
+   delay line is cleared, ``symbol_valid`` is 0 and samples are ignored. The first pair
+   captured is the one at the first edge E such that ``rst_n`` was 1 at edge E - 4. At
+   that edge the current path is loaded from ``switch_path`` and the schedule restarts.
+   While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1 and no
+   effect. A transfer whose request was raised before the core reset and is still
+   unanswered when it ends gets ``pslverr`` = 1 and is not performed again. A write that
+   meets a core reset may already have taken effect.
+
+APB reset alone (``presetn``)
+   The front end is in reset at every ``pclk`` edge E such that ``presetn`` was 0 at edge
+   E - 4. It drops its request and ``pready``. A transfer that the core has already
+   copied completes in the core and its acknowledge is discarded. The core keeps running
+   with its registers. If the request falls before its acknowledge, the core drops a
+   copied access that still waits for its SRAM slot and clears the acknowledge within
+   three ``clk`` cycles. The front end's acknowledge synchroniser resets to 1, so the
+   first transfer after the APB reset waits until the acknowledge is seen low. A transfer
+   whose setup phase is at the first ``pclk`` edge out of reset is accepted.
+
+Scan
+----
+
+In the ``shift`` mode (``scan_en`` = 1, both clocks at 100 MHz) the 8 chains shift from
+``scan_in[i]`` to ``scan_out[i]`` on rising edges. Chains 0 to 6 hold the ``clk``
+registers, balanced within 10% of each other, and chain 7 holds the APB front end.
+Clock gates pass the clock while ``scan_en`` is 1.
