@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan. Each finding below names the failing case, its severity, the fix that is now in
+the plan and the specification (or the reason for none), and the test or run that covers
+it. A second set of cases (S1 to S4) was found later by reading the plan. No requirement
+was eased. The last column names the check as it stands today. Where that check is not
+written yet, the row says so.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - One input register feeding taps 0 and 1 of both halves, both delay-line copies and
+       both regressor queues has about 32 loads.
+     - moderate
+     - Two input registers, north and south, both at the west pins.
+     - Fan-out check after global placement (``scripts/check_fanout.tcl``).
+   * - O2
+     - Writing every symbol's error into the replicas makes the 112 gradient multipliers
+       toggle every cycle.
+     - moderate
+     - The replicas load only the selected symbol's error. The lock detector keeps its
+       own error register.
+     - Toggle counts in the workload's activity, and the power figure of sign-off.
+   * - O3
+     - Counted from the oldest sample, the filter latency at ``TAPS`` = 9 is 9, over the
+       limit of 8.
+     - moderate
+     - The filter latency runs to the first output that a sample affects (5). The update
+       latency is taken at the oldest sample (14 at 7 taps, 15 at 9).
+     - Workload run, ``FIGURE filter_latency_cycles`` and ``update_latency_cycles``.
+   * - O4
+     - A latency printed as a constant is not a measurement.
+     - moderate
+     - The testbench perturbs one sample, or suppresses one update in a second model
+       copy, and finds the first output that differs.
+     - Workload run. A mutant that adds a cycle to the gradient must raise the figure.
+   * - O5
+     - The macro's read data is unknown after an idle cycle, so a pilot word used
+       straight from the macro fails only on the netlist.
+     - moderate
+     - Our macro model reads as the macro does, and every word read is held in a register.
+     - Gate-level simulation in sign-off (``gatesim``) with the macro model.
+   * - O6
+     - With the sample Booth-recoded, an error bit reaches 168 selector pins.
+     - moderate
+     - Seven error replicas per bit at 7 taps (nine at 9). The step exponent has its own
+       replicas where the shift sits in the tap slices.
+     - Fan-out check after global placement.
+   * - O7
+     - With a fixed newest sample the centre tap takes the later sample of a pair at 5
+       and 9 taps.
+     - moderate
+     - The window is anchored so that the centre tap always takes an earlier sample.
+     - Reference model and RTL with the centre-spike default: the output is 4 times the
+       centre sample.
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A one-cycle APB reset during a held access lets its late acknowledge complete the
+       next, unperformed write.
+     - serious
+     - The core drops a waiting access whose request has fallen and clears the
+       acknowledge within three cycles. The front end's acknowledge synchroniser resets
+       to 1.
+     - Bench run ``reset_apb``: restore running, APB read of that SRAM, one-cycle
+       ``presetn`` pulse, then a write and its read-back in the first cycle after.
+   * - L2
+     - A short core reset between two ``pclk`` edges leaves a request that neither side
+       answers, and ``pready`` never rises.
+     - serious
+     - A request still high and unanswered when the core leaves reset gets an error
+       acknowledge and is not performed again.
+     - Bench run ``reset_core``: ``rst_n`` pulses of 2 to 20 cycles during template
+       writes, swept across one ``pclk`` period, with a watchdog on ``pready``.
+   * - L3
+     - After a switch to a longer fiber the old frame phase pulls the restored taps
+       towards zero.
+     - serious
+     - A switch clears the pilot alignment. Training waits for ``ALIGN_FRAMES`` new marks.
+     - Bench run ``frame_shift``: frame moved by 980 symbols, ``frame_start`` at the old
+       phase for two frames, the taps equal to the restored set until realignment.
+   * - L4
+     - After a core reset on path 1 the current path was 0, so the taps were stored as
+       path 0's set.
+     - moderate
+     - ``switch_path`` is a level, read when the core reset ends and at every switch.
+     - Bench run ``switch``: reset on path 1, snapshot, switch away and back.
+   * - L5
+     - The ``pclk`` chain cannot be balanced with the seven ``clk`` chains.
+     - moderate
+     - The 10% balance applies to the seven ``clk`` chains.
+     - Floorplan and scan check in CI, and the scan shift simulation (not written yet).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The locked cell ceiling of 100,000 allows 150,000 cells, and the limits hold no
+       clock insertion or skew goal.
+     - serious
+     - None in the limits. ``TAPS`` is set from the trial count to come nearest 50,000.
+       Our own script measures insertion and skew over every sink.
+     - Cell count for each ``TAPS`` tried, in the run records. The insertion and skew
+       script after the clock tree (not written yet).
+   * - B2
+     - Reducing 28 carry-save rows in one stage takes 720 to 840 ps plus wire.
+     - serious
+     - The reduction is spread over F1 to F3.
+     - Placed timing at SS, paths into the F2 and F3 registers (run records).
+   * - B3
+     - A trunk of our own leaves gated branches unbalanced and puts insertion at 365 to
+       450 ps.
+     - serious
+     - A root buffer at the pin and the tree builder below it, clock RC on M5 and M6,
+       clock gates at leaf level, macro clock pins facing the die middle.
+     - Insertion and skew script at SS after the tree (not written yet).
+   * - B4
+     - 8,000 scan flip-flops take 2,900 um2, so a 155 x 97 um outline starts at 61%.
+     - moderate
+     - The outline is sized from the trial netlist with scan flip-flops.
+     - Trial synthesis area and the utilization check in CI.
+   * - B5
+     - The same scan balance fault as L5.
+     - moderate
+     - As L5.
+     - As L5.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A training entry counted in all blocks can expire before the pilots realign after
+       a switch, so the equalizer enters blind mode untrained.
+     - serious
+     - Blocks count only when they give an update, so a training entry counts pilot
+       blocks alone and waits while the pilots are not aligned.
+     - Bench run ``schedule``: a switch with the next mark 1,500 symbols later.
+   * - S2
+     - Lock left over from the old path lets an automatic snapshot save untrained taps as
+       the new path's set.
+     - serious
+     - Every restart clears lock, its sums and the snapshot timer. Lock needs a whole
+       window of errors taken since the restart.
+     - Bench run ``schedule``: path 0 locked with automatic snapshots, switch to path 1.
+   * - S3
+     - On a dead fiber the blind error vanishes with the signal, so the detector reports
+       lock and snapshots save noise-amplifying taps.
+     - serious
+     - Lock also needs the mean output power within ``PWR_MIN`` to ``PWR_MAX``, and an
+       automatic snapshot is marked only if lock still holds at its end.
+     - Bench run ``schedule``: noise alone after lock.
+   * - S4
+     - The meaning of ``frame_start`` in a cycle without a valid pair is open, and an
+       offset in cycles shifts with the gaps.
+     - moderate
+     - ``frame_start`` marks the next captured pair, and the offset counts captured
+       symbols.
+     - Bench run ``gaps``.

@@ -1,0 +1,159 @@
+Grinnell-AEQ plan
+=================
+
+``aeq`` is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a coherent DSP.
+Every ``clk`` cycle it takes a pair of half-symbol-spaced samples per polarization from
+the dispersion-compensation block, filters them with a butterfly of four complex FIRs and
+returns one equalized dual-polarization symbol to carrier recovery. The taps adapt by a
+block gradient, pilot-referenced in training mode and constant-modulus in blind mode, and
+are restored from stored sets when the line moves to its other fiber path. The block is
+flat on ASAP7 at 1.0 GHz, with four SRAM macros.
+
+This page is the specification of the implementation: data flow, clocking, floorplan,
+power and the budgets behind them. The behaviour at the ports is in
+:doc:`interface`, the split into RTL units in :doc:`units`, and the review findings in
+:doc:`design_review`.
+
+Size
+----
+
+``TAPS`` (taps per FIR) is 7. The requirements accept 5 to 9 once trial synthesis gives
+the area, with the throughput unchanged. The cell counts that set it are in the run
+records.
+
+Data flow and pipeline
+----------------------
+
+Samples enter two input registers at the west pins (north copy for output X, south copy
+for output Y) and move east along two delay lines on the horizontal centre line. Each
+FIR is a row of ``TAPS`` tap slices, tap k in column k from the west. The output trees
+close in an east strip that holds the rounding, the output registers beside the symbol
+pins and the two error units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+     - Work
+   * - 1
+     - S
+     - delay line
+     - input registers, delay-line shift
+   * - 2
+     - F1
+     - filter
+     - Booth partial products, reduced per tap to carry-save
+   * - 3
+     - F2
+     - filter
+     - sum of the 2 x ``TAPS`` products of each output, reduced to about six rows
+   * - 4
+     - F3
+     - filter
+     - last reduction levels and carry-propagate add
+   * - 5
+     - F4
+     - filter
+     - round half to even, saturate, output register
+   * - 6
+     - E1
+     - error
+     - pilot difference, or R - \|y\|\ :sup:`2`
+   * - 7
+     - E2
+     - error
+     - y (R - \|y\|\ :sup:`2`)
+   * - 8
+     - E3
+     - error
+     - round, saturate, write the error replicas
+   * - 9
+     - G1
+     - gradient
+     - error times conjugate sample, carry-save
+   * - 10
+     - G2
+     - gradient
+     - carry-propagate, step shift and rounding
+   * - 11
+     - T
+     - tap bank
+     - accumulate and saturate
+
+The filter latency is 5 (limit 8). The update latency, from the oldest sample of a
+selected window to the first cycle in which the filter uses the updated tap, is 14 at 7
+taps and 15 at 9 (limit 16). The update loop has one spare edge, so long paths are cut by
+moving logic between stages, never by adding stages. The multipliers follow the carry-save
+reduction and Booth recoding of the thesis on binary, logarithmic and BCD multiplier
+architectures (sections 2.4 and 2.6): the sample is recoded radix 4 into three digits, and
+the coefficient or the error is the multiplicand.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) clocks the whole core. ``pclk`` (100 MHz, asynchronous) clocks only the
+APB front end. The two meet in a four-phase request and acknowledge, each level through
+two flip-flops (``aeq_sync``), with the address, data and direction held in registers
+without reset. The crossing paths are bounded by a maximum delay of one ``clk`` period
+with the clock latencies ignored. Each reset pin passes through ``aeq_sync`` and a
+two-stage register tree in its own domain, so every leaf sees it four edges after the
+pin. Clock gates (``aeq_clock_gate``) gate the taps and the gradient pipeline with the
+one-in-four enables, and pass the clock while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle at 54% starting utilization, sized from the trial netlist
+with scan flip-flops. Data flows west to east.
+
+* The snapshot SRAMs (``fakeram_256x64``, 16.7 x 42 um) of paths 0 and 1 sit flush in the
+  north-west and south-west corners with their pins facing east, and the template SRAMs
+  (``fakeram7_256x32``, 8.4 x 42 um) of X and Y in the north-east and south-east corners
+  with their pins facing west.
+* The north macros are flipped about the x axis (R180 at the north-west, MX at the
+  north-east, against MY and R0 in the south), so that every macro's clock pin, at the top
+  of its pin edge in R0, faces the middle of the die.
+* Each macro keeps a 5 um channel along its pin edge for pin access and hold buffers.
+* The sample pins and ``sample_valid`` stand on the west edge at mid-height, in the gap
+  between the west macros, and the symbol pins on the east edge at mid-height.
+* ``clk`` enters on the south edge just east of the south-west macro. The APB, framer,
+  reset and scan pins take the middle of the south edge, with the APB front end, register
+  file and tap-reset controller above them.
+
+Clock tree
+----------
+
+A root buffer stands at the clock pin, and the tree builder balances everything below
+it, the SRAM clock pins included, which hang on the register tree rather than a macro
+tree of their own. Clock wires take their RC from M5 and M6, with double width and
+spacing on the upper levels. Clock gates sit at leaf level (16 to 24 flip-flops each), so
+that gated and free registers are at the same depth. The far sinks, the north-east tap
+columns and template SRAM X, set the insertion, which we estimate at 320 to 350 ps at SS
+against the limit of 350 ps, with at most 80 ps of skew.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps over the core
+and the macros, and an M8 and M9 mesh with the supply pins on M9. The static drop limit is
+2% of each rail (12.6 mV at 0.63 V), all of it at this level because the design is flat,
+with 1.2 mW per snapshot SRAM and 0.7 mW per template SRAM.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour. SLVT goes only where placed timing needs it, up to 25% of the
+cells.
+
+Budgets
+-------
+
+At SS with 5% derates, a stage has about 810 ps after the scan flip-flop's
+clock-to-output, its setup and the 30 ps uncertainty. We plan 750 ps of logic and wire at
+placement, which is about six levels of 3:2 counters. The sample inputs have 570 ps after
+their 400 ps outside, so the input registers stand within 10 um of the pins. The symbol
+outputs have 520 ps after 450 ps outside and the uncertainty, so each output register
+drives its pin through one buffer. The framer inputs have 420 ps and the APB signals
+5.5 ns.
