@@ -1,0 +1,12 @@
+# Synthesis: gatesyn with the project's script, which takes the output folder and the RTL files.
+SYNTH := gatesyn tools/synth.tcl
+
+# Layout: laypnr runs the flow's OpenROAD scripts and the checks on the placed design, with the options of its own in layout_options.tcl.
+LAYOUT := laypnr -exit -threads 8
+export LAYOUT_OPTIONS := tools/layout_options.tcl
+
+# Simulation: Poppy, four-state, one seed per run.
+SIM := poppy sim
+
+# Equivalence: the job writer proves a netlist of the flow against the RTL with eqcheck.
+EQUIV := tclsh tools/equiv.tcl
