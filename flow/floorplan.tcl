@@ -1,0 +1,146 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+set block [ord::get_db_block]
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# OUTLINE
+# The die is a 1.6:1 rectangle with a margin of four rows round the core, and the core is sized for 54% with every flip-flop counted as its scan twin, because the swap comes after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.54
+set aspect 1.6
+set margin 1.08
+set row_height 0.270
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {(2.6 * $margin + sqrt(pow(2.6 * $margin, 2) - $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
+set height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set die_height [expr {$height + 2 * $margin}]
+set width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$width + 2 * $margin}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $macro_area $die_width $die_height $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+set core_right [expr {$margin + $width}]
+set core_top [expr {$margin + $height}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $margin $margin $core_right $core_top] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# MACROS
+# Each macro sits flush in its corner, turned so that its pin edge faces the die and its clock pin the middle. Instance names sort in path and polarization order (0 before 1, x before y), so the first of each pair goes north.
+set macro_at {}
+foreach {master_name corners} {fakeram_256x64 {north_west south_west} fakeram7_256x32 {north_east south_east}} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 2} {
+        error "expected two instances of $master_name, found [llength $found]"
+    }
+    foreach name [lsort -dictionary $found] corner $corners {
+        dict set macro_at $corner $name
+    }
+}
+dict for {corner name} $macro_at {
+    set master [[$block findInst $name] getMaster]
+    set macro_width [microns [$master getWidth]]
+    set macro_height [microns [$master getHeight]]
+    switch $corner {
+        north_west {set location [list $margin [expr {$core_top - $macro_height}]]; set orient R180}
+        south_west {set location [list $margin $margin]; set orient MY}
+        north_east {set location [list [expr {$core_right - $macro_width}] [expr {$core_top - $macro_height}]]; set orient MX}
+        south_east {set location [list [expr {$core_right - $macro_width}] $margin]; set orient R0}
+    }
+    place_macro -macro_name $name -location $location -orientation $orient
+    set inst [$block findInst $name]
+
+    # place_macro puts the pins on their tracks and may round a north macro up out of the core, so such a macro moves down one track.
+    if {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax]} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list [lindex $location 0] [expr {[lindex $location 1] - 0.048}]] -orientation $orient
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25 -halo_width_x 1 -halo_width_y 1
+
+# KEEP-OUTS
+# Rows stop 1 um from the macros. A blockage keeps logic out of the rest of the 5 um channel along each pin edge, from the far side of the row-end caps on. The clock step makes it soft, so that hold buffers can go there.
+set channel 5.0
+dict for {corner name} $macro_at {
+    set box [[$block findInst $name] getBBox]
+    set bottom [microns [$box yMin]]
+    set top [microns [$box yMax]]
+    if {[string match *west $corner]} {
+        set edge [microns [$box xMax]]
+        set far [expr {$edge + $channel}]
+    } else {
+        set edge [microns [$box xMin]]
+        set far [expr {$edge - $channel}]
+    }
+    set inner $edge
+    foreach inst [$block getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set cap [$inst getBBox]
+        if {[microns [$cap yMax]] <= $bottom || [microns [$cap yMin]] >= $top} {
+            continue
+        }
+        if {$far > $edge && [microns [$cap xMin]] < $far && [microns [$cap xMax]] > $edge} {
+            set inner [expr {max($inner, [microns [$cap xMax]])}]
+        } elseif {$far < $edge && [microns [$cap xMax]] > $far && [microns [$cap xMin]] < $edge} {
+            set inner [expr {min($inner, [microns [$cap xMin]])}]
+        }
+    }
+    create_blockage -region [list [expr {min($inner, $far)}] $bottom [expr {max($inner, $far)}] $top]
+}
+
+# PINS
+# Samples and symbols take the gaps between the macro pairs at mid-height, 1 um clear of the macros.
+proc gap_between {upper lower} {
+    set block [ord::get_db_block]
+    set low [expr {[microns [[[$block findInst $lower] getBBox] yMax]] + 1.0}]
+    set high [expr {[microns [[[$block findInst $upper] getBBox] yMin]] - 1.0}]
+    return "$low-$high"
+}
+set west_gap [gap_between [dict get $macro_at north_west] [dict get $macro_at south_west]]
+set east_gap [gap_between [dict get $macro_at north_east] [dict get $macro_at south_east]]
+set center [expr {$die_width / 2}]
+set south_gap [expr {$center - 35}]-[expr {$center + 35}]
+set snapshot_width [microns [[[$block findInst [dict get $macro_at south_west]] getMaster] getWidth]]
+set clock_start [expr {$margin + $snapshot_width + $channel + 1.0}]
+set_io_pin_constraint -region left:$west_gap -pin_names [get_ports {sample_valid sample_x_i[*] sample_x_q[*] sample_y_i[*] sample_y_q[*]}]
+set_io_pin_constraint -region right:$east_gap -pin_names [get_ports {symbol_valid symbol_x_i[*] symbol_x_q[*] symbol_y_i[*] symbol_y_q[*]}]
+set_io_pin_constraint -region bottom:$south_gap -pin_names [get_ports {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr}]
+set_io_pin_constraint -region bottom:$south_gap -pin_names [get_ports {frame_start switch_event switch_path rst_n scan_en scan_in[*] scan_out[*]}]
+set_io_pin_constraint -region bottom:$clock_start-[expr {$clock_start + 2}] -pin_names [get_ports clk]
+place_pins -hor_layers M4 -ver_layers M5
+
+# POWER
+source flow/pdn.tcl
+
+# SCAN FLIP-FLOPS
+swap_scan_flops
+
+write_db build/flow/floorplan.odb
