@@ -1,6 +1,6 @@
 // Adaptive 2x2 MIMO equalizer for one subcarrier.
 module aeq #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Adaptation unit: error units, lock detector, gradient engine and tap bank.
 module aeq_adapt #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic clk,
     input  logic reset,

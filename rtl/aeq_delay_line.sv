@@ -1,6 +1,6 @@
 // Sample delay line, built once for each output half.
 module aeq_delay_line #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic              clk,
     input  logic              reset,

@@ -1,6 +1,6 @@
 // Error unit of one output polarization: constant modulus or pilot difference.
 module aeq_error #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic               clk,
     input  logic               scan_en,

@@ -1,6 +1,6 @@
 // Butterfly filter of four complex FIRs, with Booth products kept in carry-save form.
 module aeq_filter #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic                clk,
     input  logic                reset,

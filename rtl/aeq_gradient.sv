@@ -1,6 +1,6 @@
 // Block gradient engine: tap gradients at G1, carry-propagate, step and rounding at G2.
 module aeq_gradient #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic                 clk,
     input  logic                 scan_en,

@@ -1,6 +1,6 @@
 // Regressor queue of one half: the windows of selected symbols, held until their errors arrive.
 module aeq_regressor_queue #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic              clk,
     input  logic              scan_en,

@@ -1,6 +1,6 @@
 // Tap bank: the 18-bit tap accumulators with their update, restore and default loads.
 module aeq_tap_bank #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic                clk,
     input  logic                scan_en,

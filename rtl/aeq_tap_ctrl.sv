@@ -1,6 +1,6 @@
 // Tap-reset controller: switch sequence, restores, snapshots and the snapshot SRAMs.
 module aeq_tap_ctrl #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic                  clk,
     input  logic                  reset,
