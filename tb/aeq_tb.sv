@@ -1,0 +1,1662 @@
+`timescale 1ns/1ps
+
+module aeq_tb;
+
+    import aeq_tb_pkg::*;
+
+    localparam int MAX_WORDS = 21;      // snapshot words per slot at 9 taps
+    localparam int RING      = 4096;
+
+    // SIZE
+    // The bench takes the number of taps from the model, which must have the block's default.
+    int taps;
+    int words;       // snapshot words per slot
+    int oldest;      // pair of the oldest window sample, relative to the symbol's own pair
+
+    // RUN CONTROL
+    string       test_name;
+    int          seed;
+    longint      cycle_limit;
+    int          failures;
+    int          mismatches;
+    longint      symbols_compared;
+    int          transfers_compared;
+    bit          trace;
+
+    // CLOCKS
+    real  period_ns;
+    logic clk  = 1'b0;
+    logic pclk = 1'b0;
+    longint cycle  = 0;       // clk rising edges so far
+    longint pcycle = 0;       // pclk rising edges so far
+
+    initial begin
+        period_ns = 1.0;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // pclk edges sit 0.3 ns after a clk edge, so that the crossing counts are exact.
+    initial begin
+        #5.3;
+        forever begin
+            pclk = ~pclk;
+            #5.0;
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    always @(posedge pclk)
+        pcycle <= pcycle + 1;
+
+    // PORTS
+    logic        rst_n         = 1'b0;
+    logic        presetn       = 1'b0;
+    logic        sample_valid  = 1'b0;
+    logic [11:0] sample_x_i    = '0;
+    logic [11:0] sample_x_q    = '0;
+    logic [11:0] sample_y_i    = '0;
+    logic [11:0] sample_y_q    = '0;
+    logic [11:0] clean_x_i     = '0;   // unperturbed copy for the latency model
+    logic [11:0] clean_x_q     = '0;
+    logic [11:0] clean_y_i     = '0;
+    logic [11:0] clean_y_q     = '0;
+    logic        frame_start   = 1'b0;
+    logic        switch_event  = 1'b0;
+    logic        switch_path   = 1'b0;
+    logic        psel          = 1'b0;
+    logic        penable       = 1'b0;
+    logic        pwrite        = 1'b0;
+    logic [12:0] paddr         = '0;
+    logic [31:0] pwdata        = '0;
+    logic        scan_en       = 1'b0;
+    logic [7:0]  scan_in       = '0;
+
+    logic        symbol_valid;
+    logic [8:0]  symbol_x_i;
+    logic [8:0]  symbol_x_q;
+    logic [8:0]  symbol_y_i;
+    logic [8:0]  symbol_y_q;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+    logic [7:0]  scan_out;
+
+    logic        model_symbol_valid;
+    logic [8:0]  model_symbol_x_i;
+    logic [8:0]  model_symbol_x_q;
+    logic [8:0]  model_symbol_y_i;
+    logic [8:0]  model_symbol_y_q;
+    logic [31:0] model_prdata;
+    logic        model_pready;
+    logic        model_pslverr;
+    logic [7:0]  model_scan_out;
+
+    logic        latency_symbol_valid;
+    logic [8:0]  latency_symbol_x_i;
+    logic [8:0]  latency_symbol_x_q;
+    logic [8:0]  latency_symbol_y_i;
+    logic [8:0]  latency_symbol_y_q;
+    logic [31:0] latency_prdata;
+    logic        latency_pready;
+    logic        latency_pslverr;
+    logic [7:0]  latency_scan_out;
+
+    // BLOCK AND MODELS
+    aeq dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sample_valid (sample_valid),
+        .sample_x_i   (sample_x_i),
+        .sample_x_q   (sample_x_q),
+        .sample_y_i   (sample_y_i),
+        .sample_y_q   (sample_y_q),
+        .symbol_valid (symbol_valid),
+        .symbol_x_i   (symbol_x_i),
+        .symbol_x_q   (symbol_x_q),
+        .symbol_y_i   (symbol_y_i),
+        .symbol_y_q   (symbol_y_q),
+        .frame_start  (frame_start),
+        .switch_event (switch_event),
+        .switch_path  (switch_path),
+        .pclk         (pclk),
+        .presetn      (presetn),
+        .psel         (psel),
+        .penable      (penable),
+        .pwrite       (pwrite),
+        .paddr        (paddr),
+        .pwdata       (pwdata),
+        .prdata       (prdata),
+        .pready       (pready),
+        .pslverr      (pslverr),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out)
+    );
+
+    aeq_model model (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sample_valid (sample_valid),
+        .sample_x_i   (sample_x_i),
+        .sample_x_q   (sample_x_q),
+        .sample_y_i   (sample_y_i),
+        .sample_y_q   (sample_y_q),
+        .symbol_valid (model_symbol_valid),
+        .symbol_x_i   (model_symbol_x_i),
+        .symbol_x_q   (model_symbol_x_q),
+        .symbol_y_i   (model_symbol_y_i),
+        .symbol_y_q   (model_symbol_y_q),
+        .frame_start  (frame_start),
+        .switch_event (switch_event),
+        .switch_path  (switch_path),
+        .pclk         (pclk),
+        .presetn      (presetn),
+        .psel         (psel),
+        .penable      (penable),
+        .pwrite       (pwrite),
+        .paddr        (paddr),
+        .pwdata       (pwdata),
+        .prdata       (model_prdata),
+        .pready       (model_pready),
+        .pslverr      (model_pslverr),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (model_scan_out)
+    );
+
+    // Second copy for the latency figures: it sees the unperturbed samples and can skip one update.
+    aeq_model latency_model (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .sample_valid (sample_valid),
+        .sample_x_i   (clean_x_i),
+        .sample_x_q   (clean_x_q),
+        .sample_y_i   (clean_y_i),
+        .sample_y_q   (clean_y_q),
+        .symbol_valid (latency_symbol_valid),
+        .symbol_x_i   (latency_symbol_x_i),
+        .symbol_x_q   (latency_symbol_x_q),
+        .symbol_y_i   (latency_symbol_y_i),
+        .symbol_y_q   (latency_symbol_y_q),
+        .frame_start  (frame_start),
+        .switch_event (switch_event),
+        .switch_path  (switch_path),
+        .pclk         (pclk),
+        .presetn      (presetn),
+        .psel         (psel),
+        .penable      (penable),
+        .pwrite       (pwrite),
+        .paddr        (paddr),
+        .pwdata       (pwdata),
+        .prdata       (latency_prdata),
+        .pready       (latency_pready),
+        .pslverr      (latency_pslverr),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (latency_scan_out)
+    );
+
+    // REPORTING
+    task automatic fail(string message);
+        failures++;
+        $display("CHECK FAILED at cycle %0d: %s", cycle, message);
+    endtask
+
+    task automatic note(string message);
+        if (trace)
+            $display("cycle %0d: %s", cycle, message);
+    endtask
+
+    task automatic finish_bench();
+        repeat (40) @(negedge clk);
+        $display("%s: %0d symbol cycles and %0d APB transfers compared, %0d mismatches, %0d failed checks",
+                 test_name, symbols_compared, transfers_compared, mismatches, failures);
+        if (failures == 0 && mismatches == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    task automatic note_mismatch(string message);
+        mismatches++;
+        if (mismatches <= 20)
+            $display("MISMATCH cycle %0d %s", cycle, message);
+        if (mismatches == 200) begin
+            $display("%s: too many mismatches, stopped", test_name);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endtask
+
+    always @(negedge clk)
+        if (cycle > cycle_limit) begin
+            $display("WATCHDOG: %s still running at cycle %0d", test_name, cycle);
+            $display("BENCH FAIL");
+            $finish;
+        end
+
+    // CHANNEL
+    // Per fiber path: a polarization rotation and ISI at half-symbol spacing, taps at delays -1 to 2.
+    real mix_re [2][2][2];
+    real mix_im [2][2][2];
+    real isi_re [2][4];
+    real isi_im [2][4];
+    real noise_sigma;
+    real dead_sigma;
+
+    task automatic set_channel(int path, real theta, real phi,
+                               real pre_re, real pre_im, real post_re, real post_im,
+                               real late_re, real late_im);
+        real c;
+        real s;
+        c = $cos(theta);
+        s = $sin(theta);
+        mix_re[path][0][0] = c;
+        mix_im[path][0][0] = 0.0;
+        mix_re[path][0][1] = -s * $cos(phi);
+        mix_im[path][0][1] = -s * $sin(phi);
+        mix_re[path][1][0] = s * $cos(phi);
+        mix_im[path][1][0] = -s * $sin(phi);
+        mix_re[path][1][1] = c;
+        mix_im[path][1][1] = 0.0;
+        isi_re[path][0] = pre_re;
+        isi_im[path][0] = pre_im;
+        isi_re[path][1] = 1.0;
+        isi_im[path][1] = 0.0;
+        isi_re[path][2] = post_re;
+        isi_im[path][2] = post_im;
+        isi_re[path][3] = late_re;
+        isi_im[path][3] = late_im;
+    endtask
+
+    // TRAFFIC
+    bit          traffic_enable   = 1'b0;
+    int          gap_permille     = 0;
+    bit          marks_in_gaps    = 1'b0;
+    bit          dead_fiber       = 1'b0;
+    int          channel_path     = 0;
+    int unsigned traffic_state;
+    longint      tx_count         = 0;      // pairs sent with sample_valid
+    longint      chosen_upto      = -1;
+    int          tx_level [2][2][64];       // polarization, part, symbol mod 64
+    longint      perturb_index    = -1;
+    longint      perturb_edge     = -1;
+    longint      edge_tx [64];              // pair index sent for a capture edge, -1 for none
+
+    // frames, as the bench programs them
+    int          frame_period     = 0;
+    int          pilot_offset     = 0;
+    int          pilot_length     = 0;
+    bit          pilots_on        = 1'b0;
+    bit          marks_on         = 1'b0;
+    longint      pilot_origin     = 0;      // pair index at which the data frames start
+    longint      mark_origin      = 0;      // pair index at which frame_start marks
+    longint      marks_sent       = 0;
+    bit          gap_marked       = 1'b0;
+    bit [3:0]    template_index [2][2048];
+
+    function automatic longint modulo(longint value, longint base);
+        longint r;
+        r = value % base;
+        return r < 0 ? r + base : r;
+    endfunction
+
+    // Symbol j reaches the centre tap of the symbol captured with pair j+1.
+    task automatic choose_symbol(longint j);
+        longint position;
+        bit     pilot;
+        bit [3:0] index;
+        pilot    = 1'b0;
+        position = 0;
+        if (pilots_on && frame_period > 0) begin
+            position = modulo(j + 1 - pilot_origin, frame_period);
+            pilot    = position >= pilot_offset && position < pilot_offset + pilot_length;
+        end
+        for (int p = 0; p < 2; p++) begin
+            if (pilot)
+                index = template_index[p][int'(position - pilot_offset)];
+            else
+                index = 4'(traffic_random());
+            tx_level[p][0][j & 63] = level(index[1:0]);
+            tx_level[p][1][j & 63] = level(index[3:2]);
+        end
+    endtask
+
+    function automatic real base_sample(int p, int part, longint t);
+        if (t < 0)
+            return 0.0;
+        if (t % 2 == 0)
+            return real'(tx_level[p][part][(t / 2) & 63]);
+        return 0.5 * real'(tx_level[p][part][((t - 1) / 2) & 63] + tx_level[p][part][((t + 1) / 2) & 63]);
+    endfunction
+
+    task automatic channel_sample(longint t, output logic [5:0] value [2][2]);
+        real isi_out [2][2];
+        real out_re;
+        real out_im;
+        real b_re;
+        real b_im;
+        int  path;
+        path = channel_path;
+        for (int q = 0; q < 2; q++) begin
+            isi_out[q][0] = 0.0;
+            isi_out[q][1] = 0.0;
+            for (int d = -1; d <= 2; d++) begin
+                b_re = base_sample(q, 0, t - d);
+                b_im = base_sample(q, 1, t - d);
+                isi_out[q][0] += isi_re[path][d + 1] * b_re - isi_im[path][d + 1] * b_im;
+                isi_out[q][1] += isi_re[path][d + 1] * b_im + isi_im[path][d + 1] * b_re;
+            end
+        end
+        for (int p = 0; p < 2; p++) begin
+            out_re = 0.0;
+            out_im = 0.0;
+            for (int q = 0; q < 2; q++) begin
+                out_re += mix_re[path][p][q] * isi_out[q][0] - mix_im[path][p][q] * isi_out[q][1];
+                out_im += mix_re[path][p][q] * isi_out[q][1] + mix_im[path][p][q] * isi_out[q][0];
+            end
+            if (dead_fiber) begin
+                value[p][0] = quantize(dead_sigma * traffic_normal());
+                value[p][1] = quantize(dead_sigma * traffic_normal());
+            end else begin
+                value[p][0] = quantize(8.0 * out_re + noise_sigma * traffic_normal());
+                value[p][1] = quantize(8.0 * out_im + noise_sigma * traffic_normal());
+            end
+        end
+    endtask
+
+    function automatic int unsigned traffic_random();
+        traffic_state = xorshift(traffic_state);
+        return traffic_state;
+    endfunction
+
+    // Approximately normal, unit variance
+    function automatic real traffic_normal();
+        real sum;
+        sum = 0.0;
+        for (int i = 0; i < 4; i++)
+            sum += real'(traffic_random() >> 8) / 16777216.0;
+        return (sum - 2.0) * 1.7320508;
+    endfunction
+
+    task automatic drive_traffic();
+        bit          valid;
+        bit          mark;
+        bit          mark_due;
+        logic [5:0]  early [2][2];
+        logic [5:0]  late [2][2];
+        logic [11:0] bus [4];
+        logic [11:0] clean [4];
+        int unsigned draw;
+        bit          coin;
+
+        // Random draws stay out of conditions, so that every simulator takes the same sequence.
+        draw  = traffic_random();
+        coin  = draw[31];
+        valid = traffic_enable && (gap_permille == 0 || draw % 1000 >= 32'(gap_permille));
+        mark_due = marks_on && frame_period > 0 && modulo(tx_count - mark_origin, frame_period) == 0;
+        mark = 1'b0;
+
+        if (valid) begin
+            if (chosen_upto < tx_count + 1) begin
+                for (longint j = chosen_upto + 1; j <= tx_count + 1; j++)
+                    choose_symbol(j);
+                chosen_upto = tx_count + 1;
+            end
+            channel_sample(2 * tx_count, early);
+            channel_sample(2 * tx_count + 1, late);
+            clean[0] = {late[0][0], early[0][0]};
+            clean[1] = {late[0][1], early[0][1]};
+            clean[2] = {late[1][0], early[1][0]};
+            clean[3] = {late[1][1], early[1][1]};
+            for (int b = 0; b < 4; b++)
+                bus[b] = clean[b];
+            if (tx_count == perturb_index) begin
+                for (int b = 0; b < 4; b++)
+                    bus[b] = clean[b] ^ 12'h820;
+                perturb_edge = cycle + 1;
+            end
+            if (mark_due) begin
+                mark = !gap_marked || coin;
+                marks_sent++;
+            end
+            gap_marked = 1'b0;
+            edge_tx[(cycle + 1) & 63] = tx_count;
+            tx_count++;
+        end else begin
+            // ignored by the block, so anything will do
+            for (int b = 0; b < 4; b++) begin
+                bus[b]   = 12'(traffic_random());
+                clean[b] = bus[b];
+            end
+            if (mark_due && marks_in_gaps && traffic_enable && coin) begin
+                mark = 1'b1;
+                gap_marked = 1'b1;
+            end
+            edge_tx[(cycle + 1) & 63] = -1;
+        end
+
+        sample_valid = valid;
+        frame_start  = mark;
+        sample_x_i   = bus[0];
+        sample_x_q   = bus[1];
+        sample_y_i   = bus[2];
+        sample_y_q   = bus[3];
+        clean_x_i    = clean[0];
+        clean_x_q    = clean[1];
+        clean_y_i    = clean[2];
+        clean_y_q    = clean[3];
+    endtask
+
+    always @(negedge clk)
+        drive_traffic();
+
+    // SYMBOL COMPARISON
+    bit     symbol_armed      = 1'b0;
+    bit     compare_enable    = 1'b0;
+    longint capture_edge [RING];
+    longint edge_capture [64];
+    longint captures_seen     = 0;
+    longint valid_symbols     = 0;
+    longint last_valid_cycle  = -1;     // last symbol of the model with symbol_valid
+
+    // error power of the block's symbols against the sent symbols
+    real    error_sum         = 0.0;
+    longint error_count       = 0;
+
+    // the block against the latency model
+    bit     latency_differs   = 1'b0;
+    longint latency_first     = -1;
+
+    function automatic bit symbols_differ();
+        return symbol_valid !== latency_symbol_valid
+            || symbol_x_i !== latency_symbol_x_i || symbol_x_q !== latency_symbol_x_q
+            || symbol_y_i !== latency_symbol_y_i || symbol_y_q !== latency_symbol_y_q;
+    endfunction
+
+    task automatic measure_error();
+        longint tx;
+        real    e;
+        tx = edge_tx[(cycle - 4) & 63];
+        if (symbol_valid !== 1'b1 || tx < 1)
+            return;
+        e = 0.0;
+        e += (real'(signed_symbol(symbol_x_i)) - 32.0 * real'(tx_level[0][0][(tx - 1) & 63])) ** 2;
+        e += (real'(signed_symbol(symbol_x_q)) - 32.0 * real'(tx_level[0][1][(tx - 1) & 63])) ** 2;
+        e += (real'(signed_symbol(symbol_y_i)) - 32.0 * real'(tx_level[1][0][(tx - 1) & 63])) ** 2;
+        e += (real'(signed_symbol(symbol_y_q)) - 32.0 * real'(tx_level[1][1][(tx - 1) & 63])) ** 2;
+        error_sum += e;
+        error_count++;
+    endtask
+
+    always @(negedge clk) begin
+        // capture log of the model
+        edge_capture[cycle & 63] = -1;
+        if (model.capture_count != captures_seen) begin
+            captures_seen = model.capture_count;
+            capture_edge[int'((captures_seen - 1) % RING)] = cycle;
+            edge_capture[cycle & 63] = captures_seen - 1;
+        end
+
+        if (symbol_valid === 1'b1)
+            valid_symbols++;
+
+        if (compare_enable) begin
+            if ($isunknown(symbol_valid))
+                fail("symbol_valid is unknown");
+            if (symbol_valid !== model_symbol_valid)
+                note_mismatch($sformatf("symbol_valid: block %b, model %b", symbol_valid, model_symbol_valid));
+            if (symbol_valid === 1'b1 && $isunknown({symbol_x_i, symbol_x_q, symbol_y_i, symbol_y_q}))
+                fail("a valid symbol has unknown bits");
+            if (model_symbol_valid === 1'b1) begin
+                symbol_armed = 1'b1;
+                last_valid_cycle = cycle;
+            end
+            if (symbol_armed) begin
+                if ({symbol_x_i, symbol_x_q, symbol_y_i, symbol_y_q}
+                    !== {model_symbol_x_i, model_symbol_x_q, model_symbol_y_i, model_symbol_y_q})
+                    note_mismatch($sformatf("symbol x_i x_q y_i y_q: block %0d %0d %0d %0d, model %0d %0d %0d %0d%s",
+                                            $signed(symbol_x_i), $signed(symbol_x_q),
+                                            $signed(symbol_y_i), $signed(symbol_y_q),
+                                            $signed(model_symbol_x_i), $signed(model_symbol_x_q),
+                                            $signed(model_symbol_y_i), $signed(model_symbol_y_q),
+                                            model_symbol_valid === 1'b1 ? "" :
+                                            $sformatf(" (symbol_valid 0, model holds the symbol of cycle %0d)",
+                                                      last_valid_cycle)));
+                symbols_compared++;
+            end
+            measure_error();
+        end
+
+        if (symbol_armed && symbols_differ() && !latency_differs) begin
+            latency_differs = 1'b1;
+            latency_first   = cycle;
+        end
+    end
+
+    task automatic clear_error_power();
+        error_sum   = 0.0;
+        error_count = 0;
+    endtask
+
+    function automatic real error_power();
+        return error_count == 0 ? 0.0 : error_sum / real'(error_count);
+    endfunction
+
+    // APB MASTER
+    bit apb_checks = 1'b0;
+
+    always @(negedge pclk)
+        if (apb_checks && $isunknown({pready, pslverr}))
+            fail($sformatf("pready or pslverr unknown (%b %b)", pready, pslverr));
+
+    int unsigned apb_state;
+
+    function automatic int unsigned apb_random();
+        apb_state = xorshift(apb_state);
+        return apb_state;
+    endfunction
+    realtime     apb_free_time = -1.0;
+    int          apb_wait_limit   = 400;   // pclk cycles
+
+    function automatic int memory_target(logic [12:0] address);
+        if (address[12])
+            return address[11] ? 3 : 2;
+        if (address[11])
+            return address[10] ? 1 : 0;
+        return -1;
+    endfunction
+
+    function automatic bit result_known(logic [12:0] address);
+        int target;
+        target = memory_target(address);
+        if (target < 0)
+            return 1'b1;
+        if (target < 2)
+            return model.word_known(target, int'(address[9:2]));
+        return model.word_known(target, int'(address[10:3]));
+    endfunction
+
+    // One process runs every transfer, which keeps the generated code small.
+    bit          request_pending = 1'b0;
+    bit          request_write   = 1'b0;
+    logic [12:0] request_address = '0;
+    logic [31:0] request_data    = '0;
+    logic [31:0] response_data   = '0;
+    logic        response_error  = 1'b0;
+
+    task automatic apb_transfer(input bit write, input logic [12:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output logic error);
+        request_write   = write;
+        request_address = address;
+        request_data    = data;
+        request_pending = 1'b1;
+        wait (request_pending == 1'b0);
+        read_data = response_data;
+        error     = response_error;
+    endtask
+
+    task automatic run_transfer();
+        int          waited;
+        bit          known_before;
+        bit          free;
+        bit          write;
+        logic [12:0] address;
+        logic [31:0] filler;
+        write   = request_write;
+        address = request_address;
+
+        if ($realtime != apb_free_time)
+            @(negedge pclk);
+        note($sformatf("APB %s %h %h, setup phase at pclk edge %0d", write ? "write" : "read", address,
+                       request_data, pcycle + 1));
+        known_before = result_known(address);
+        psel    = 1'b1;
+        penable = 1'b0;
+        pwrite  = write;
+        paddr   = address;
+        filler  = apb_random();
+        pwdata  = write ? request_data : filler;
+        @(negedge pclk);
+        penable = 1'b1;
+        if (pready !== 1'b0)
+            fail($sformatf("pready is %b in the first access cycle of a transfer to %h", pready, address));
+
+        waited = 0;
+        while (pready !== 1'b1) begin
+            @(negedge pclk);
+            waited++;
+            if (waited == apb_wait_limit) begin
+                fail($sformatf("pready did not rise within %0d pclk cycles, address %h", waited, address));
+                finish_bench();
+            end
+        end
+
+        // pready is 1, so the transfer ends at the next pclk edge with these values
+        response_data  = prdata;
+        response_error = pslverr;
+        free = model.apb_result_free;
+        if ($isunknown(pslverr))
+            fail($sformatf("pslverr unknown at the end of a transfer to %h", address));
+        if (!free) begin
+            transfers_compared++;
+            if (pslverr !== model_pslverr)
+                note_mismatch($sformatf("pslverr of the %s of %h: block %b, model %b", write ? "write" : "read",
+                                        address, pslverr, model_pslverr));
+            else if (!write && known_before && result_known(address) && prdata !== model_prdata)
+                note_mismatch($sformatf("prdata of the read of %h: block %h, model %h", address, prdata,
+                                        model_prdata));
+        end
+
+        @(negedge pclk);
+        psel    = 1'b0;
+        penable = 1'b0;
+        apb_free_time = $realtime;
+    endtask
+
+    initial
+        forever begin
+            wait (request_pending == 1'b1);
+            run_transfer();
+            request_pending = 1'b0;
+        end
+
+    task automatic apb_write(logic [12:0] address, logic [31:0] data);
+        logic [31:0] ignored;
+        logic        error;
+        apb_transfer(1'b1, address, data, ignored, error);
+    endtask
+
+    task automatic apb_read(logic [12:0] address, output logic [31:0] data);
+        logic error;
+        apb_transfer(1'b0, address, '0, data, error);
+    endtask
+
+    // Write and expect the transfer to succeed.
+    task automatic apb_write_checked(logic [12:0] address, logic [31:0] data);
+        logic [31:0] ignored;
+        logic        error;
+        apb_transfer(1'b1, address, data, ignored, error);
+        if (error !== 1'b0)
+            fail($sformatf("write to %h ended with pslverr", address));
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        apb_read(ADDR_STATUS, status);
+    endtask
+
+    // Setup and access phases without waiting for the end, for transfers that a reset cuts off.
+    task automatic apb_begin(bit write, logic [12:0] address, logic [31:0] data);
+        if ($realtime != apb_free_time)
+            @(negedge pclk);
+        psel    = 1'b1;
+        penable = 1'b0;
+        pwrite  = write;
+        paddr   = address;
+        pwdata  = data;
+        @(negedge pclk);
+        penable = 1'b1;
+    endtask
+
+    task automatic apb_abandon();
+        psel    = 1'b0;
+        penable = 1'b0;
+    endtask
+
+    // RESETS
+    task automatic pulse_core_reset(int length);
+        @(negedge clk);
+        note($sformatf("rst_n low for %0d cycles", length));
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
+    // The APB front end sees the end of a core reset through its own synchroniser.
+    task automatic wait_core_out_of_reset();
+        repeat (8) @(negedge clk);
+        repeat (4) @(negedge pclk);
+    endtask
+
+    // SWITCH EVENTS
+    task automatic switch_to(int path);
+        @(negedge clk);
+        note($sformatf("switch_event to path %0d, captured at edge %0d", path, cycle + 1));
+        switch_event = 1'b1;
+        switch_path  = path[0];
+        channel_path = path;
+        @(negedge clk);
+        switch_event = 1'b0;
+    endtask
+
+    // PROGRAMMING
+    task automatic make_templates();
+        for (int p = 0; p < 2; p++)
+            for (int i = 0; i < 2048; i++)
+                template_index[p][i] = 4'(apb_random());
+    endtask
+
+    function automatic logic [31:0] template_word(int p, int word);
+        logic [31:0] value;
+        for (int n = 0; n < 8; n++)
+            value[4 * n +: 4] = template_index[p][8 * word + n];
+        return value;
+    endfunction
+
+    task automatic write_templates(int first, int count);
+        for (int w = first; w < first + count && w < 256; w++)
+            for (int p = 0; p < 2; p++)
+                apb_write_checked(template_address(p, w), template_word(p, w));
+    endtask
+
+    task automatic program_frames(int period, int offset, int length, int align_frames);
+        frame_period = period;
+        pilot_offset = offset;
+        pilot_length = length;
+        apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(offset, length, align_frames));
+    endtask
+
+    task automatic program_schedule(int entry, bit training, int step, int length);
+        apb_write_checked(ADDR_SCHED + 13'(4 * entry), schedule_word(training, step, length));
+    endtask
+
+    task automatic program_lock(int error_limit, int power_min, int power_max);
+        apb_write_checked(ADDR_LOCK_ERR, 32'(error_limit));
+        apb_write_checked(ADDR_PWR_MIN, 32'(power_min));
+        apb_write_checked(ADDR_PWR_MAX, 32'(power_max));
+    endtask
+
+    // Frames start at pair start, with the marks in phase.
+    task automatic start_frames(longint start);
+        pilot_origin = start;
+        mark_origin  = start;
+        pilots_on    = 1'b1;
+        marks_on     = 1'b1;
+    endtask
+
+    task automatic read_slot(int path, int slot, output logic [63:0] slot_words [MAX_WORDS]);
+        logic [31:0] low;
+        logic [31:0] high;
+        for (int w = 0; w < words; w++) begin
+            apb_read(snapshot_address(path, slot * words + w, 0), low);
+            apb_read(snapshot_address(path, slot * words + w, 1), high);
+            slot_words[w] = {high, low};
+        end
+    endtask
+
+    function automatic int coefficient_of(logic [63:0] slot_words [MAX_WORDS], int fir, int k, int part);
+        int          position;
+        logic [17:0] field;
+        position = 36 * (taps * fir + k) + 18 * part;
+        for (int b = 0; b < 18; b++)
+            field[b] = slot_words[(position + b) / 64][(position + b) % 64];
+        return int'($signed(field[17:8]));
+    endfunction
+
+    task automatic snapshot_now();
+        apb_write_checked(ADDR_CTRL, 32'(CTRL_SNAPSHOT));
+        repeat (words + 8) @(negedge clk);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic expect_status(string what, int bit_index, bit expected);
+        logic [31:0] status;
+        read_status(status);
+        if (status[bit_index] !== expected)
+            fail($sformatf("%s: STATUS bit %0d is %b, expected %b", what, bit_index, status[bit_index], expected));
+    endtask
+
+    // START
+    task automatic start_bench();
+        set_channel(0, 0.30, 0.6, 0.08, 0.05, 0.18, -0.10, -0.06, 0.04);
+        set_channel(1, -0.45, -1.1, -0.10, 0.02, 0.12, 0.15, 0.05, -0.03);
+        noise_sigma = 0.6;
+        dead_sigma  = 1.5;
+        make_templates();
+        for (int i = 0; i < 64; i++) begin
+            edge_tx[i]      = -1;
+            edge_capture[i] = -1;
+        end
+        for (int i = 0; i < RING; i++)
+            capture_edge[i] = -1;
+
+        repeat (3) @(negedge pclk);
+        presetn = 1'b1;
+        repeat (12) @(negedge clk);
+        rst_n = 1'b1;
+        compare_enable = 1'b1;
+        apb_checks     = 1'b1;
+        wait_core_out_of_reset();
+        repeat (5) @(negedge pclk);
+    endtask
+
+    // Standard setup: frames of 256 symbols, training to blind. The templates survive a core reset.
+    task automatic program_standard(int align_frames, bit templates = 1'b1);
+        program_frames(256, 16, 224, align_frames);
+        if (templates)
+            write_templates(0, 224 / 8 + 2);
+        program_schedule(0, 1'b1, 2, 200);
+        program_schedule(1, 1'b1, 3, 400);
+        program_schedule(2, 1'b0, 9, 0);
+        program_lock(45000, 12000, 40000);
+    endtask
+
+    // TESTS
+    // Poll STATUS until a field reaches a value, at most limit cycles.
+    task automatic wait_for_status(string what, int bit_index, int width, int expected, int limit,
+                                   output bit reached);
+        logic [31:0] status;
+        longint      start;
+        start   = cycle;
+        reached = 1'b0;
+        while (cycle - start < limit) begin
+            read_status(status);
+            if (((status >> bit_index) & ((1 << width) - 1)) == expected) begin
+                reached = 1'b1;
+                return;
+            end
+            wait_cycles(150);
+        end
+        fail($sformatf("%s: STATUS[%0d+:%0d] did not reach %0d within %0d cycles", what, bit_index, width,
+                       expected, limit));
+    endtask
+
+    task automatic compare_slots(string what, logic [63:0] expected [MAX_WORDS],
+                                logic [63:0] actual [MAX_WORDS]);
+        for (int w = 0; w < words; w++)
+            if (actual[w] !== expected[w]) begin
+                fail($sformatf("%s: word %0d is %h, expected %h", what, w, actual[w], expected[w]));
+                return;
+            end
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+        logic [63:0] slot [MAX_WORDS];
+        longint      first_symbols;
+        longint      window;
+        realtime     window_start;
+        real         rate;
+        int          nonzero;
+        int          tap_zero [8];
+        longint      chosen;
+        longint      index;
+        int          power;
+        longint      update_latency;
+        longint      filter_latency;
+        bit          reached;
+
+        cycle_limit = 90000;
+        start_bench();
+        program_standard(1);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_for_status("blind entry", 8, 3, 2, 20000, reached);
+
+        // sustained window
+        window = 10000;
+        wait_cycles(4);
+        first_symbols = valid_symbols;
+        window_start  = $realtime;
+        wait_cycles(int'(window));
+        rate = real'(valid_symbols - first_symbols) / real'(window);
+        $display("FIGURE symbols_per_cycle %.3f", rate);
+        $display("FIGURE sustained_start_ns %0d", longint'(window_start));
+        $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+        if (rate < 1.0)
+            fail($sformatf("%.3f symbols per cycle in the sustained window", rate));
+
+        // the adapted taps must use tap 0, or the filter latency is not measured through it
+        snapshot_now();
+        read_slot(0, 0, slot);
+        nonzero = 0;
+        for (int f = 0; f < 4; f++)
+            for (int part = 0; part < 2; part++) begin
+                tap_zero[2 * f + part] = coefficient_of(slot, f, 0, part);
+                if (tap_zero[2 * f + part] != 0)
+                    nonzero++;
+            end
+        $display("tap 0 coefficients (xx, xy, yx, yy): (%0d, %0d) (%0d, %0d) (%0d, %0d) (%0d, %0d)",
+                 tap_zero[0], tap_zero[1], tap_zero[2], tap_zero[3],
+                 tap_zero[4], tap_zero[5], tap_zero[6], tap_zero[7]);
+        if (nonzero == 0)
+            fail("tap 0 is zero in every FIR after adaptation");
+
+        // UPDATE LATENCY
+        // A large step makes one update move several coefficients, so that the next symbol shows it.
+        program_schedule(2, 1'b0, 1, 0);
+        wait_cycles(40);
+        if (latency_differs)
+            fail("the latency model left step with the block before the update measurement");
+        chosen = -1;
+        while (chosen < 0) begin
+            @(negedge clk);
+            index = edge_capture[(cycle - 4) & 63];
+            if (symbol_valid === 1'b1 && index >= 0 && model.was_selected(index)) begin
+                power = signed_symbol(symbol_x_i) ** 2 + signed_symbol(symbol_x_q) ** 2;
+                if (power > 15000)
+                    chosen = index;
+            end
+        end
+        latency_model.suppress_capture = chosen;
+        latency_model.suppress_enable  = 1'b1;
+        wait_cycles(40);
+        latency_model.suppress_enable  = 1'b0;
+        if (!model.was_applied(chosen))
+            fail("the chosen update was not applied");
+        if (!latency_differs) begin
+            fail("no symbol differs without the chosen update");
+        end else begin
+            update_latency = latency_first - capture_edge[int'((chosen + oldest) % RING)] + 1 - 4;
+            $display("FIGURE update_latency_cycles %0d", update_latency);
+        end
+        program_schedule(2, 1'b0, 9, 0);
+
+        // Restoring the stored set puts the latency model back in step with the block.
+        switch_to(0);
+        wait_cycles(100);
+        latency_differs = 1'b0;
+        wait_cycles(300);
+        if (latency_differs)
+            fail("the latency model is out of step after the restore");
+
+        // FILTER LATENCY
+        perturb_edge  = -1;
+        perturb_index = tx_count + 20;
+        wait_cycles(60);
+        if (!latency_differs || perturb_edge < 0) begin
+            fail("no symbol differs after the perturbed pair");
+        end else begin
+            filter_latency = latency_first - perturb_edge + 1;
+            $display("FIGURE filter_latency_cycles %0d", filter_latency);
+        end
+    endtask
+
+    // CONVERGENCE
+    task automatic test_converge();
+        real         default_error;
+        real         training_error;
+        real         blind_error;
+        logic [31:0] status;
+        longint      start;
+
+        cycle_limit = 60000;
+        start_bench();
+        if (seed % 2 == 0)
+            set_channel(0, 0.55, 2.0, -0.12, 0.06, 0.22, 0.12, 0.08, -0.05);
+        program_standard(2);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+
+        wait_cycles(20);
+        clear_error_power();
+        wait_cycles(400);
+        default_error = error_power();
+
+        training_error = default_error;
+        start = cycle;
+        forever begin
+            clear_error_power();
+            wait_cycles(400);
+            read_status(status);
+            if (status[10:8] == 3'd2)
+                break;
+            training_error = error_power();
+            if (cycle - start > 30000) begin
+                fail("the schedule did not reach the blind entry");
+                break;
+            end
+        end
+
+        wait_cycles(3000);
+        clear_error_power();
+        wait_cycles(1500);
+        blind_error = error_power();
+        $display("error power per symbol: %.1f with the default taps, %.1f after training, %.1f after blind",
+                 default_error, training_error, blind_error);
+        if (!(training_error < default_error / 4.0))
+            fail("error power did not fall in training");
+        if (!(blind_error < default_error / 2.0))
+            fail("error power did not stay low in blind mode");
+        expect_status("lock after convergence", STATUS_LOCK, 1'b1);
+    endtask
+
+    // SWITCH EVENTS
+    task automatic test_switch();
+        logic [63:0] stored [MAX_WORDS];
+        logic [63:0] copy [MAX_WORDS];
+        logic [31:0] status;
+        logic [31:0] status_before;
+        bit          reached;
+        int          latest;
+
+        cycle_limit = 160000;
+        start_bench();
+        program_standard(1);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_cycles(5000);
+        expect_status("lock on path 0", STATUS_LOCK, 1'b1);
+
+        // snapshot by APB
+        snapshot_now();
+        read_status(status);
+        if (status[16] !== 1'b1 || status[23:20] !== 4'd0)
+            fail($sformatf("after the first snapshot STATUS is %h", status));
+
+        // a second event during the restore, to a path without a set
+        switch_to(0);
+        wait_cycles(6);
+        switch_to(1);
+        wait_cycles(60);
+        read_status(status);
+        if (status[STATUS_PATH] !== 1'b1 || status[STATUS_LOCK] !== 1'b0 || status[STATUS_SWITCH] !== 1'b0)
+            fail($sformatf("after the switch to path 1 STATUS is %h", status));
+
+        // automatic snapshot from lock
+        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
+        wait_for_status("automatic snapshot on path 1", 17, 1, 1, 12000, reached);
+        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
+
+        // second events during restores, both paths stored
+        for (int delay = 1; delay <= 22; delay += 3) begin
+            switch_to(delay % 2);
+            wait_cycles(delay);
+            switch_to((delay + 1) % 2);
+            wait_cycles(40);
+        end
+        switch_to(0);
+        wait_cycles(3);
+        switch_to(0);
+        wait_cycles(40);
+
+        // snapshot requests against switch events, swept across the request edge
+        for (int offset = 0; offset < 30; offset += 2) begin
+            fork
+                apb_write_checked(ADDR_CTRL, 32'(CTRL_SNAPSHOT));
+                begin
+                    wait (psel === 1'b1);
+                    @(posedge pclk);
+                    repeat (offset) @(negedge clk);
+                    note($sformatf("switch_event to path %0d, captured at edge %0d", switch_path, cycle + 1));
+                    switch_event = 1'b1;
+                    @(negedge clk);
+                    switch_event = 1'b0;
+                end
+            join
+            wait_cycles(40);
+        end
+
+        // twelve slots wrap around
+        read_status(status_before);
+        for (int n = 0; n < 13; n++)
+            snapshot_now();
+        read_status(status);
+        latest = (int'(status_before[23:20]) + 13) % SLOTS;
+        if (int'(status[23:20]) != latest)
+            fail($sformatf("latest slot of path 0 is %0d after 13 snapshots, expected %0d", status[23:20], latest));
+
+        // CORE RESET ON PATH 1
+        // The line moves while the core is in reset, so the current path comes from the level alone.
+        // Frame marks stop until the frame settings are written again.
+        marks_on     = 1'b0;
+        switch_path  = 1'b1;
+        channel_path = 1;
+        pulse_core_reset(10);
+        wait_core_out_of_reset();
+        read_status(status);
+        if (status !== 32'h2)
+            fail($sformatf("STATUS after the core reset on path 1 is %h", status));
+        program_standard(2, 1'b0);
+        start_frames(tx_count + 8);
+        wait_cycles(5000);
+        expect_status("lock on path 1", STATUS_LOCK, 1'b1);
+        snapshot_now();
+        read_status(status);
+        if (status[16] !== 1'b0 || status[17] !== 1'b1)
+            fail($sformatf("the snapshot after the reset on path 1 went astray, STATUS %h", status));
+        read_slot(1, 0, stored);
+
+        switch_to(0);
+        wait_cycles(1500);
+        switch_to(1);
+        wait_cycles(words + 10);
+        snapshot_now();
+        read_slot(1, 1, copy);
+        compare_slots("restored set on path 1", stored, copy);
+    endtask
+
+    // RESETS ALONE
+    task automatic check_symbols_around_reset(longint fall_cycle, longint release_cycle);
+        longint first;
+        first = release_cycle + 5;
+        while (cycle < first + 4) begin
+            @(negedge clk);
+            if (cycle >= fall_cycle + 5 && cycle < first + 4 && symbol_valid !== 1'b0)
+                fail("symbol_valid is not 0 while the core is in reset or refilling");
+        end
+        if (symbol_valid !== 1'b1)
+            fail("the pair in the first cycle after the core reset gave no symbol four edges later");
+    endtask
+
+    task automatic random_register_access(output logic error);
+        logic [31:0] data;
+        int          choice;
+        choice = int'(apb_random() % 4);
+        case (choice)
+            0: apb_transfer(1'b0, ADDR_STATUS, '0, data, error);
+            1: apb_transfer(1'b0, ADDR_CM_RADIUS, '0, data, error);
+            2: apb_transfer(1'b1, ADDR_PILOT_AMP, 32'd30 + (apb_random() % 5), data, error);
+            default: apb_transfer(1'b0, ADDR_PILOT_AMP, '0, data, error);
+        endcase
+    endtask
+
+    // Every register once, against the model
+    task automatic read_all_registers();
+        logic [31:0] data;
+        for (int a = 0; a < 9; a++)
+            apb_read(13'(4 * a), data);
+        for (int j = 0; j < 8; j++)
+            apb_read(ADDR_SCHED + 13'(4 * j), data);
+    endtask
+
+    task automatic check_reset_values();
+        logic [31:0] data;
+        apb_read(ADDR_CM_RADIUS, data);
+        if (data !== 32'd13517)
+            fail($sformatf("CM_RADIUS after the core reset is %h", data));
+        apb_read(ADDR_PILOT_FRAME, data);
+        if (data !== 32'h1000_0000)
+            fail($sformatf("PILOT_FRAME after the core reset is %h", data));
+        apb_read(ADDR_SCHED, data);
+        if (data !== 32'h81)
+            fail($sformatf("SCHED0 after the core reset is %h", data));
+        apb_read(ADDR_STATUS, data);
+        // frame marks go on, so the pilots may have aligned already
+        if ((data & ~32'h10) !== {30'd0, switch_path, 1'b0})
+            fail($sformatf("STATUS after the core reset is %h", data));
+    endtask
+
+    task automatic test_resets();
+        logic [31:0] data;
+        logic        error;
+        longint      fall_cycle;
+        longint      release_cycle;
+        longint      release_pcycle;
+        int          accepted;
+
+        cycle_limit = 80000;
+        start_bench();
+        program_standard(1);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_cycles(2000);
+
+        // core reset alone, released at every phase of pclk, with transfers running across it
+        for (int phase = 0; phase < 10; phase++) begin
+            @(negedge pclk);
+            fork
+                begin
+                    // shifts the setup phases against the end of the reset
+                    repeat (phase % 3) @(negedge pclk);
+                    accepted = 0;
+                    for (int n = 0; n < 12; n++) begin
+                        random_register_access(error);
+                        if (error === 1'b0)
+                            accepted++;
+                    end
+                end
+                begin
+                    repeat (20 + phase) @(negedge clk);
+                    fall_cycle = cycle;
+                    note($sformatf("rst_n low for %0d cycles", 4 + phase % 3));
+                    rst_n = 1'b0;
+                    repeat (4 + phase % 3) @(negedge clk);
+                    rst_n = 1'b1;
+                    release_cycle = cycle;
+                    check_symbols_around_reset(fall_cycle, release_cycle);
+                end
+            join
+            if (accepted == 0)
+                fail("no transfer was accepted around the core reset");
+            check_reset_values();
+            if (phase == 0)
+                read_all_registers();
+        end
+
+        // New frame settings wait for a core reset, because the pilots are aligned by now.
+        marks_on = 1'b0;
+        pulse_core_reset(4);
+        wait_core_out_of_reset();
+        program_standard(1, 1'b0);
+        start_frames(tx_count + 8);
+        wait_cycles(1000);
+
+        // APB reset alone, with a transfer cut off and one in the first cycle after
+        for (int phase = 0; phase < 6; phase++) begin
+            apb_write_checked(ADDR_PILOT_AMP, 32'd30 + 32'(phase));
+            apb_begin(phase % 2 == 0, phase % 2 == 0 ? ADDR_LOCK_ERR : ADDR_STATUS, 32'd45000);
+            repeat (phase / 2) @(negedge pclk);
+            note($sformatf("presetn low for %0d pclk cycles", 1 + phase % 3));
+            presetn = 1'b0;
+            apb_abandon();
+            repeat (1 + phase % 3) @(negedge pclk);
+            presetn = 1'b1;
+            release_pcycle = pcycle;
+            // first pclk edge out of reset: presetn was 1 four edges before it
+            while (pcycle < release_pcycle + 4)
+                @(negedge pclk);
+            apb_free_time = $realtime;
+            apb_transfer(1'b1, ADDR_SCHED + 13'h1C, 32'h0123_0040 + 32'(phase), data, error);
+            if (error !== 1'b0)
+                fail("the write in the first cycle after the APB reset failed");
+            apb_read(ADDR_SCHED + 13'h1C, data);
+            if (data !== ((32'h0123_0040 + 32'(phase)) & 32'h0FFF_00F1))
+                fail($sformatf("SCHED7 reads %h after the APB reset", data));
+            apb_read(ADDR_PILOT_AMP, data);
+            if (data !== 32'd30 + 32'(phase))
+                fail($sformatf("PILOT_AMP reads %h, the core lost it in the APB reset", data));
+            wait_cycles(100);
+        end
+        apb_write_checked(ADDR_LOCK_ERR, 32'd45000);
+        wait_cycles(500);
+    endtask
+
+    // DESIGN REVIEW L1
+    bit keep_restoring;
+
+    task automatic test_restore_apb_reset();
+        logic [31:0] data;
+        logic        error;
+        longint      release_pcycle;
+        int          delay;
+        bit          early_stop;
+
+        cycle_limit = 60000;
+        start_bench();
+        program_standard(1);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_cycles(3000);
+        snapshot_now();
+
+        for (int variant = 0; variant < 10; variant++) begin
+            delay      = variant % 5;
+            early_stop = variant >= 5;
+            keep_restoring = 1'b1;
+            fork
+                while (keep_restoring) begin
+                    switch_to(0);
+                    wait_cycles(10);
+                end
+                begin
+                    wait_cycles(25);
+                    // read A of the SRAM being restored
+                    apb_begin(1'b0, snapshot_address(0, 3, variant % 2), '0);
+                    if (early_stop)
+                        keep_restoring = 1'b0;
+                    repeat (delay) @(negedge pclk);
+                    note("presetn low for one pclk cycle");
+                    presetn = 1'b0;
+                    apb_abandon();
+                    @(negedge pclk);
+                    presetn = 1'b1;
+                    release_pcycle = pcycle;
+                    while (pcycle < release_pcycle + 4)
+                        @(negedge pclk);
+
+                    // write B in the first cycle after the reset, and its read-back
+                    apb_free_time = $realtime;
+                    apb_transfer(1'b1, ADDR_PILOT_AMP, 32'd40 + 32'(variant), data, error);
+                    if (error !== 1'b0)
+                        fail("write B after the APB reset ended with pslverr");
+                    apb_read(ADDR_PILOT_AMP, data);
+                    if (data !== 32'd40 + 32'(variant))
+                        fail($sformatf("write B was not performed, PILOT_AMP reads %h", data));
+                    apb_transfer(1'b1, template_address(variant % 2, 200 + variant), 32'hA5A5_0000 + 32'(variant),
+                                 data, error);
+                    apb_read(template_address(variant % 2, 200 + variant), data);
+                    if (data !== 32'hA5A5_0000 + 32'(variant))
+                        fail($sformatf("template write after the APB reset reads back %h", data));
+                    keep_restoring = 1'b0;
+                end
+            join
+            wait_cycles(60);
+        end
+        apb_write_checked(ADDR_PILOT_AMP, 32'd32);
+        wait_cycles(200);
+    endtask
+
+    // DESIGN REVIEW L2
+    task automatic test_reset_during_write();
+        logic [31:0] data;
+        logic        error;
+        int          word;
+        int          errors;
+        int          count;
+        int          lengths [11] = '{2, 3, 4, 5, 6, 7, 8, 10, 12, 15, 20};
+
+        cycle_limit = 200000;
+        start_bench();
+        traffic_enable = 1'b1;
+        wait_cycles(200);
+        apb_wait_limit = 60;
+        errors = 0;
+        count  = 0;
+
+        // Starts go over one pclk period and past the edge at which the core performs the write.
+        foreach (lengths[n])
+            for (int offset = 0; offset < 12; offset++) begin
+                word = (n * 12 + offset) % 32;
+                fork
+                    begin
+                        apb_transfer(1'b1, template_address(offset % 2, word), apb_random(), data, error);
+                        if (error === 1'b1)
+                            errors++;
+                        count++;
+                    end
+                    begin
+                        wait (psel === 1'b1);
+                        repeat (offset) @(negedge clk);
+                        pulse_core_reset(lengths[n]);
+                    end
+                join
+                wait_core_out_of_reset();
+            end
+        $display("%0d template writes met a core reset, %0d ended with pslverr", count, errors);
+
+        apb_wait_limit = 400;
+        for (int w = 0; w < 32; w++)
+            for (int p = 0; p < 2; p++)
+                apb_read(template_address(p, w), data);
+    endtask
+
+    // DESIGN REVIEW L3
+    task automatic test_frame_shift();
+        logic [63:0] stored [MAX_WORDS];
+        logic [63:0] copy [MAX_WORDS];
+        logic [31:0] status;
+        longint      marks;
+
+        cycle_limit = 80000;
+        start_bench();
+        program_frames(1024, 32, 384, 1);
+        write_templates(0, 384 / 8 + 2);
+        program_schedule(0, 1'b1, 2, 200);
+        program_schedule(1, 1'b1, 3, 0);
+        program_lock(1500, 12000, 40000);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_cycles(5000);
+        expect_status("lock on path 0", STATUS_LOCK, 1'b1);
+        snapshot_now();
+        read_slot(0, 0, stored);
+
+        switch_to(1);
+        wait_cycles(3000);
+        apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(32, 384, 3));
+
+        // back to path 0 over a fiber 980 symbols longer, the framer still on the old phase
+        switch_to(0);
+        pilot_origin = pilot_origin + 980;
+        marks = marks_sent;
+        while (marks_sent < marks + 2)
+            @(negedge clk);
+        mark_origin = pilot_origin;
+        wait_cycles(50);
+        read_status(status);
+        if (status[STATUS_ALIGNED] !== 1'b0)
+            fail("the pilots aligned on the old frame phase");
+        snapshot_now();
+        read_slot(0, 1, copy);
+        compare_slots("taps before the new alignment", stored, copy);
+
+        wait_cycles(3500);
+        read_status(status);
+        if (status[STATUS_ALIGNED] !== 1'b1)
+            fail("the pilots did not align on the new frame phase");
+        expect_status("lock after the new alignment", STATUS_LOCK, 1'b1);
+    endtask
+
+    // SRAM AND REGISTER CONTENTION
+    task automatic random_snapshot_read(int path, logic [31:0] status);
+        logic [31:0] data;
+        int          slot;
+        int          word;
+        slot = (int'(path == 0 ? status[23:20] : status[27:24]) + int'(apb_random() % 2)) % SLOTS;
+        word = slot * words + int'(apb_random() % words);
+        apb_read(snapshot_address(path, word, int'(apb_random() % 2)), data);
+    endtask
+
+    task automatic register_round_trip(logic [12:0] address, logic [31:0] value, logic [31:0] mask);
+        logic [31:0] data;
+        apb_write_checked(address, value);
+        apb_read(address, data);
+        if (data !== (value & mask))
+            fail($sformatf("register %h reads %h after writing %h", address, data, value));
+    endtask
+
+    task automatic expect_error(bit write, logic [12:0] address);
+        logic [31:0] data;
+        logic        error;
+        apb_transfer(write, address, 32'hFFFF_FFFF, data, error);
+        if (error !== 1'b1)
+            fail($sformatf("%s of %h did not end with pslverr", write ? "write" : "read", address));
+        if (!write && data !== 32'd0)
+            fail($sformatf("failed read of %h returned %h", address, data));
+    endtask
+
+    task automatic test_contention();
+        logic [31:0] data;
+        logic [31:0] status;
+        int          word;
+        int          choice;
+        longint      stop_cycle;
+
+        cycle_limit = 120000;
+        start_bench();
+        program_frames(256, 8, 240, 1);
+        write_templates(0, 32);
+        program_schedule(0, 1'b1, 3, 0);
+        program_lock(1500, 12000, 40000);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_cycles(1500);
+
+        // template SRAMs against the pilot reader
+        for (int n = 0; n < 60; n++) begin
+            choice = int'(apb_random() % 3);
+            word   = int'(apb_random() % 32);
+            case (choice)
+                0: apb_read(template_address(n % 2, word), data);
+                1: apb_write_checked(template_address(n % 2, 40 + int'(apb_random() % 200)),
+                                     apb_random());
+                default: apb_write_checked(template_address(n % 2, word), template_word(n % 2, word));
+            endcase
+            repeat (apb_random() % 3) @(negedge pclk);
+        end
+
+        // snapshot SRAMs against automatic snapshots and restores, on each path
+        for (int path = 0; path < 2; path++) begin
+            if (path == 1) begin
+                switch_to(1);
+                wait_cycles(2500);
+            end
+            apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
+            stop_cycle = cycle + 4000;
+            while (cycle < stop_cycle) begin
+                read_status(status);
+                for (int n = 0; n < 6; n++)
+                    random_snapshot_read(path, status);
+            end
+            apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
+            wait_cycles(50);
+            for (int n = 0; n < 8; n++) begin
+                read_status(status);
+                fork
+                    begin
+                        wait_cycles(int'(apb_random() % 40));
+                        switch_to(path);
+                    end
+                    for (int k = 0; k < 4; k++)
+                        random_snapshot_read(path, status);
+                join
+            end
+        end
+
+        // register writes during traffic
+        for (int n = 0; n < 2; n++) begin
+            register_round_trip(ADDR_CM_RADIUS, 32'd13517 + (apb_random() % 512) - 256 + 32'hFFFC_0000,
+                                32'h0003_FFFF);
+            register_round_trip(ADDR_PILOT_AMP, 32'd30 + (apb_random() % 5) + 32'hFFFF_FF00, 32'hFF);
+            register_round_trip(ADDR_LOCK_ERR, apb_random(), 32'h001F_FFFF);
+            register_round_trip(ADDR_PWR_MIN, apb_random() % 20000, 32'h0007_FFFF);
+            register_round_trip(ADDR_PWR_MAX, apb_random(), 32'h0007_FFFF);
+            register_round_trip(ADDR_SNAP_INTERVAL, apb_random() % 3 + 32'hFFFF_FF00, 32'hFF);
+            for (int j = 0; j < 8; j++)
+                register_round_trip(ADDR_SCHED + 13'(4 * j),
+                                    (apb_random() & 32'hF0F0_FFFF) | 32'h0000_0050 | 32'(j == 0),
+                                    32'h0FFF_00F1);
+            apb_write_checked(ADDR_CTRL, n % 2 == 0 ? 32'(CTRL_RESTART) : 32'(CTRL_RESTART | CTRL_SNAPSHOT));
+            apb_read(ADDR_CTRL, data);
+            if (data !== 32'd0)
+                fail($sformatf("CTRL reads %h", data));
+            read_status(status);
+            wait_cycles(int'(apb_random() % 300));
+        end
+        program_schedule(0, 1'b1, 3, 0);
+        for (int j = 1; j < 8; j++)
+            program_schedule(j, 1'b0, 9, 0);
+        apb_write_checked(ADDR_CM_RADIUS, 32'd13517);
+        apb_write_checked(ADDR_PILOT_AMP, 32'd32);
+        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
+
+        // addresses that fail
+        expect_error(1'b0, 13'h024);
+        expect_error(1'b1, 13'h03C);
+        expect_error(1'b0, 13'h060);
+        expect_error(1'b1, 13'h07C);
+        expect_error(1'b0, 13'h400);
+        expect_error(1'b1, 13'h7FC);
+        expect_error(1'b1, ADDR_STATUS);
+        expect_error(1'b1, snapshot_address(0, 5, 0));
+        expect_error(1'b1, snapshot_address(1, 200, 1));
+        wait_cycles(500);
+    endtask
+
+    // GAPS, LOCK AND DEAD FIBER
+    task automatic test_gaps();
+        logic [31:0] status;
+        bit          reached;
+        longint      aligned_cycle;
+        longint      entry_cycle;
+
+        cycle_limit = 120000;
+        start_bench();
+        program_standard(1);
+        gap_permille  = 250;
+        marks_in_gaps = 1'b1;
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_for_status("blind entry with gaps", 8, 3, 2, 30000, reached);
+        wait_for_status("lock with gaps", STATUS_LOCK, 1, 1, 6000, reached);
+
+        // lock from the old path, with ALIGN_FRAMES at 0 counting as 1 for the next alignment
+        apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(pilot_offset, pilot_length, 0));
+        switch_to(1);
+        wait_cycles(10);
+        read_status(status);
+        if (status[STATUS_LOCK] !== 1'b0)
+            fail("lock from path 0 survived the switch");
+
+        // no marks for a while: the training entry must not count
+        marks_on = 1'b0;
+        wait_cycles(2000);
+        read_status(status);
+        if (status[10:8] !== 3'd0 || status[STATUS_ALIGNED] !== 1'b0)
+            fail($sformatf("without frame marks STATUS is %h", status));
+        marks_on = 1'b1;
+
+        aligned_cycle = -1;
+        entry_cycle   = -1;
+        while (entry_cycle < 0 && cycle < cycle_limit - 20000) begin
+            read_status(status);
+            if (status[STATUS_ALIGNED] === 1'b1 && aligned_cycle < 0)
+                aligned_cycle = cycle;
+            if (status[10:8] !== 3'd0)
+                entry_cycle = cycle;
+            wait_cycles(50);
+        end
+        // 200 pilot blocks need at least 800 captured symbols after the alignment
+        if (aligned_cycle < 0 || entry_cycle - aligned_cycle < 800)
+            fail($sformatf("training entry 0 ended at cycle %0d, aligned at %0d", entry_cycle, aligned_cycle));
+
+        wait_for_status("blind entry on path 1", 8, 3, 2, 30000, reached);
+        wait_for_status("lock on path 1", STATUS_LOCK, 1, 1, 6000, reached);
+
+        // power above the window
+        apb_write_checked(ADDR_PWR_MAX, 32'd15000);
+        wait_for_status("lock cleared by the power ceiling", STATUS_LOCK, 1, 0, 6000, reached);
+        apb_write_checked(ADDR_PWR_MAX, 32'd40000);
+        wait_for_status("lock back under the power ceiling", STATUS_LOCK, 1, 1, 6000, reached);
+
+        // dead fiber: the blind error vanishes too, only the power window keeps lock off
+        dead_fiber = 1'b1;
+        wait_cycles(2000);
+        for (int n = 0; n < 8; n++) begin
+            read_status(status);
+            if (status[STATUS_LOCK] !== 1'b0)
+                fail("a dead fiber reports lock");
+            wait_cycles(300);
+        end
+        apb_write_checked(ADDR_PWR_MIN, 32'd0);
+        wait_for_status("lock on noise without a power window", STATUS_LOCK, 1, 1, 6000, reached);
+        apb_write_checked(ADDR_PWR_MIN, 32'd12000);
+        wait_for_status("lock cleared by the power window", STATUS_LOCK, 1, 0, 6000, reached);
+        dead_fiber = 1'b0;
+        wait_cycles(500);
+    endtask
+
+    initial begin
+        failures           = 0;
+        mismatches         = 0;
+        symbols_compared   = 0;
+        transfers_compared = 0;
+        cycle_limit        = 400000;
+        seed               = 1;
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        void'($value$plusargs("seed=%d", seed));
+        trace = $test$plusargs("trace");
+        traffic_state = seed_state(seed, 1);
+        taps   = model.TAPS;
+        words  = (4 * taps * 36 + 63) / 64;
+        oldest = -((taps - ((taps - 1) / 2) % 2) / 2);
+        apb_state     = seed_state(seed, 2);
+        $display("%s: seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+
+        case (test_name)
+            "workload":       test_workload();
+            "converge":       test_converge();
+            "switch":         test_switch();
+            "resets":         test_resets();
+            "restore_apb_reset": test_restore_apb_reset();
+            "reset_during_write": test_reset_during_write();
+            "frame_shift":    test_frame_shift();
+            "contention":     test_contention();
+            "gaps":           test_gaps();
+            default: begin
+                fail($sformatf("unknown test %s", test_name));
+            end
+        endcase
+        finish_bench();
+    end
+
+endmodule
