@@ -3,7 +3,7 @@ Interface and behaviour
 
 This is what a user sees at the ports of ``aeq`` and in its registers. It fixes every
 width, rounding and cycle that the reference model and the testbench compare, so the
-block can be verified from this page alone. ``TAPS`` is 7 unless stated otherwise.
+block can be verified from this page alone. ``TAPS`` is 5 unless stated otherwise.
 
 Ports
 -----
@@ -187,7 +187,7 @@ The pipeline moves at every edge. A gap in ``sample_valid`` becomes a gap in
 ``symbol_valid`` five edges later, and while ``symbol_valid`` is 0 the symbol buses hold
 the last symbol. The update latency, from the oldest sample of a selected window on the
 pins to the first cycle in which the filter multiplies with the updated tap, is 11 plus
-the age of that sample in pairs: 14 at TAPS = 7, 15 at TAPS = 9. The testbench sees the
+the age of that sample in pairs: 13 at TAPS = 5, 14 at TAPS = 7, 15 at TAPS = 9. The testbench sees the
 update four edges later at the outputs.
 
 Adaptation
@@ -241,8 +241,9 @@ Schedule
 blocks (0 holds the entry). A block is counted at edge 6 of each selected symbol that
 gives an update, so training entries count only pilot blocks, and the schedule waits
 while the pilots are not aligned. The entry in force for a symbol is the one before its
-own block is counted. When an entry has counted its length, the next one takes over.
-Entry 7 holds once reached.
+own block is counted. When the count of an entry reaches or passes its length, the next
+entry takes over with a count of 0, so a length lowered below the count ends the entry at
+its next block. An entry of length 0 counts nothing. Entry 7 holds once reached.
 
 A restart sets the entry to 0, the block count to 0, the selection counter to 0, clears
 lock and its averages, and clears the snapshot timer. Restarts happen when the core
@@ -266,20 +267,25 @@ of word i / 8 of each polarization's template.
 The pilot reader fetches each template word once per frame, in order, ahead of the
 word's first pilot. For a word written while pilots are due, whether the old or the new
 word is used in that frame is free. Software writes templates while no pilots are due
-(``LENGTH`` at 0, or before alignment).
+(``LENGTH`` at 0, or before alignment). ``OFFSET`` and ``LENGTH`` are compared with u as
+each symbol is captured, so a new value applies to symbols captured after the edge at
+which the write is performed. A change while a frame's pilots are being fetched leaves
+the pilot words of that frame free.
 
 Lock detector
 ~~~~~~~~~~~~~
 
-For every selected symbol that gives an update, at edge 8 the detector adds
+For every selected symbol that gives an update the detector takes the error formed at edge 8 and adds
 E = |e\ :sub:`x`\|\ :sup:`2` + |e\ :sub:`y`\|\ :sup:`2` and
-P = |y\ :sub:`x`\|\ :sup:`2` + |y\ :sub:`y`\|\ :sup:`2` into two sums. After 64 such
-symbols it sets
+P = |y\ :sub:`x`\|\ :sup:`2` + |y\ :sub:`y`\|\ :sup:`2` into two sums. At edge 11 of
+the 64th such symbol it sets
 
    lock = (sum E >> 6 <= ``LOCK_ERR``) and (``PWR_MIN`` <= sum P >> 6 <= ``PWR_MAX``)
 
-and clears the sums. A restart clears lock and the sums, so lock needs a whole window of
-errors taken since then. The power window keeps a dead fiber, whose blind error also
+and clears the sums. A restart at edge k clears lock and the sums after edge k, and no
+symbol whose error was formed at edge k or earlier enters them, so lock needs a whole
+window of errors taken since then. Symbols whose updates a switch drops do not enter the
+sums either. The power window keeps a dead fiber, whose blind error also
 vanishes, from reporting lock.
 
 Switch events and restores
@@ -308,7 +314,7 @@ and none later. At E0' + 2 a centre-spike load takes precedence over such a word
 stay valid throughout, and symbols computed during a restore use the taps as they stand.
 
 A slot holds the tap vector V of 4 x TAPS x 36 bits in W = ceil(4 x TAPS x 36 / 64)
-64-bit words (16 at TAPS = 7, 21 at TAPS = 9). V lists FIRs ``xx``, ``xy``, ``yx``,
+64-bit words (12 at TAPS = 5, 16 at TAPS = 7, 21 at TAPS = 9). V lists FIRs ``xx``, ``xy``, ``yx``,
 ``yy``, within each tap 0 to TAPS-1, within each tap the real then the imaginary part,
 each 18 bits with its least significant bit first. Bit b of V is bit b mod 64 of word b /
 64, and unused high bits of the last word are 0. Slot *j* starts at word j x W.
@@ -459,7 +465,8 @@ Core reset alone (``rst_n``)
    stay), the registers take their reset values, the pilot alignment is cleared, the
    delay line is cleared, ``symbol_valid`` is 0 and samples are ignored. The first pair
    captured is the one at the first edge E such that ``rst_n`` was 1 at edge E - 4. At
-   that edge the current path is loaded from ``switch_path`` and the schedule restarts.
+   that edge the current path is loaded from ``switch_path`` and the schedule restarts,
+   so, as after a switch, only symbols captured after E are selected.
    While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1 and no
    effect. A transfer whose request was raised before the core reset and is still
    unanswered when it ends gets ``pslverr`` = 1 and is not performed again. A write that

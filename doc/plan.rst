@@ -17,9 +17,10 @@ power and the budgets behind them. The behaviour at the ports is in
 Size
 ----
 
-``TAPS`` (taps per FIR) is 7. The requirements accept 5 to 9 once trial synthesis gives
-the area, with the throughput unchanged. The cell counts that set it are in the run
-records.
+``TAPS`` (taps per FIR) is 5. The requirements accept 5 to 9 and ask for the size
+nearest 50,000 placed cells. The trial placements (run R1) gave 47,297 cells at 5 taps,
+62,505 at 7 and 77,225 at 9, so each tap costs about 7,400 cells, mostly in the gradient
+engine. The throughput is one dual-polarization symbol per cycle at every size.
 
 Data flow and pipeline
 ----------------------
@@ -83,8 +84,8 @@ pins and the two error units.
      - accumulate and saturate
 
 The filter latency is 5 (limit 8). The update latency, from the oldest sample of a
-selected window to the first cycle in which the filter uses the updated tap, is 14 at 7
-taps and 15 at 9 (limit 16). The update loop has one spare edge, so long paths are cut by
+selected window to the first cycle in which the filter uses the updated tap, is 13 at 5
+taps (14 at 7 and 15 at 9, limit 16). The update loop has one spare edge, so long paths are cut by
 moving logic between stages, never by adding stages. The multipliers follow the carry-save
 reduction and Booth recoding of the thesis on binary, logarithmic and BCD multiplier
 architectures (sections 2.4 and 2.6): the sample is recoded radix 4 into three digits, and

@@ -209,10 +209,10 @@ module aeq_filter #(
             assign saturated = overflow ? {rounded[15], {8{~rounded[15]}}} : rounded[8:0];
 
             always_ff @(posedge clk) begin
-                if (output_load[4*out+2*part]) begin
+                if (output_load[4*out+2*part] && !reset_leaf) begin
                     symbol[out][part][4:0] <= saturated[4:0];
                 end
-                if (output_load[4*out+2*part+1]) begin
+                if (output_load[4*out+2*part+1] && !reset_leaf) begin
                     symbol[out][part][8:5] <= saturated[8:5];
                 end
             end

@@ -79,10 +79,10 @@ module aeq_schedule (
             entry <= 3'd0;
             block_count <= 12'd0;
         end else if (block_counted) begin
-            if (block_next == entry_length && entry != 3'd7) begin
+            if (block_next >= entry_length && entry != 3'd7) begin
                 entry <= entry + 3'd1;
                 block_count <= 12'd0;
-            end else if (block_next != entry_length) begin
+            end else if (block_next < entry_length) begin
                 block_count <= block_next;
             end
         end
