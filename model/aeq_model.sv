@@ -784,7 +784,6 @@ module aeq_model #(
     bit        request_sync_first  = 1'b0;
     bit        request_sync_second = 1'b0;
     bit        core_ack            = 1'b0;
-    bit        core_waiting        = 1'b0;   // copied access waiting for its SRAM
     bit        core_after_reset    = 1'b1;
     longint    core_result_transfer = -1;
     bit [31:0] core_result_data     = '0;
@@ -900,7 +899,6 @@ module aeq_model #(
             if (performed_transfer == transfer_number && completed_transfer != transfer_number)
                 reset_met_transfer = transfer_number;
             core_ack         = 1'b0;
-            core_waiting     = 1'b0;
             core_after_reset = 1'b1;
             return;
         end
@@ -919,22 +917,19 @@ module aeq_model #(
             return;
         end
 
+        // a falling request also drops an access still waiting for its SRAM
         if (!request_seen) begin
-            core_ack     = 1'b0;
-            core_waiting = 1'b0;
+            core_ack = 1'b0;
             return;
         end
 
         if (core_ack)
             return;
         target = memory_target(held_address);
-        if (target >= 2 && memory_busy[target - 2]) begin
-            core_waiting = 1'b1;
+        if (target >= 2 && memory_busy[target - 2])
             return;
-        end
         perform_access(status_before);
-        core_waiting = 1'b0;
-        core_ack     = 1'b1;
+        core_ack = 1'b1;
     endtask
 
     always @(posedge clk) begin
