@@ -1,5 +1,5 @@
 module aeq_model #(
-    parameter TAPS = 7
+    parameter TAPS = 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -42,8 +42,7 @@ module aeq_model #(
     localparam int WORDS       = (VECTOR_BITS + 63) / 64;
     localparam int DEPTH       = TAPS + 1;
     localparam int LOG_SIZE    = 4096;
-    localparam int FLIGHT      = 8;
-    localparam int LOADS       = 64;
+    localparam int FLIGHT      = 6;
 
     // TESTBENCH CONTROLS
     bit      suppress_enable  = 1'b0;
@@ -178,6 +177,9 @@ module aeq_model #(
     longint   flight_window      [FLIGHT][2][2][TAPS];
     longint   flight_symbol      [FLIGHT][4];
     longint   flight_error       [FLIGHT][4];
+    bit       flight_lock        [FLIGHT];   // error taken by the lock detector at edge 8
+    longint   flight_error_power [FLIGHT];
+    longint   flight_symbol_power[FLIGHT];
 
     // registers
     bit [31:0] reg_cm_radius;
@@ -226,12 +228,12 @@ module aeq_model #(
     bit       switch_captured_path;
     bit       sequence_running;
     longint   sequence_end;
-    bit       load_active  [LOADS];
-    longint   load_edge    [LOADS];
-    bit       load_default [LOADS];
-    bit       load_path    [LOADS];
-    int       load_index   [LOADS];
-    bit [63:0] load_data   [LOADS];
+    longint   default_edge;                  // centre-spike load due, -1 for none
+    bit       restore_active [2];            // the older restore first
+    bit       restore_path   [2];
+    int       restore_base   [2];            // first SRAM word of the slot
+    longint   restore_first  [2];            // edge at which word 0 reaches the taps
+    longint   restore_until  [2];            // last edge at which a word may reach the taps
 
     bit       memory_busy [2];
 
@@ -357,6 +359,8 @@ module aeq_model #(
         lock_sum_power  = 0;
         lock_count      = 0;
         snapshot_timer  = 0;
+        for (int slot = 0; slot < FLIGHT; slot++)
+            flight_lock[slot] = 1'b0;
     endtask
 
     // STATUS
@@ -394,8 +398,9 @@ module aeq_model #(
             pipe_valid[stage] = 1'b0;
         for (int slot = 0; slot < FLIGHT; slot++)
             flight_active[slot] = 1'b0;
-        for (int entry = 0; entry < LOADS; entry++)
-            load_active[entry] = 1'b0;
+        default_edge      = -1;
+        restore_active[0] = 1'b0;
+        restore_active[1] = 1'b0;
 
         reg_cm_radius     = 32'd13517;
         reg_pilot_amp     = 32'd32;
@@ -428,20 +433,6 @@ module aeq_model #(
     endtask
 
     // SWITCH SEQUENCE
-    task automatic add_load(longint at_edge, bit is_default, bit path, int index, bit [63:0] data);
-        for (int entry = 0; entry < LOADS; entry++)
-            if (!load_active[entry]) begin
-                load_active[entry]  = 1'b1;
-                load_edge[entry]    = at_edge;
-                load_default[entry] = is_default;
-                load_path[entry]    = path;
-                load_index[entry]   = index;
-                load_data[entry]    = data;
-                return;
-            end
-        $error("aeq_model: tap load queue full");
-    endtask
-
     task automatic abort_snapshot();
         longint word;
         if (!snapshot_running)
@@ -456,8 +447,6 @@ module aeq_model #(
     endtask
 
     task automatic start_sequence();
-        int slot;
-        int address;
         current_path = switch_captured_path;
         abort_snapshot();
         mark_count = 0;
@@ -466,49 +455,62 @@ module aeq_model #(
         for (int flight = 0; flight < FLIGHT; flight++)
             flight_active[flight] = 1'b0;
 
-        // Loads of an earlier sequence stay due up to the second edge after the event.
-        for (int entry = 0; entry < LOADS; entry++)
-            if (load_active[entry] && load_edge[entry] > edge_number + 1)
-                load_active[entry] = 1'b0;
+        // Words of the earlier restore stay due up to the second edge after the event.
+        restore_active[0] = restore_active[1];
+        restore_path[0]   = restore_path[1];
+        restore_base[0]   = restore_base[1];
+        restore_first[0]  = restore_first[1];
+        restore_until[0]  = restore_until[1] < edge_number + 1 ? restore_until[1] : edge_number + 1;
 
         if (path_valid[current_path]) begin
-            slot = latest_slot[current_path];
-            for (int word = 0; word < WORDS; word++) begin
-                address = slot * WORDS + word;
-                add_load(edge_number + 4 + longint'(word), 1'b0, current_path, word,
-                         snapshot_word[current_path][address]);
-            end
-            sequence_end = edge_number + 3 + longint'(WORDS);
+            restore_active[1] = 1'b1;
+            restore_path[1]   = current_path;
+            restore_base[1]   = latest_slot[current_path] * WORDS;
+            restore_first[1]  = edge_number + 4;
+            restore_until[1]  = edge_number + 3 + longint'(WORDS);
+            default_edge      = -1;
+            sequence_end      = edge_number + 3 + longint'(WORDS);
         end else begin
-            add_load(edge_number + 1, 1'b1, current_path, 0, '0);
-            sequence_end = edge_number + 1;
+            restore_active[1] = 1'b0;
+            default_edge      = edge_number + 1;
+            sequence_end      = edge_number + 1;
         end
         sequence_running = 1'b1;
     endtask
 
-    task automatic apply_loads();
+    // A centre-spike load takes precedence over a restore word at the same edge.
+    task automatic load_taps();
         bit [WORDS*64-1:0] vector;
-        bit                centre_spike;
-        centre_spike = 1'b0;
-        for (int entry = 0; entry < LOADS; entry++) begin
-            if (!load_active[entry])
+        longint            word;
+        int                address;
+        for (int older = 0; older < 2; older++) begin
+            if (!restore_active[older])
                 continue;
-            // restore reads take the SRAM three edges before the word reaches the taps
-            if (!load_default[entry] && load_edge[entry] == edge_number + 3)
-                memory_busy[load_path[entry]] = 1'b1;
-            if (load_edge[entry] != edge_number)
-                continue;
-            if (load_default[entry]) begin
-                centre_spike = 1'b1;
-            end else begin
-                vector = pack_taps();
-                vector[64 * load_index[entry] +: 64] = load_data[entry];
+            word = edge_number - restore_first[older];
+            if (word >= 0 && word < longint'(WORDS) && edge_number <= restore_until[older]) begin
+                address = restore_base[older] + int'(word);
+                vector  = pack_taps();
+                vector[64 * int'(word) +: 64] = snapshot_word[restore_path[older]][address];
                 unpack_taps(vector);
             end
-            load_active[entry] = 1'b0;
+            if (edge_number >= restore_until[older])
+                restore_active[older] = 1'b0;
         end
-        if (centre_spike)
+        if (default_edge == edge_number) begin
             load_centre_spike();
+            default_edge = -1;
+        end
+    endtask
+
+    // Restore reads take the SRAM three edges before their word reaches the taps.
+    task automatic restore_reads();
+        longint word;
+        for (int older = 0; older < 2; older++) begin
+            word = edge_number + 3 - restore_first[older];
+            if (restore_active[older] && word >= 0 && word < longint'(WORDS)
+                && edge_number + 3 <= restore_until[older])
+                memory_busy[restore_path[older]] = 1'b1;
+        end
     endtask
 
     // SNAPSHOT
@@ -543,70 +545,95 @@ module aeq_model #(
     endtask
 
     // SELECTED SYMBOLS
-    task automatic flight_steps();
+    // Each edge meets at most one selected symbol at its edge 6, one at its edge 8 and one at its edge 11.
+    function automatic int flight_at(longint age);
+        for (int slot = 0; slot < FLIGHT; slot++)
+            if (flight_active[slot] && edge_number == flight_edge[slot] + age)
+                return slot;
+        return -1;
+    endfunction
+
+    // edge 6: update decision, error and block count
+    task automatic decide_update(int slot);
         int     entry;
         bit     training;
         bit     update;
         longint length;
-        longint error_power;
-        longint symbol_power;
-        for (int slot = 0; slot < FLIGHT; slot++) begin
-            if (!flight_active[slot])
-                continue;
-
-            // edge 6: update decision, error and block count
-            if (edge_number == flight_edge[slot] + 5) begin
-                entry    = schedule_entry;
-                training = entry == 0 || reg_sched[entry][0];
-                update   = !training || flight_pilot[slot];
-                log_update[log_slot(flight_index[slot])] = update;
-                if (!update) begin
-                    flight_active[slot] = 1'b0;
-                    continue;
-                end
-                flight_step[slot] = int'(reg_sched[entry][7:4]);
-                compute_error(slot, training);
-                schedule_blocks++;
-                length = longint'(reg_sched[entry][27:16]);
-                if (entry < 7 && length != 0 && schedule_blocks >= length) begin
-                    schedule_entry  = entry + 1;
-                    schedule_blocks = 0;
-                end
-            end
-
-            // edge 8: lock detector
-            if (edge_number == flight_edge[slot] + 7) begin
-                error_power  = 0;
-                symbol_power = 0;
-                for (int component = 0; component < 4; component++) begin
-                    error_power  += flight_error[slot][component] * flight_error[slot][component];
-                    symbol_power += flight_symbol[slot][component] * flight_symbol[slot][component];
-                end
-                lock_sum_error += error_power;
-                lock_sum_power += symbol_power;
-                lock_count++;
-                if (lock_count == 64) begin
-                    lock = (lock_sum_error >>> 6) <= longint'(reg_lock_err[20:0])
-                        && (lock_sum_power >>> 6) >= longint'(reg_pwr_min[18:0])
-                        && (lock_sum_power >>> 6) <= longint'(reg_pwr_max[18:0]);
-                    lock_sum_error = 0;
-                    lock_sum_power = 0;
-                    lock_count     = 0;
-                end
-            end
+        entry    = schedule_entry;
+        training = entry == 0 || reg_sched[entry][0];
+        update   = !training || flight_pilot[slot];
+        log_update[log_slot(flight_index[slot])] = update;
+        if (!update) begin
+            flight_active[slot] = 1'b0;
+            return;
+        end
+        flight_step[slot] = int'(reg_sched[entry][7:4]);
+        compute_error(slot, training);
+        length = longint'(reg_sched[entry][27:16]);
+        if (length != 0)
+            schedule_blocks++;
+        if (entry < 7 && length != 0 && schedule_blocks >= length) begin
+            schedule_entry  = entry + 1;
+            schedule_blocks = 0;
         end
     endtask
 
-    task automatic apply_due_updates(bit frozen);
-        for (int slot = 0; slot < FLIGHT; slot++) begin
-            if (!flight_active[slot] || edge_number != flight_edge[slot] + 10)
-                continue;
-            if (!frozen && !(suppress_enable && flight_index[slot] == suppress_capture)) begin
-                apply_update(slot);
-                log_applied[log_slot(flight_index[slot])] = 1'b1;
-            end
-            flight_active[slot] = 1'b0;
+    // edge 8: the lock detector takes the error
+    task automatic take_error(int slot);
+        longint error_power;
+        longint symbol_power;
+        error_power  = 0;
+        symbol_power = 0;
+        for (int component = 0; component < 4; component++) begin
+            error_power  += flight_error[slot][component] * flight_error[slot][component];
+            symbol_power += flight_symbol[slot][component] * flight_symbol[slot][component];
         end
+        flight_lock[slot]         = 1'b1;
+        flight_error_power[slot]  = error_power;
+        flight_symbol_power[slot] = symbol_power;
+    endtask
+
+    task automatic flight_steps();
+        int slot;
+        slot = flight_at(5);
+        if (slot >= 0)
+            decide_update(slot);
+        slot = flight_at(7);
+        if (slot >= 0)
+            take_error(slot);
+    endtask
+
+    // LOCK DETECTOR
+    // The sums take a symbol at its edge 11, and lock moves at edge 11 of the 64th.
+    task automatic lock_step(int slot);
+        if (!flight_lock[slot])
+            return;
+        flight_lock[slot] = 1'b0;
+        lock_sum_error += flight_error_power[slot];
+        lock_sum_power += flight_symbol_power[slot];
+        lock_count++;
+        if (lock_count == 64) begin
+            lock = (lock_sum_error >>> 6) <= longint'(reg_lock_err[20:0])
+                && (lock_sum_power >>> 6) >= longint'(reg_pwr_min[18:0])
+                && (lock_sum_power >>> 6) <= longint'(reg_pwr_max[18:0]);
+            lock_sum_error = 0;
+            lock_sum_power = 0;
+            lock_count     = 0;
+        end
+    endtask
+
+    // edge 11: lock sums and the tap update
+    task automatic apply_due_updates(bit frozen);
+        int slot;
+        slot = flight_at(10);
+        if (slot < 0)
+            return;
+        lock_step(slot);
+        if (!frozen && !(suppress_enable && flight_index[slot] == suppress_capture)) begin
+            apply_update(slot);
+            log_applied[log_slot(flight_index[slot])] = 1'b1;
+        end
+        flight_active[slot] = 1'b0;
     endtask
 
     // CAPTURE
@@ -685,6 +712,7 @@ module aeq_model #(
                 $error("aeq_model: too many selected symbols in flight");
             end else begin
                 flight_active[slot]      = 1'b1;
+                flight_lock[slot]        = 1'b0;
                 flight_index[slot]       = index;
                 flight_edge[slot]        = edge_number;
                 flight_pilot[slot]       = pilot;
@@ -733,11 +761,12 @@ module aeq_model #(
         if (leaving_reset)
             current_path = switch_path;
 
-        // tap updates, then the switch sequence drops what is left in flight
+        // tap updates and loads, then the switch sequence drops what is left in flight
         apply_due_updates(snapshot_was_running || sequence_was_running);
+        load_taps();
         if (starting)
             start_sequence();
-        apply_loads();
+        restore_reads();
         flight_steps();
         snapshot_step(lock_before);
 
@@ -771,8 +800,9 @@ module aeq_model #(
             end
         end
 
+        // The pair captured at the first edge out of reset is not selected, as at a restart.
         if (sample_valid)
-            capture(restarted);
+            capture(restarted || leaving_reset);
         else if (frame_start)
             mark_pending = 1'b1;
 
@@ -898,6 +928,11 @@ module aeq_model #(
         if (in_reset) begin
             if (performed_transfer == transfer_number && completed_transfer != transfer_number)
                 reset_met_transfer = transfer_number;
+
+            // A template write that meets the reset may or may not reach its SRAM.
+            target = memory_target(held_address);
+            if (held_write && target >= 0 && target < 2 && completed_transfer != transfer_number)
+                template_known[target][int'(held_address[9:2])] = 1'b0;
             core_ack         = 1'b0;
             core_after_reset = 1'b1;
             return;

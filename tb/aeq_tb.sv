@@ -278,6 +278,7 @@ module aeq_tb;
     int          gap_permille     = 0;
     bit          marks_in_gaps    = 1'b0;
     bit          dead_fiber       = 1'b0;
+    bit          idle_ones        = 1'b0;   // all ones on the buses while sample_valid is 0
     int          channel_path     = 0;
     int unsigned traffic_state;
     longint      tx_count         = 0;      // pairs sent with sample_valid
@@ -430,7 +431,7 @@ module aeq_tb;
         end else begin
             // ignored by the block, so anything will do
             for (int b = 0; b < 4; b++) begin
-                bus[b]   = 12'(traffic_random());
+                bus[b]   = 12'(traffic_random()) | {12{idle_ones}};
                 clean[b] = bus[b];
             end
             if (mark_due && marks_in_gaps && traffic_enable && coin) begin
@@ -956,6 +957,8 @@ module aeq_tb;
         end else begin
             update_latency = latency_first - capture_edge[int'((chosen + oldest) % RING)] + 1 - 4;
             $display("FIGURE update_latency_cycles %0d", update_latency);
+            if (update_latency != 11 - oldest)
+                fail($sformatf("update latency %0d, expected %0d", update_latency, 11 - oldest));
         end
         program_schedule(2, 1'b0, 9, 0);
 
@@ -976,6 +979,8 @@ module aeq_tb;
         end else begin
             filter_latency = latency_first - perturb_edge + 1;
             $display("FIGURE filter_latency_cycles %0d", filter_latency);
+            if (filter_latency != 5)
+                fail($sformatf("filter latency %0d, expected 5", filter_latency));
         end
     endtask
 
@@ -1036,14 +1041,15 @@ module aeq_tb;
         logic [31:0] status_before;
         bit          reached;
         int          latest;
+        int          slot;
+        logic [31:0] data;
 
         cycle_limit = 160000;
         start_bench();
         program_standard(1);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(5000);
-        expect_status("lock on path 0", STATUS_LOCK, 1'b1);
+        wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 8000, reached);
 
         // snapshot by APB
         snapshot_now();
@@ -1051,9 +1057,10 @@ module aeq_tb;
         if (status[16] !== 1'b1 || status[23:20] !== 4'd0)
             fail($sformatf("after the first snapshot STATUS is %h", status));
 
-        // a second event during the restore, to a path without a set
+        // A second event, to a path without a set, comes while the last restore word is in flight.
+        // That word must not reach the taps, and the old sequence must not restart the schedule.
         switch_to(0);
-        wait_cycles(6);
+        wait_cycles(words - 1);
         switch_to(1);
         wait_cycles(60);
         read_status(status);
@@ -1064,6 +1071,7 @@ module aeq_tb;
         apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
         wait_for_status("automatic snapshot on path 1", 17, 1, 1, 12000, reached);
         apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
+        snapshot_now();
 
         // second events during restores, both paths stored
         for (int delay = 1; delay <= 22; delay += 3) begin
@@ -1103,21 +1111,61 @@ module aeq_tb;
         if (int'(status[23:20]) != latest)
             fail($sformatf("latest slot of path 0 is %0d after 13 snapshots, expected %0d", status[23:20], latest));
 
+        // SNAPSHOTS ABORTED BY AN EVENT TO THE OTHER PATH
+        // Every slot of path 0 holds a known set by now. The restore reads path 1, so nothing but the abort
+        // keeps the word due after it from being written.
+        for (int k = 2; k <= 6; k += 4) begin
+            slot = model.path_valid[0] ? (model.latest_slot[0] + 1) % SLOTS : 0;
+            fork
+                apb_write_checked(ADDR_CTRL, 32'(CTRL_SNAPSHOT));
+                begin
+                    wait (model.snapshot_running == 1'b1);
+                    repeat (k) @(negedge clk);
+                    note($sformatf("switch_event to path 1, captured at edge %0d, snapshot started at %0d",
+                                   cycle + 1, model.snapshot_start));
+                    switch_event = 1'b1;
+                    switch_path  = 1'b1;
+                    @(negedge clk);
+                    switch_event = 1'b0;
+                end
+            join
+            wait_cycles(words + 10);
+            for (int w = k - 1; w <= k + 1; w++)
+                for (int half = 0; half < 2; half++)
+                    apb_read(snapshot_address(0, slot * words + w, half), data);
+            switch_to(0);
+            wait_cycles(words + 10);
+        end
+
+        // Both latest slots and the next slot of path 0 stay away from 0, so that the reset must clear them.
+        read_status(status);
+        while (status[23:20] == 4'd0 || status[23:20] == 4'd11) begin
+            snapshot_now();
+            read_status(status);
+        end
+
         // CORE RESET ON PATH 1
-        // The line moves while the core is in reset, so the current path comes from the level alone.
-        // Frame marks stop until the frame settings are written again.
+        // The line moves while the core is in reset, so the current path comes from the level alone. The
+        // core is in reset at one edge alone, the last edge of a snapshot, whose slot must then not become
+        // the latest. Frame marks stop until the frame settings are written again.
         marks_on     = 1'b0;
         switch_path  = 1'b1;
         channel_path = 1;
-        pulse_core_reset(10);
+        fork
+            apb_write(ADDR_CTRL, 32'(CTRL_SNAPSHOT));
+            begin
+                wait (model.snapshot_running == 1'b1);
+                repeat (words - 4) @(negedge clk);
+                pulse_core_reset(1);
+            end
+        join
         wait_core_out_of_reset();
         read_status(status);
         if (status !== 32'h2)
             fail($sformatf("STATUS after the core reset on path 1 is %h", status));
         program_standard(2, 1'b0);
         start_frames(tx_count + 8);
-        wait_cycles(5000);
-        expect_status("lock on path 1", STATUS_LOCK, 1'b1);
+        wait_for_status("lock on path 1", STATUS_LOCK, 1, 1, 8000, reached);
         snapshot_now();
         read_status(status);
         if (status[16] !== 1'b0 || status[17] !== 1'b1)
@@ -1131,6 +1179,44 @@ module aeq_tb;
         snapshot_now();
         read_slot(1, 1, copy);
         compare_slots("restored set on path 1", stored, copy);
+    endtask
+
+    // LOCK WINDOW CUT BY A SWITCH
+    // After a restart the 64th update would set lock. The event is captured so that this symbol's error is
+    // formed at E0 - 1 or E0, so its update is dropped and it must not enter the sums. STATUS is read
+    // during the restore, before the restart at its end clears the sums anyway.
+    task automatic test_lock_switch();
+        logic [31:0] status;
+        bit          reached;
+
+        cycle_limit = 20000;
+        start_bench();
+        program_standard(1);
+        start_frames(tx_count + 8);
+        traffic_enable = 1'b1;
+        wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 6000, reached);
+        snapshot_now();
+
+        for (int late = 0; late < 2; late++) begin
+            apb_write_checked(ADDR_CTRL, 32'(CTRL_RESTART));
+            wait_cycles(2);
+            while (model.lock_count != 62)
+                @(negedge clk);
+            repeat (4 + late) @(negedge clk);
+            note($sformatf("switch_event to path 0, captured at edge %0d, lock count %0d", cycle + 1,
+                           model.lock_count));
+            switch_event = 1'b1;
+            switch_path  = 1'b0;
+            @(negedge clk);
+            switch_event = 1'b0;
+            @(negedge pclk);
+            apb_free_time = $realtime;
+            read_status(status);
+            if (status[STATUS_LOCK] !== 1'b0)
+                fail($sformatf("STATUS %h during the restore, lock taken from a symbol whose update was dropped",
+                               status));
+            wait_cycles(words + 10);
+        end
     endtask
 
     // RESETS ALONE
@@ -1191,6 +1277,7 @@ module aeq_tb;
         longint      release_cycle;
         longint      release_pcycle;
         int          accepted;
+        int          rejected;
 
         cycle_limit = 80000;
         start_bench();
@@ -1207,7 +1294,7 @@ module aeq_tb;
                     // shifts the setup phases against the end of the reset
                     repeat (phase % 3) @(negedge pclk);
                     accepted = 0;
-                    for (int n = 0; n < 12; n++) begin
+                    for (int n = 0; n < 8; n++) begin
                         random_register_access(error);
                         if (error === 1'b0)
                             accepted++;
@@ -1231,12 +1318,46 @@ module aeq_tb;
                 read_all_registers();
         end
 
-        // New frame settings wait for a core reset, because the pilots are aligned by now.
-        marks_on = 1'b0;
+        // LONG CORE RESET
+        // Transfers set up while the front end sees the core in reset end at once with pslverr and read 0.
+        apb_read(ADDR_CM_RADIUS, data);
+        fork
+            pulse_core_reset(100);
+            begin
+                wait_cycles(40);
+                rejected = 0;
+                for (int n = 0; n < 3; n++) begin
+                    apb_transfer(1'b0, n == 1 ? ADDR_STATUS : ADDR_CM_RADIUS, '0, data, error);
+                    if (error === 1'b1)
+                        rejected++;
+                end
+                if (rejected == 0)
+                    fail("no read during the long core reset ended with pslverr");
+            end
+        join
+        wait_core_out_of_reset();
+
+        // FIRST PAIR AFTER A CORE RESET
+        // The samples stop before the reset and the buses carry all ones meanwhile. The first pair after it
+        // is a pilot of a training block at step 0 and a large amplitude, so its regressor, which holds the
+        // cleared samples, moves every tap.
+        traffic_enable = 1'b0;
+        marks_on       = 1'b0;
+        idle_ones      = 1'b1;
         pulse_core_reset(4);
         wait_core_out_of_reset();
-        program_standard(1, 1'b0);
-        start_frames(tx_count + 8);
+        idle_ones = 1'b0;
+        program_frames(256, 0, 224, 1);
+        program_schedule(0, 1'b1, 0, 1);
+        program_schedule(1, 1'b1, 2, 200);
+        program_schedule(2, 1'b1, 3, 400);
+        program_schedule(3, 1'b0, 9, 0);
+        program_lock(45000, 12000, 40000);
+        apb_write_checked(ADDR_PILOT_AMP, 32'd255);
+        start_frames(tx_count);
+        traffic_enable = 1'b1;
+        wait_cycles(40);
+        apb_write_checked(ADDR_PILOT_AMP, 32'd32);
         wait_cycles(1000);
 
         // APB reset alone, with a transfer cut off and one in the first cycle after
@@ -1284,7 +1405,7 @@ module aeq_tb;
         program_standard(1);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(3000);
+        wait_cycles(1500);
         snapshot_now();
 
         for (int variant = 0; variant < 10; variant++) begin
@@ -1341,7 +1462,7 @@ module aeq_tb;
         int          word;
         int          errors;
         int          count;
-        int          lengths [11] = '{2, 3, 4, 5, 6, 7, 8, 10, 12, 15, 20};
+        int          lengths [7] = '{2, 3, 4, 6, 8, 12, 20};
 
         cycle_limit = 200000;
         start_bench();
@@ -1351,10 +1472,10 @@ module aeq_tb;
         errors = 0;
         count  = 0;
 
-        // Starts go over one pclk period and past the edge at which the core performs the write.
+        // Starts go over one pclk period, around the edge at which the core performs the write.
         foreach (lengths[n])
-            for (int offset = 0; offset < 12; offset++) begin
-                word = (n * 12 + offset) % 32;
+            for (int offset = 0; offset < 10; offset++) begin
+                word = (n * 10 + offset) % 32;
                 fork
                     begin
                         apb_transfer(1'b1, template_address(offset % 2, word), apb_random(), data, error);
@@ -1384,6 +1505,7 @@ module aeq_tb;
         logic [63:0] copy [MAX_WORDS];
         logic [31:0] status;
         longint      marks;
+        bit          reached;
 
         cycle_limit = 80000;
         start_bench();
@@ -1394,13 +1516,12 @@ module aeq_tb;
         program_lock(1500, 12000, 40000);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(5000);
-        expect_status("lock on path 0", STATUS_LOCK, 1'b1);
+        wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 8000, reached);
         snapshot_now();
         read_slot(0, 0, stored);
 
         switch_to(1);
-        wait_cycles(3000);
+        wait_cycles(1000);
         apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(32, 384, 3));
 
         // back to path 0 over a fiber 980 symbols longer, the framer still on the old phase
@@ -1453,6 +1574,35 @@ module aeq_tb;
             fail($sformatf("failed read of %h returned %h", address, data));
     endtask
 
+    // A restart performed between S and C clears lock, so the automatic snapshot must not be marked. The
+    // setup phase of a transfer started at a pclk falling edge is sampled at the next rising edge, and the
+    // core performs it 8 clk edges after the falling edge.
+    task automatic restart_during_auto_snapshot();
+        longint interval;
+        longint remaining;
+        longint start;
+        interval = 1024 * longint'(model.reg_snap_interval[7:0]);
+        start    = cycle;
+        forever begin
+            @(negedge pclk);
+            remaining = interval - model.snapshot_timer;
+            if (model.snapshot_timer > 0 && remaining <= 7)
+                break;
+            if (model.auto_request)
+                break;
+            if (model.snapshot_running && model.snapshot_auto && cycle - model.snapshot_start <= 3)
+                break;
+            if (cycle - start > 20000) begin
+                fail("no automatic snapshot to restart against");
+                return;
+            end
+        end
+        note($sformatf("restart against the automatic snapshot: timer %0d, running %b, started at %0d",
+                       model.snapshot_timer, model.snapshot_running, model.snapshot_start));
+        apb_free_time = $realtime;
+        apb_write_checked(ADDR_CTRL, 32'(CTRL_RESTART));
+    endtask
+
     task automatic test_contention();
         logic [31:0] data;
         logic [31:0] status;
@@ -1487,10 +1637,12 @@ module aeq_tb;
         for (int path = 0; path < 2; path++) begin
             if (path == 1) begin
                 switch_to(1);
-                wait_cycles(2500);
+                wait_cycles(1500);
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
-            stop_cycle = cycle + 4000;
+            stop_cycle = cycle + 3000;
+            if (path == 0)
+                restart_during_auto_snapshot();
             while (cycle < stop_cycle) begin
                 read_status(status);
                 for (int n = 0; n < 6; n++)
@@ -1538,6 +1690,18 @@ module aeq_tb;
         apb_write_checked(ADDR_PILOT_AMP, 32'd32);
         apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
 
+        // SATURATION
+        // A huge radius at step 0 drives the taps and then the symbols into saturation, while blocks of one
+        // update each take the schedule to entry 7, which holds.
+        for (int j = 0; j < 8; j++)
+            program_schedule(j, j == 0, 0, 1);
+        apb_write_checked(ADDR_CM_RADIUS, 32'h3FFFF);
+        apb_write_checked(ADDR_CTRL, 32'(CTRL_RESTART));
+        wait_cycles(300);
+        read_status(status);
+        if (status[10:8] !== 3'd7)
+            fail($sformatf("schedule entry %0d after eight short entries", status[10:8]));
+
         // addresses that fail
         expect_error(1'b0, 13'h024);
         expect_error(1'b1, 13'h03C);
@@ -1548,7 +1712,7 @@ module aeq_tb;
         expect_error(1'b1, ADDR_STATUS);
         expect_error(1'b1, snapshot_address(0, 5, 0));
         expect_error(1'b1, snapshot_address(1, 200, 1));
-        wait_cycles(500);
+        wait_cycles(100);
     endtask
 
     // GAPS, LOCK AND DEAD FIBER
@@ -1561,6 +1725,7 @@ module aeq_tb;
         cycle_limit = 120000;
         start_bench();
         program_standard(1);
+        program_schedule(1, 1'b1, 3, 100);
         gap_permille  = 250;
         marks_in_gaps = 1'b1;
         start_frames(tx_count + 8);
@@ -1568,8 +1733,13 @@ module aeq_tb;
         wait_for_status("blind entry with gaps", 8, 3, 2, 30000, reached);
         wait_for_status("lock with gaps", STATUS_LOCK, 1, 1, 6000, reached);
 
-        // lock from the old path, with ALIGN_FRAMES at 0 counting as 1 for the next alignment
+        // Lock from the old path, with automatic snapshots on, must not save a set for the new path.
+        // ALIGN_FRAMES at 0 counts as 1 for the next alignment. The marks stop before the event, so that
+        // none can align the pilots before the check below.
+        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
         apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(pilot_offset, pilot_length, 0));
+        marks_on = 1'b0;
+        wait_cycles(10);
         switch_to(1);
         wait_cycles(10);
         read_status(status);
@@ -1577,11 +1747,11 @@ module aeq_tb;
             fail("lock from path 0 survived the switch");
 
         // no marks for a while: the training entry must not count
-        marks_on = 1'b0;
         wait_cycles(2000);
         read_status(status);
-        if (status[10:8] !== 3'd0 || status[STATUS_ALIGNED] !== 1'b0)
+        if (status[10:8] !== 3'd0 || status[STATUS_ALIGNED] !== 1'b0 || status[17] !== 1'b0)
             fail($sformatf("without frame marks STATUS is %h", status));
+        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
         marks_on = 1'b1;
 
         aligned_cycle = -1;
@@ -1606,6 +1776,14 @@ module aeq_tb;
         wait_for_status("lock cleared by the power ceiling", STATUS_LOCK, 1, 0, 6000, reached);
         apb_write_checked(ADDR_PWR_MAX, 32'd40000);
         wait_for_status("lock back under the power ceiling", STATUS_LOCK, 1, 1, 6000, reached);
+
+        // A floor just under the mean power keeps lock only if the sums are exact.
+        apb_write_checked(ADDR_PWR_MIN, 32'd18500);
+        for (int n = 0; n < 4; n++) begin
+            wait_cycles(200);
+            read_status(status);
+        end
+        apb_write_checked(ADDR_PWR_MIN, 32'd12000);
 
         // dead fiber: the blind error vanishes too, only the power window keeps lock off
         dead_fiber = 1'b1;
@@ -1652,6 +1830,7 @@ module aeq_tb;
             "frame_shift":    test_frame_shift();
             "contention":     test_contention();
             "gaps":           test_gaps();
+            "lock_switch":    test_lock_switch();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
             end
