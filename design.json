@@ -71,7 +71,8 @@
       "+test=reset_during_write",
       "+test=frame_shift",
       "+test=contention",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=lock_switch"
     ],
     "timescale": "1ns/1ps"
   },

@@ -298,8 +298,8 @@ the *current path*.
 A ``switch_event`` captured at edge E0 starts the switch sequence:
 
 1. At edge E0 + 1 the current path is loaded (from ``switch_path`` as captured at E0), a
-   snapshot in progress is aborted (its slot is not marked), and the pilot alignment is
-   cleared. Symbols captured from edge E0 + 1 on count marks towards the new alignment.
+   snapshot in progress is aborted (its slot is not marked, the word due at E0 + 1 is
+   still written and none after it), and the pilot alignment is cleared. Symbols captured from edge E0 + 1 on count marks towards the new alignment.
    No update is applied at edges E0 + 2 to R, and every update in flight is dropped.
 2. If the path has no valid set, the centre-spike default is loaded at edge E0 + 2, and
    the sequence completes there (R = E0 + 2).
@@ -467,8 +467,10 @@ Core reset alone (``rst_n``)
    captured is the one at the first edge E such that ``rst_n`` was 1 at edge E - 4. At
    that edge the current path is loaded from ``switch_path`` and the schedule restarts,
    so, as after a switch, only symbols captured after E are selected.
-   While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1 and no
-   effect. A transfer whose request was raised before the core reset and is still
+   While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1,
+   ``prdata`` = 0 and no effect. The core's reset state reaches the front end through
+   two ``pclk`` flip-flops, so a transfer whose setup phase is sampled at the second
+   ``pclk`` edge after the core leaves reset, or later, is performed. A transfer whose request was raised before the core reset and is still
    unanswered when it ends gets ``pslverr`` = 1 and is not performed again. A write that
    meets a core reset may already have taken effect.
 

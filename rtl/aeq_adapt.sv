@@ -264,6 +264,7 @@ module aeq_adapt #(
         .reset      (reset_replica[1]),
         .scan_en    (scan_en),
         .take       (e3_next),
+        .drop       (drop),
         .lock_clear (lock_clear),
         .error_x_i  (error_x_i),
         .error_x_q  (error_x_q),

@@ -4,6 +4,7 @@ module aeq_lock (
     input  logic        reset,
     input  logic        scan_en,
     input  logic        take,           // E3 of a symbol that gives an update
+    input  logic        drop,           // a switch drops the updates in flight
     input  logic        lock_clear,
     input  logic [9:0]  error_x_i,
     input  logic [9:0]  error_x_q,
@@ -39,8 +40,8 @@ module aeq_lock (
             count <= 6'd0;
         end else begin
             error_valid <= take;
-            square_valid <= error_valid;
-            power_valid <= square_valid;
+            square_valid <= error_valid & ~drop;
+            power_valid <= square_valid & ~drop;
             if (power_valid) begin
                 count <= count + 6'd1;
             end
