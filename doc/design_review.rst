@@ -85,7 +85,7 @@ Limits, errors and mode changes
      - The core drops a waiting access whose request has fallen and clears the
        acknowledge within three cycles. The front end's acknowledge synchroniser resets
        to 1.
-     - Bench run ``reset_apb``: restore running, APB read of that SRAM, one-cycle
+     - Bench run ``restore_apb_reset``: restore running, APB read of that SRAM, one-cycle
        ``presetn`` pulse, then a write and its read-back in the first cycle after.
    * - L2
      - A short core reset between two ``pclk`` edges leaves a request that neither side
@@ -93,7 +93,7 @@ Limits, errors and mode changes
      - serious
      - A request still high and unanswered when the core leaves reset gets an error
        acknowledge and is not performed again.
-     - Bench run ``reset_core``: ``rst_n`` pulses of 2 to 20 cycles during template
+     - Bench run ``reset_during_write``: ``rst_n`` pulses of 2 to 20 cycles during template
        writes, swept across one ``pclk`` period, with a watchdog on ``pready``.
    * - L3
      - After a switch to a longer fiber the old frame phase pulls the restored taps
@@ -175,21 +175,21 @@ Second reading of the plan
      - serious
      - Blocks count only when they give an update, so a training entry counts pilot
        blocks alone and waits while the pilots are not aligned.
-     - Bench run ``schedule``: a switch with the next mark 1,500 symbols later.
+     - Bench run ``gaps``: a training entry counted after a switch, with the next mark far behind it.
    * - S2
      - Lock left over from the old path lets an automatic snapshot save untrained taps as
        the new path's set.
      - serious
      - Every restart clears lock, its sums and the snapshot timer. Lock needs a whole
        window of errors taken since the restart.
-     - Bench run ``schedule``: path 0 locked with automatic snapshots, switch to path 1.
+     - Bench run ``gaps``: lock on one path, then a switch, with automatic snapshots on.
    * - S3
      - On a dead fiber the blind error vanishes with the signal, so the detector reports
        lock and snapshots save noise-amplifying taps.
      - serious
      - Lock also needs the mean output power within ``PWR_MIN`` to ``PWR_MAX``, and an
        automatic snapshot is marked only if lock still holds at its end.
-     - Bench run ``schedule``: noise alone after lock.
+     - Bench run ``gaps``: noise alone after lock.
    * - S4
      - The meaning of ``frame_start`` in a cycle without a valid pair is open, and an
        offset in cycles shifts with the gaps.
