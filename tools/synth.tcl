@@ -23,9 +23,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
 
 # SETTINGS
 set_thread_count 8
-set_register_policy keep
+set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# REGISTER COPIES
+# Registers still over the fan-out limit of 24 after the RTL replicas are copied. Synthesis counts readers before its last mapping, and scan stitching adds one load to every flop, so the bound is 14: at 20 the placed netlist still had registers with 28 loads. The E1 registers of the error units feed both E2 products, whose readers the bound cannot share out, and the SRAM return flags each enable a whole byte of muxed flops, so these get copies by count. Copies of registers without a reset need -unreset on the policy above.
+set_register_copies -max_fanout 14
+set_register_copies -count 2 {u_adapt.u_error_x.e1_modulus* u_adapt.u_error_y.e1_modulus* u_adapt.u_error_x.e1_symbol_* u_adapt.u_error_y.e1_symbol_*}
+set_register_copies -count 1 {u_pilot.fetch_return_* u_tap_ctrl.restore_return[*}
 
 # DESIGN
 read_rtl -top aeq {*}$sources
@@ -37,3 +43,4 @@ report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_netlist $out/synth.v
+write_hints $out/synth_hints

@@ -10,3 +10,6 @@ SIM := poppy sim
 
 # Equivalence: the job writer proves a netlist of the flow against the RTL with eqcheck.
 EQUIV := tclsh tools/equiv.tcl
+
+# Simulation checks of the project: $(call SIM_CHECK,TOP), then the sources and plusargs. The generated cell models have no timing, so netlists need no delay options.
+SIM_CHECK = $(SIM) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4
