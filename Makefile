@@ -6,20 +6,28 @@ SHELL := bash
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW := build/flow
+VIEWS := build/views
 SDC := $(wildcard constraints/*.sdc)
-FLOW_LIBRARY := flow/setup.tcl flow/scan.tcl $(SDC)
+FLOW_LIBRARY := flow/setup.tcl flow/scan.tcl $(SDC) $(LAYOUT_OPTIONS)
+FILLED := $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.sdc $(FLOW)/final_ss.spef $(FLOW)/final_ff.spef
 
-.PHONY: synth floorplan place check-flow equiv
+.PHONY: synth floorplan place clock global-route route final gds views layout-image check-flow check-routed equiv signoff
 
 # FLOW
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 place: $(FLOW)/place.odb
+clock: $(FLOW)/clock.odb
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/route.odb
+final: $(FILLED)
+gds: $(FLOW)/final.gds
 
-$(FLOW):
+$(FLOW) $(VIEWS):
 	mkdir -p $@
 
 $(FLOW)/synth.v: $(RTL_FILES) tools/synth.tcl $(SDC) | $(FLOW)
+	rm -rf $(FLOW)/synth_stages $(FLOW)/synth_hints
 	$(SYNTH) $(FLOW) $(RTL_FILES) 2>&1 | tee $(FLOW)/synth.log
 
 $(FLOW)/floorplan.odb: $(FLOW)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_LIBRARY)
@@ -27,6 +35,49 @@ $(FLOW)/floorplan.odb: $(FLOW)/synth.v flow/floorplan.tcl flow/pdn.tcl $(FLOW_LI
 
 $(FLOW)/place.odb: $(FLOW)/floorplan.odb flow/place.tcl $(FLOW_LIBRARY)
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(FLOW)/place.log
+
+$(FLOW)/clock.odb: $(FLOW)/place.odb flow/clock.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) flow/clock.tcl 2>&1 | tee $(FLOW)/clock.log
+
+$(FLOW)/global_route.odb: $(FLOW)/clock.odb flow/global_route.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(FLOW)/global_route.log
+
+$(FLOW)/route.odb: $(FLOW)/global_route.odb flow/route.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/route.log
+
+$(FILLED) &: $(FLOW)/route.odb flow/final.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(FLOW)/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, from constraints without the driving cells, which would otherwise be counted into every arc.
+views: $(VIEWS)/aeq.gds $(VIEWS)/aeq.lef $(VIEWS)/aeq_ss.lib $(VIEWS)/aeq_ff.lib $(VIEWS)/aeq.v $(VIEWS)/aeq_ss.spef $(VIEWS)/aeq_ff.spef $(VIEWS)/aeq.sdc
+
+$(VIEWS)/sdc/func.sdc: $(SDC) | $(VIEWS)
+	mkdir -p $(VIEWS)/sdc
+	for file in $(SDC); do sed '/^set_driving_cell/d' $$file > $(VIEWS)/sdc/$$(basename $$file); done
+
+$(VIEWS)/aeq_%.lib: $(FILLED) $(VIEWS)/sdc/func.sdc flow/views.tcl $(FLOW_LIBRARY)
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(VIEWS)/views_$*.log
+
+$(VIEWS)/aeq.lef: $(VIEWS)/aeq_ss.lib
+
+$(VIEWS)/aeq.gds: $(FLOW)/final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/aeq.v: $(FLOW)/final.v | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/aeq_%.spef: $(FLOW)/final_%.spef | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/aeq.sdc: $(FLOW)/final.sdc | $(VIEWS)
+	cp $< $@
+
+layout-image: $(FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds_file=$(FLOW)/final.gds -rd png_file=doc/layout.png
 
 # CHECKS ON THE PLACED DESIGN
 FLOW_CHECKS := scripts/check_floorplan.tcl scripts/check_fanout.tcl scripts/check_placed.tcl
@@ -36,3 +87,45 @@ check-flow: $(FLOW)/place.odb
 
 equiv: $(FLOW)/place.odb
 	$(EQUIV) $(FLOW)/place.v $(RTL_FILES) 2>&1 | tee $(FLOW)/equiv.log
+
+# CHECKS ON THE ROUTED DESIGN
+ROUTED_CHECKS := scripts/check_clock.tcl scripts/check_vt.tcl
+
+check-routed: $(FILLED)
+	status=0; for check in $(ROUTED_CHECKS); do $(LAYOUT) $$check || status=1; done; exit $$status
+
+# SIMULATION CHECKS
+# The kit's Verilog models cover RVT only and lack the clock gate, so the cell models are generated from its Liberty. Each netlist is copied before the run, because the flow may rewrite it meanwhile.
+CELL_MODELS := build/models/asap7_cells.v
+MACRO_MODELS := sim/fakeram7_256x32.v sim/fakeram_256x64.v
+SCAN_NETLIST ?= $(FLOW)/place.v
+XCHECK_NETLIST ?= $(FLOW)/synth.v
+
+.PHONY: scan-sim xcheck
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@
+
+scan-sim: $(SCAN_NETLIST) $(CELL_MODELS) scripts/scan_chains.tcl tb/aeq_scan_tb.sv
+	mkdir -p build/scan
+	cp $(SCAN_NETLIST) build/scan/netlist.v
+	tclsh scripts/scan_chains.tcl build/scan/netlist.v build/scan/chains.txt build/scan/chains.args 2>&1 | tee build/scan/chains.log
+	$(call SIM_CHECK,aeq_scan_tb) $(CELL_MODELS) $(MACRO_MODELS) build/scan/netlist.v tb/aeq_scan_tb.sv $$(cat build/scan/chains.args) 2>&1 | tee build/scan/scan_sim.log
+	grep -q '^SCAN PASS' build/scan/scan_sim.log
+
+xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv
+	mkdir -p build/xcheck
+	cp $(XCHECK_NETLIST) build/xcheck/netlist.v
+	$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/rtl.log
+	grep -q '^XCHECK PASS' build/xcheck/rtl.log
+	$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) build/xcheck/netlist.v tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/netlist.log
+	grep -q '^XCHECK PASS' build/xcheck/netlist.log
+
+# SIGN-OFF
+# The sign-off command and the project's own checks all run, and the target fails if any of them fails.
+signoff: $(FLOW)/final.gds $(FILLED)
+	status=0; \
+	signoff run signoff/aeq.toml -j 4 || status=1; \
+	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do $(LAYOUT) $$check || status=1; done; \
+	exit $$status

@@ -17,6 +17,14 @@ foreach inst [$block getInsts] {
 if {$taps == 0} {
     error "no tap slices found to seed the placement"
 }
+
+# The delay line holds one slot more than there are taps at 5 and 9 taps, so its registers are spread over columns of their own.
+set slots 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_delay_line\.g_copy\[\d\]\.sample\[\d+\]\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> slot]} {
+        set slots [expr {max($slots, $slot + 1)}]
+    }
+}
 set rows {xx 0.83 xy 0.67 x 0.75 queue_north 0.58 line_north 0.52 line_south 0.48 queue_south 0.42 y 0.25 yx 0.33 yy 0.17 middle 0.5 south 0.1}
 set fir_rows {xx xy yx yy}
 set seeds {
@@ -27,8 +35,8 @@ set seeds {
     {^u_adapt\.u_error_y\.g_replica\[(\d+)\]}                 y            tap   free
     {^u_adapt\.u_queue_north\.g_slot\[\d+\]\.g_tap\[(\d+)\]}  queue_north  tap   free
     {^u_adapt\.u_queue_south\.g_slot\[\d+\]\.g_tap\[(\d+)\]}  queue_south  tap   free
-    {^u_delay_line\.g_copy\[0\]\.sample\[\d+\]\[(\d+)\]}      line_north   tap   held
-    {^u_delay_line\.g_copy\[1\]\.sample\[\d+\]\[(\d+)\]}      line_south   tap   held
+    {^u_delay_line\.g_copy\[0\]\.sample\[\d+\]\[(\d+)\]}      line_north   slot  held
+    {^u_delay_line\.g_copy\[1\]\.sample\[\d+\]\[(\d+)\]}      line_south   slot  held
     {^u_filter\.(symbol\[0\]|symbol_valid)}                     line_north   pins  held
     {^u_filter\.symbol\[1\]}                                    line_south   pins  held
     {^u_filter\.g_output\[0\]}                                  x            east  free
@@ -78,6 +86,7 @@ foreach inst [$block getInsts] {
             east {set x [expr {$east + 7.5}]}
             mid {set x [expr {($west + $east) / 2}]}
             tap {set x [expr {$west + (min($tap, $taps - 1) + 0.5) * ($east - $west) / $taps}]}
+            slot {set x [expr {$west + ($tap + 0.5) * ($east - $west) / $slots}]}
         }
         dict set place $inst [list $x [expr {$bottom + [dict get $rows $row] * $height}]]
         if {$hold eq "held"} {
@@ -151,9 +160,11 @@ foreach inst $held {
 stitch_scan_chains
 
 # ELECTRICAL REPAIR
-# The functional SDC holds scan_en at 0, which hides its load from repair, so the hold is lifted while the nets are buffered.
+# The functional SDC holds scan_en at 0, which hides its load from repair and from port buffering, so the hold is lifted while the nets are buffered. The fanout bound, which this session alone has, keeps every net of the scan enable tree under 64 loads.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_max_fanout 32 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -10,9 +10,13 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
 # CORNERS
-# The SRAM views are typical only and serve both corners, so the SDC derates them by 10%.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# The SRAM views are typical only and serve both corners, so the SDC derates them by 10%. A session that writes a corner's views loads that corner alone.
+if {![info exists corners]} {
+    set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
     foreach vt {L SL} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]
@@ -38,7 +42,10 @@ if {[info exists start_db]} {
     read_verilog build/flow/synth.v
     link_design aeq
 }
-read_sdc constraints/func.sdc
+if {![info exists sdc_file]} {
+    set sdc_file constraints/func.sdc
+}
+read_sdc $sdc_file
 
 # TOOL OPTIONS
 # Options that only some layout tools know come from a file that the make include names.

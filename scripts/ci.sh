@@ -1,0 +1,55 @@
+#!/bin/bash
+# Runs every CI step, even after a failure, and prints one line per step and a total.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# A sign-off run passes on SIGNOFF PARTIAL or PASS alone; OPEN or FAIL is a failure here.
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/aeq.toml "$@" --out "$out" -j 8
+    local status=$?
+    [ $status -eq 0 ] || return $status
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "PASS"))' "$out/report.json"
+}
+
+# FUNCTION
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step placed_checks make check-flow
+step equivalence make equiv
+step early signoff_step build/ci/early --early build/flow/place.def
+
+# OWN SIMULATIONS
+step xcheck make xcheck
+step scan_shift make scan-sim SCAN_NETLIST=build/flow/place.v
+
+echo
+echo "$passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi
