@@ -13,3 +13,8 @@ EQUIV := tclsh tools/equiv.tcl
 
 # Simulation checks of the project: $(call SIM_CHECK,TOP), then the sources and plusargs. The generated cell models have no timing, so netlists need no delay options.
 SIM_CHECK = $(SIM) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4
+
+# The tools themselves must be installed on the machine; CI stops here when one is missing.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
