@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# A plain make builds the block to GDS and the hand-off views.
+.DEFAULT_GOAL := all
+
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
@@ -11,9 +14,11 @@ SDC := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/setup.tcl flow/scan.tcl $(SDC) $(LAYOUT_OPTIONS)
 FILLED := $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.sdc $(FLOW)/final_ss.spef $(FLOW)/final_ff.spef
 
-.PHONY: synth floorplan place clock global-route route final gds views layout-image check-flow check-routed equiv signoff
+.PHONY: all synth floorplan place clock global-route route final gds views layout-image check-flow check-routed equiv signoff
 
 # FLOW
+all: gds views
+
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 place: $(FLOW)/place.odb
@@ -129,3 +134,9 @@ signoff: $(FLOW)/final.gds $(FILLED)
 	signoff run signoff/aeq.toml -j 4 || status=1; \
 	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do $(LAYOUT) $$check || status=1; done; \
 	exit $$status
+
+# CI
+# Every step runs even after a failure, and the last line counts the steps that passed and failed.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
