@@ -118,6 +118,11 @@ module aeq #(
     );
 
     // BUTTERFLY FILTER
+    logic [8:0] error_symbol_x_i;
+    logic [8:0] error_symbol_x_q;
+    logic [8:0] error_symbol_y_i;
+    logic [8:0] error_symbol_y_q;
+
     logic [144*TAPS-1:0] taps;
 
     aeq_filter #(
@@ -139,7 +144,11 @@ module aeq #(
         .symbol_x_i(symbol_x_i),
         .symbol_x_q(symbol_x_q),
         .symbol_y_i(symbol_y_i),
-        .symbol_y_q(symbol_y_q)
+        .symbol_y_q(symbol_y_q),
+        .error_symbol_x_i(error_symbol_x_i),
+        .error_symbol_x_q(error_symbol_x_q),
+        .error_symbol_y_i(error_symbol_y_i),
+        .error_symbol_y_q(error_symbol_y_q)
     );
 
     // ADAPTATION
@@ -192,10 +201,10 @@ module aeq #(
         .window_south_y_i(window_south_y_i),
         .window_south_y_q(window_south_y_q),
         .symbol_valid(symbol_valid),
-        .symbol_x_i(symbol_x_i),
-        .symbol_x_q(symbol_x_q),
-        .symbol_y_i(symbol_y_i),
-        .symbol_y_q(symbol_y_q),
+        .symbol_x_i(error_symbol_x_i),
+        .symbol_x_q(error_symbol_x_q),
+        .symbol_y_i(error_symbol_y_i),
+        .symbol_y_q(error_symbol_y_q),
         .error_select(error_select),
         .error_update(error_update),
         .error_training(error_training),

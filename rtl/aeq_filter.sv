@@ -18,7 +18,11 @@ module aeq_filter #(
     output logic [8:0]          symbol_x_i,
     output logic [8:0]          symbol_x_q,
     output logic [8:0]          symbol_y_i,
-    output logic [8:0]          symbol_y_q
+    output logic [8:0]          symbol_y_q,
+    output logic [8:0]          error_symbol_x_i,   // copies for the error units
+    output logic [8:0]          error_symbol_x_q,
+    output logic [8:0]          error_symbol_y_i,
+    output logic [8:0]          error_symbol_y_q
 );
 
     // Every tap part leaves F1 offset by 43008 (see aeq_tap_product), so an output part leaves F3 offset by
@@ -143,6 +147,7 @@ module aeq_filter #(
 
     // OUTPUT PARTS
     logic [8:0] symbol [2][2];  // output, part
+    logic [8:0] symbol_copy [2][2];
 
     for (genvar out = 0; out < 2; out++) begin : g_output
         for (genvar part = 0; part < 2; part++) begin : g_part
@@ -211,9 +216,11 @@ module aeq_filter #(
             always_ff @(posedge clk) begin
                 if (output_load[4*out+2*part] && !reset_leaf) begin
                     symbol[out][part][4:0] <= saturated[4:0];
+                    symbol_copy[out][part][4:0] <= saturated[4:0];
                 end
                 if (output_load[4*out+2*part+1] && !reset_leaf) begin
                     symbol[out][part][8:5] <= saturated[8:5];
+                    symbol_copy[out][part][8:5] <= saturated[8:5];
                 end
             end
         end
@@ -223,5 +230,11 @@ module aeq_filter #(
     assign symbol_x_q = symbol[0][1];
     assign symbol_y_i = symbol[1][0];
     assign symbol_y_q = symbol[1][1];
+
+    // The error units read the symbol through its own copy, so that the output registers drive the pins alone.
+    assign error_symbol_x_i = symbol_copy[0][0];
+    assign error_symbol_x_q = symbol_copy[0][1];
+    assign error_symbol_y_i = symbol_copy[1][0];
+    assign error_symbol_y_q = symbol_copy[1][1];
 
 endmodule
