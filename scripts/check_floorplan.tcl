@@ -358,7 +358,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^u_delay_line\.g_copy\[\d\]\.sample\[\d+\]\[(\d+)\]} $name -> slot]} {
         dict lappend groups line_y $y
         dict lappend groups "slot $slot" $x
-    } elseif {[regexp {^u_filter\.symbol} $name]} {
+    } elseif {[regexp {^u_filter\.symbol\\?\[} $name]} {
         dict lappend groups symbol_x $x
     }
 }
