@@ -90,6 +90,10 @@ FLOW_CHECKS := scripts/check_floorplan.tcl scripts/check_fanout.tcl scripts/chec
 check-flow: $(FLOW)/place.odb
 	status=0; for check in $(FLOW_CHECKS); do $(LAYOUT) $$check || status=1; done; exit $$status
 
+# One check of the placed design, by name, as CI runs them.
+check-placed-%: $(FLOW)/place.odb
+	$(LAYOUT) scripts/$*.tcl
+
 equiv: $(FLOW)/place.odb
 	$(EQUIV) $(FLOW)/place.v $(RTL_FILES) 2>&1 | tee $(FLOW)/equiv.log
 
