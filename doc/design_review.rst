@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 the plan. Each finding below names the failing case, its severity, the fix that is now in
 the plan and the specification (or the reason for none), and the test or run that covers
 it. A second set of cases (S1 to S4) was found later by reading the plan. No requirement
-was eased. The last column names the check as it stands today. Where that check is not
-written yet, the row says so.
+was eased. The last column names the check as it stands today.
 
 Ordinary operation
 ------------------
@@ -112,7 +111,8 @@ Limits, errors and mode changes
      - The ``pclk`` chain cannot be balanced with the seven ``clk`` chains.
      - moderate
      - The 10% balance applies to the seven ``clk`` chains.
-     - Floorplan and scan check in CI, and the scan shift simulation (not written yet).
+     - Floorplan and scan check in CI (chain lengths), and the scan shift simulation
+       (``make scan-sim``).
 
 Budgets
 -------
@@ -133,7 +133,7 @@ Budgets
      - None in the limits. ``TAPS`` is set from the trial count to come nearest 50,000.
        Our own script measures insertion and skew over every sink.
      - Cell count for each ``TAPS`` tried, in the run records. The insertion and skew
-       script after the clock tree (not written yet).
+       script after the clock tree (``scripts/check_clock.tcl``).
    * - B2
      - Reducing 28 carry-save rows in one stage takes 720 to 840 ps plus wire.
      - serious
@@ -145,7 +145,7 @@ Budgets
      - serious
      - A root buffer at the pin and the tree builder below it, clock RC on M5 and M6,
        clock gates at leaf level, macro clock pins facing the die middle.
-     - Insertion and skew script at SS after the tree (not written yet).
+     - Insertion and skew script at SS after the tree (``scripts/check_clock.tcl``).
    * - B4
      - 8,000 scan flip-flops take 2,900 um2, so a 155 x 97 um outline starts at 61%.
      - moderate

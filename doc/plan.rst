@@ -103,11 +103,25 @@ two-stage register tree in its own domain, so every leaf sees it four edges afte
 pin. Clock gates (``aeq_clock_gate``) gate the taps and the gradient pipeline with the
 one-in-four enables, and pass the clock while ``scan_en`` is 1.
 
+Fan-out
+-------
+
+After placement no ``clk`` register may drive more than 24 loads, counted through buffers
+and inverters. The RTL holds the planned replicas: two input registers and delay lines,
+error replicas per tap column, step-exponent replicas in the gradient, a separate symbol
+copy for the error units, and register trees for the reset, load and select controls of
+the taps. Synthesis copies every register still above 14 readers, since scan stitching
+and the last mapping add loads (run R2). It may not copy a register that drives a port or
+that crossing logic reads, which is why the symbol copy is in the RTL.
+
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 54% starting utilization, sized from the trial netlist
-with scan flip-flops. Data flows west to east.
+The core is a 1.6:1 rectangle at 54% starting utilization, sized from the netlist with
+scan flip-flops. With the register copies that the fan-out limit needs (run R5), the
+cells take 8,502 um2 and the macros 2,107 um2, so the core is 177.98 x 110.43 um
+(53.97%) and the die 180.14 x 112.59 um. The outline is not frozen yet, because one more
+RTL change is due (see the README). Data flows west to east.
 
 * The snapshot SRAMs (``fakeram_256x64``, 16.7 x 42 um) of paths 0 and 1 sit flush in the
   north-west and south-west corners with their pins facing east, and the template SRAMs

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row per run that reached a stage. Timing is at SS (0.63 V, 100 C) with 5% derates and
+One row per run that reached a stage. ``runs/signoff.csv`` holds the main figures of the
+last recorded sign-off run, written by ``signoff run signoff/aeq.toml --record``. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
 
@@ -52,3 +53,36 @@ area of standard cells and tap cells, without macros. Overflow and DRC are blank
      -
      - 77,225
      - 12,229
+   * - R3 first whole sign-off
+     - uncommitted flow before e7f4c65
+     - 5
+     - sign-off
+     - +41.2
+     - 0
+     - +12.4
+     - not recorded
+     - 1,370
+     - 57,377
+     - 9,028
+   * - R4 whole sign-off
+     - e7f4c65 with RTL 3509e26
+     - 5
+     - sign-off
+     - +42.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 57,664
+     - 8,999
+   * - R5 whole sign-off, recorded
+     - 02602ce
+     - 5
+     - sign-off
+     - +50.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 58,093
+     - 9,048
