@@ -41,8 +41,11 @@ The ``rtl`` check found 545 RTL registers and 1,799 netlist registers without a 
 next states different. The final netlist was proved equal to the synthesized one
 (``equiv`` passed), and eqcheck proved the placed netlist equal to the RTL with copies
 allowed, so we read this as the check failing to pair registers, not as a functional
-fault. The machine was loaded by a CI run in parallel during this check. The check is
-being run again alone, and the miss stays listed until it passes.
+fault. A second run of the check alone on an idle machine
+(``--only rtl --out build/so-rtl``) failed the same way, so load is not the cause. The
+machine notes advise listing such registers under ``[[retimed]]`` where eqcheck proves
+them, but here the unpaired registers span every large unit, and a list that wide would
+leave the check little to judge. The miss stays listed until the cause is found.
 
 The two own-check misses are in ``signoff/pending``. ``u_regs.pilot_amp[0]`` feeds the
 pilot points of both error units, and synthesis refuses to copy it, so it needs an RTL
