@@ -22,7 +22,7 @@ Fix: synthesis now copies every register that the RTL replicas leave over the li
 a bound of 14 readers, because scan stitching adds one load and the last mapping adds
 more. The E1 registers of the error units and the SRAM return flags get copies by count,
 since the bound cannot share out their readers. The equivalence proof pairs the netlist
-with a copy-free reference through the synthesis hints (two eqcheck jobs).
+with a copy-free reference through the synthesis hints (two proof jobs).
 
 .. list-table::
    :header-rows: 1

@@ -39,12 +39,11 @@ block was rebuilt from synthesis with the committed flow and signed off with
 The ``rtl`` check found 545 RTL registers and 1,799 netlist registers without a partner
 (among them the synthesis copies, which it had paired in R4), and then called 6,235
 next states different. The final netlist was proved equal to the synthesized one
-(``equiv`` passed), and eqcheck proved the placed netlist equal to the RTL with copies
+(``equiv`` passed), and the equivalence proof of the flow showed the placed netlist equal to the RTL with copies
 allowed, so we read this as the check failing to pair registers, not as a functional
 fault. A second run of the check alone on an idle machine
 (``--only rtl --out build/so-rtl``) failed the same way, so load is not the cause. The
-machine notes advise listing such registers under ``[[retimed]]`` where eqcheck proves
-them, but here the unpaired registers span every large unit, and a list that wide would
+registers that the equivalence proof covers could be listed under ``[[retimed]]``, but here the unpaired registers span every large unit, and a list that wide would
 leave the check little to judge. The miss stays listed until the cause is found.
 
 The two own-check misses are in ``signoff/pending``. ``u_regs.pilot_amp[0]`` feeds the

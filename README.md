@@ -44,7 +44,7 @@ are described in `runs/`.
 | Size | about 50,000 placed cells | 58,093 placed, 52,736 synthesized, TAPS = 5 | R5 sign-off, R1 trial |
 | DRC, LVS | clean | 0 judged markers, LVS pass | R5 sign-off |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | R5 sign-off |
-| RTL against final netlist | proved | **fails** in R5 (545 RTL registers unpaired); eqcheck proves the placed netlist | R5 sign-off |
+| RTL against final netlist | proved | **fails** in R5 (545 RTL registers unpaired); the equivalence proof covers the placed netlist | R5 sign-off |
 | Power at the workload | none | 36.8 mW | R5 sign-off |
 
 Paths through the SRAMs are estimates, because the kit's macro views are typical only,
