@@ -109,10 +109,13 @@ Fan-out
 After placement no ``clk`` register may drive more than 24 loads, counted through buffers
 and inverters. The RTL holds the planned replicas: two input registers and delay lines,
 error replicas per tap column, step-exponent replicas in the gradient, a separate symbol
-copy for the error units, and register trees for the reset, load and select controls of
-the taps. Synthesis copies every register still above 14 readers, since scan stitching
-and the last mapping add loads (run R2). It may not copy a register that drives a port or
-that crossing logic reads, which is why the symbol copy is in the RTL.
+copy for the error units, a replica of the pilot amplitude for the second error unit, and
+register trees for the reset, load and select controls of the taps. Synthesis copies every
+register still above 14 readers, since scan stitching and the last mapping add loads (run
+R2), and the tap registers above 12, since their Booth rows gain the most readers in the
+last mapping (run R5: bit 10 of the taps at 23 to 25 loads). It may not copy a register
+that drives a port or that crossing logic reads, which is why the symbol copy and the
+pilot amplitude replica are in the RTL (run R5: the amplitude's bit 0 at 28 loads).
 
 Floorplan
 ---------

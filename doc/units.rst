@@ -81,8 +81,9 @@ engine and the tap bank. Inputs from the control:
      - From the staging register at the SRAM, sampled at edge k - 1 into the
        distribution registers (one per half): the taps load bits 64 x index to
        64 x index + 63 of V at edge k.
-   * - ``cm_radius``, ``pilot_amp``, ``lock_err``, ``pwr_min``, ``pwr_max``
-     - Register values.
+   * - ``cm_radius``, ``pilot_amp``, ``pilot_amp_y``, ``lock_err``, ``pwr_min``, ``pwr_max``
+     - Register values; ``pilot_amp`` feeds the X error unit and ``pilot_amp_y``, a replica
+       of it, the Y error unit.
    * - ``lock_clear``
      - A pulse sampled at edge k: the lock sums and ``lock`` are 0 after edge k.
 
@@ -129,7 +130,8 @@ request held until done:
 
 Register values go to the units as ``sched_mode[7:0]`` (entry j at bit j),
 ``sched_step[31:0]`` (entry j at 4j+3:4j), ``sched_length[95:0]`` (entry j at 12j+11:12j),
-``cm_radius[17:0]``, ``pilot_amp[7:0]``, ``pilot_offset[10:0]``, ``pilot_length[11:0]``,
+``cm_radius[17:0]``, ``pilot_amp[7:0]`` with its replica ``pilot_amp_y[7:0]`` (written and reset
+together, one for each error unit), ``pilot_offset[10:0]``, ``pilot_length[11:0]``,
 ``align_frames[3:0]``, ``lock_err[20:0]``, ``pwr_min[18:0]``, ``pwr_max[18:0]`` and
 ``snap_interval[7:0]``, with the one-cycle pulses ``restart_request`` and
 ``snapshot_request`` at the edge after the write is performed. The status comes back as

@@ -174,6 +174,7 @@ module aeq #(
     logic [95:0] sched_length;
     logic [17:0] cm_radius;
     logic [7:0]  pilot_amp;
+    logic [7:0]  pilot_amp_y;
     logic [10:0] pilot_offset;
     logic [11:0] pilot_length;
     logic [3:0]  align_frames;
@@ -219,6 +220,7 @@ module aeq #(
         .restore_word(restore_word),
         .cm_radius(cm_radius),
         .pilot_amp(pilot_amp),
+        .pilot_amp_y(pilot_amp_y),
         .lock_err(lock_err),
         .pwr_min(pwr_min),
         .pwr_max(pwr_max),
@@ -367,6 +369,7 @@ module aeq #(
         .sched_length(sched_length),
         .cm_radius(cm_radius),
         .pilot_amp(pilot_amp),
+        .pilot_amp_y(pilot_amp_y),
         .pilot_offset(pilot_offset),
         .pilot_length(pilot_length),
         .align_frames(align_frames),

@@ -42,6 +42,7 @@ module aeq_adapt #(
     // REGISTER VALUES
     input  logic [17:0] cm_radius,
     input  logic [7:0] pilot_amp,
+    input  logic [7:0] pilot_amp_y,     // replica of pilot_amp for the Y error unit
     input  logic [20:0] lock_err,
     input  logic [18:0] pwr_min,
     input  logic [18:0] pwr_max,
@@ -248,7 +249,7 @@ module aeq_adapt #(
         .symbol_i        (symbol_y_i),
         .symbol_q        (symbol_y_q),
         .pilot           (pilot_y),
-        .pilot_amp       (pilot_amp),
+        .pilot_amp       (pilot_amp_y),
         .cm_radius       (cm_radius),
         .error_i         (error_y_i),
         .error_q         (error_y_q),

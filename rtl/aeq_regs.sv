@@ -28,6 +28,7 @@ module aeq_regs (
     output logic [95:0] sched_length,
     output logic [17:0] cm_radius,
     output logic [7:0]  pilot_amp,
+    output logic [7:0]  pilot_amp_y,        // replica of pilot_amp for the Y error unit
     output logic [10:0] pilot_offset,
     output logic [11:0] pilot_length,
     output logic [3:0]  align_frames,
@@ -275,10 +276,12 @@ module aeq_regs (
     always_ff @(posedge clk) begin
         if (reset_replica[AMP_GROUP]) begin
             pilot_amp <= 8'd32;
+            pilot_amp_y <= 8'd32;
             snap_interval <= 8'd0;
         end else begin
             if (register_write && index == PILOT_AMP) begin
                 pilot_amp <= held_wdata[7:0];
+                pilot_amp_y <= held_wdata[7:0];
             end
             if (register_write && index == SNAP_INTERVAL) begin
                 snap_interval <= held_wdata[7:0];
