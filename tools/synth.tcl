@@ -32,6 +32,9 @@ set_design_rules -same_polarity
 set_register_copies -max_fanout 14
 set_register_copies -count 2 {u_adapt.u_error_x.e1_modulus* u_adapt.u_error_y.e1_modulus* u_adapt.u_error_x.e1_symbol_* u_adapt.u_error_y.e1_symbol_*}
 set_register_copies -count 1 {u_pilot.fetch_return_* u_tap_ctrl.restore_return[*}
+# The tap registers come out of mapping with up to ten more readers than synthesis counts before it (bit 10 of
+# each part had 23 to 25 loads after placement at the bound of 14), so they get the tighter bound of 12.
+set_register_copies -max_fanout 12 {u_adapt.u_tap_bank.g_part*.tap*}
 
 # DESIGN
 read_rtl -top aeq {*}$sources
