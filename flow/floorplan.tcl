@@ -85,20 +85,23 @@ dict for {corner name} $macro_at {
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25 -halo_width_x 1 -halo_width_y 1
 
 # KEEP-OUTS
-# Rows stop 1 um from the macros. A blockage keeps logic out of the rest of the 5 um channel along each pin edge, from the far side of the row-end caps on. The clock step makes it soft, so that hold buffers can go there.
+# Rows stop 1 um from the macros. Blockages keep logic out of the rest of the 5 um channel along each pin edge. The
+# placer may not put a blockage over a fixed cell, so they leave out the columns of tap cells in the channel: the
+# row-end caps and, where the tap spacing brings one there, a tap column, which would otherwise leave open row space
+# between the caps. The clock step makes the blockages soft, so that hold buffers can go there.
 set channel 5.0
 dict for {corner name} $macro_at {
     set box [[$block findInst $name] getBBox]
     set bottom [microns [$box yMin]]
     set top [microns [$box yMax]]
     if {[string match *west $corner]} {
-        set edge [microns [$box xMax]]
-        set far [expr {$edge + $channel}]
+        set low [microns [$box xMax]]
+        set high [expr {$low + $channel}]
     } else {
-        set edge [microns [$box xMin]]
-        set far [expr {$edge - $channel}]
+        set high [microns [$box xMin]]
+        set low [expr {$high - $channel}]
     }
-    set inner $edge
+    set columns {}
     foreach inst [$block getInsts] {
         if {![string match TAPCELL* [[$inst getMaster] getName]]} {
             continue
@@ -107,13 +110,22 @@ dict for {corner name} $macro_at {
         if {[microns [$cap yMax]] <= $bottom || [microns [$cap yMin]] >= $top} {
             continue
         }
-        if {$far > $edge && [microns [$cap xMin]] < $far && [microns [$cap xMax]] > $edge} {
-            set inner [expr {max($inner, [microns [$cap xMax]])}]
-        } elseif {$far < $edge && [microns [$cap xMax]] > $far && [microns [$cap xMin]] < $edge} {
-            set inner [expr {min($inner, [microns [$cap xMin]])}]
+        if {[microns [$cap xMax]] > $low && [microns [$cap xMin]] < $high} {
+            lappend columns [list [microns [$cap xMin]] [microns [$cap xMax]]]
         }
     }
-    create_blockage -region [list [expr {min($inner, $far)}] $bottom [expr {max($inner, $far)}] $top]
+    # The free spans of the channel between the cap columns, from the far end of the channel towards the macro.
+    set start $low
+    foreach column [lsort -real -index 0 -unique $columns] {
+        lassign $column column_low column_high
+        if {$column_low > $start + 0.01} {
+            create_blockage -region [list $start $bottom $column_low $top]
+        }
+        set start [expr {max($start, $column_high)}]
+    }
+    if {$high > $start + 0.01} {
+        create_blockage -region [list $start $bottom $high $top]
+    }
 }
 
 # PINS

@@ -98,12 +98,32 @@ foreach inst [$block getInsts] {
 }
 result "macro count" [expr {[dict size $macro_boxes] == 4}] "[dict size $macro_boxes] macros"
 
+# Removes the interval from low to high from a list of spans {low high}.
+proc cut_spans {spans low high} {
+    set result {}
+    foreach span $spans {
+        lassign $span span_low span_high
+        if {$high <= $span_low || $low >= $span_high} {
+            lappend result $span
+            continue
+        }
+        if {$low > $span_low} {
+            lappend result [list $span_low $low]
+        }
+        if {$high < $span_high} {
+            lappend result [list $high $span_high]
+        }
+    }
+    return $result
+}
+
 # KEEP-OUTS
-# A blockage covers the 5 um channel along each pin edge, and only repeaters and taps stand in it.
+# Blockages cover the 5 um channel along each pin edge, and only repeaters and taps stand in it.
 set channel 5.0
 dict for {name entry} $macro_boxes {
     lassign $entry side box
-    # Rows end 1 um from the macro, and row-end caps may take the next half micron.
+    # Rows end 1 um from the macro, and row-end caps may take the next half micron. Columns of tap cells are fixed and
+    # may not lie under a blockage, so the spans between them must be covered.
     if {$side eq "west"} {
         set low [microns [$box xMax]]
         set high [expr {$low + $channel}]
@@ -115,12 +135,36 @@ dict for {name entry} $macro_boxes {
     }
     set bottom [microns [$box yMin]]
     set top [microns [$box yMax]]
-    set covered 0
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[microns [$area xMin]] <= [lindex $blocked 0] + 0.01 && [microns [$area xMax]] >= [lindex $blocked 1] - 0.01 \
-                && [microns [$area yMin]] <= $bottom + 0.01 && [microns [$area yMax]] >= $top - 0.01} {
-            set covered 1
+    set spans [list $blocked]
+    foreach inst [$block getInsts] {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set area [$inst getBBox]
+        if {[microns [$area yMax]] <= $bottom || [microns [$area yMin]] >= $top} {
+            continue
+        }
+        set spans [cut_spans $spans [microns [$area xMin]] [microns [$area xMax]]]
+    }
+    set covered 1
+    set open_spans {}
+    foreach span $spans {
+        lassign $span span_low span_high
+        # A span narrower than three sites holds no logic cell.
+        if {$span_high - $span_low < 0.15} {
+            continue
+        }
+        set found 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[microns [$area xMin]] <= $span_low + 0.01 && [microns [$area xMax]] >= $span_high - 0.01 \
+                    && [microns [$area yMin]] <= $bottom + 0.01 && [microns [$area yMax]] >= $top - 0.01} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            set covered 0
+            lappend open_spans [format "%.3f-%.3f" $span_low $span_high]
         }
     }
     set intruders {}
@@ -136,7 +180,7 @@ dict for {name entry} $macro_boxes {
         }
     }
     result "channel $name" [expr {$covered && [llength $intruders] == 0}] \
-        "blockage [expr {$covered ? {present} : {missing}}], [llength $intruders] logic cells inside [lrange $intruders 0 2]"
+        "blockage [expr {$covered ? {present} : "missing over x $open_spans"}], [llength $intruders] logic cells inside [lrange $intruders 0 2]"
 }
 
 # PINS
