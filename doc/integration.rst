@@ -8,8 +8,9 @@ registers are specified in :doc:`interface`.
 Hand-off views
 --------------
 
-``make signoff`` rebuilds every view from the repository into ``build/flow``. Nothing
-built is committed.
+A plain ``make`` rebuilds every view from the repository into ``build/views``. Nothing
+built is committed. The outline is a die of 180.144 x 112.590 um, frozen with the RTL
+(run R6); the pins stand where :doc:`plan` (section Floorplan) places them.
 
 .. list-table::
    :header-rows: 1

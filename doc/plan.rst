@@ -121,10 +121,10 @@ Floorplan
 ---------
 
 The core is a 1.6:1 rectangle at 54% starting utilization, sized from the netlist with
-scan flip-flops. With the register copies that the fan-out limit needs (run R5), the
-cells take 8,502 um2 and the macros 2,107 um2, so the core is 177.98 x 110.43 um
-(53.97%) and the die 180.14 x 112.59 um. The outline is not frozen yet, because one more
-RTL change is due (see the README). Data flows west to east.
+scan flip-flops. With the frozen RTL and the register copies that the fan-out limit needs
+(run R6), the cells take 8,491 um2 and the macros 2,107 um2, so the frozen outline is a
+core of 177.984 x 110.430 um (53.92%) in a die of 180.144 x 112.590 um (1.600:1). Data
+flows west to east.
 
 * The snapshot SRAMs (``fakeram_256x64``, 16.7 x 42 um) of paths 0 and 1 sit flush in the
   north-west and south-west corners with their pins facing east, and the template SRAMs
@@ -139,6 +139,13 @@ RTL change is due (see the README). Data flows west to east.
 * ``clk`` enters on the south edge just east of the south-west macro. The APB, framer,
   reset and scan pins take the middle of the south edge, with the APB front end, register
   file and tap-reset controller above them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b5dfaa2``, the last RTL change, which run R6 signed off
+(run record R6 in the runs folder). A later RTL change needs a reason from a report, a review or
+a failing test, and the outline above holds until such a change moves the cell area.
 
 Clock tree
 ----------

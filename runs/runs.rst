@@ -86,3 +86,14 @@ area of standard cells and tap cells, without macros. Overflow and DRC are blank
      - 0
      - 58,093
      - 9,048
+   * - R6 whole sign-off, recorded
+     - 83cf7e4 (RTL b5dfaa2)
+     - 5
+     - sign-off
+     - +48.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 57,568
+     - 9,038

@@ -4,16 +4,16 @@ aeq,bench_sustained_end_ns,17164
 aeq,bench_sustained_start_ns,7164
 aeq,bench_symbols_per_cycle,1
 aeq,bench_update_latency_cycles,13
-aeq,cell_area_um2,9047.91
+aeq,cell_area_um2,9038.14
 aeq,core_area_um2,19654.8
 aeq,die_area_um2,20282.4
-aeq,excepted_endpoints,1504
+aeq,excepted_endpoints,1536
 aeq,exceptions,8
-aeq,hold_slack_ns,0.009102
+aeq,hold_slack_ns,0.011247
 aeq,max_delays_ns,1.5
 aeq,period_ns,1
-aeq,power_mw,36.8045
-aeq,setup_slack_ns,0.050557
-aeq,synth_cells,52736
-aeq,timed_endpoints,39886
-aeq,wire_length_um,382382
+aeq,power_mw,37.0939
+aeq,setup_slack_ns,0.048148
+aeq,synth_cells,52242
+aeq,timed_endpoints,40554
+aeq,wire_length_um,375501

@@ -7,50 +7,67 @@ polarization, filters them with a butterfly of four complex 5-tap FIRs and retur
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of aeq, run R5](doc/layout.png)
+![Routed layout of aeq, run R6](doc/layout.png)
 
-The block is **not signed off**. The last whole run of the sign-off command (R5) gave
-SIGNOFF FAIL on one check, `rtl`, which left 545 RTL registers unpaired with the final
-netlist, while every other check passed and the equivalence proof of the placed netlist
-against the RTL passed. Two of the project's own checks also fail and are listed in
-`signoff/pending`: two registers over the fan-out limit, and the channel rule at the two
-template SRAMs. The RTL is not frozen yet, because the fan-out miss calls for one more
-RTL replica.
+The block is **signed off**: run R6b of the sign-off command on the routed block gave
+SIGNOFF PASS in both modes at SS, TT and FF (`runs/r6_signoff.rst`), and the project's
+own scripts pass on the same build. The RTL is **frozen** at commit `b5dfaa2`; a later RTL
+change needs a reason from a report, a review or a failing test. The frozen outline is a
+die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x 110.430 um at 53.92%
+starting utilization (the plan, sections Floorplan and RTL freeze).
 
 ## Targets and results
 
-Figures come from run R5 (commit 02602ce, `signoff run signoff/aeq.toml --record`
-and the project's own scripts on the same build) unless the row names another run. Runs
-are described in `runs/`.
+Figures come from run R6 (commit `83cf7e4`, build of the RTL at `b5dfaa2`;
+`signoff run signoff/aeq.toml --record`, whose figures are in `runs/signoff.csv`, and the
+project's own scripts on the same build) unless the row names another run. Runs are
+described in `runs/`.
 
 | Target (requirements) | Limit | Result | Run |
 |---|---|---|---|
-| Setup slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | +50.6 ps (func), +217.3 ps (shift) | R5 sign-off |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +27.9 ps SS, +9.1 ps FF | R5 sign-off |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass | R5 sign-off |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 237.4 ps | R5, `scripts/check_clock.tcl` |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 22.1 ps (sign-off, registers: 20.3 ps) | R5, `scripts/check_clock.tcl` |
-| Filter latency, port to port | <= 8 cycles | 5 | R5 bench, workload run |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | R5 bench, workload run |
-| Throughput | 1 symbol per cycle | 1.000 | R5 bench, workload run |
-| Register fan-out after placement | <= 24 loads | 2 registers over (28 and 25), **open** | R5, `scripts/check_fanout.tcl` |
-| SLVT share | <= 25% of cells | 0% | R5, `scripts/check_vt.tcl` |
-| Modes | func and scan shift | both timed at SS, TT and FF | R5 sign-off |
-| Outline | 1.6:1 at 54% start | die 180.14 x 112.59 um, core 177.98 x 110.43 um, 53.97% | R5, `scripts/check_floorplan.tcl` |
-| Pin edges | samples W, symbols E, APB and framer S | pass | R5, `scripts/check_floorplan.tcl` |
-| Macro channels | 5 um keep-out on pin edges | no logic inside; blockage rule **open** at the template SRAMs | R5, `scripts/check_floorplan.tcl` |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | R5 sign-off |
-| Static IR drop | <= 2% per rail | 0.82% (5.7 mV) | R5 sign-off |
-| Size | about 50,000 placed cells | 58,093 placed, 52,736 synthesized, TAPS = 5 | R5 sign-off, R1 trial |
-| DRC, LVS | clean | 0 judged markers, LVS pass | R5 sign-off |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | R5 sign-off |
-| RTL against final netlist | proved | **fails** in R5 (545 RTL registers unpaired); the equivalence proof covers the placed netlist | R5 sign-off |
-| Power at the workload | none | 36.8 mW | R5 sign-off |
+| Setup slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func), +247.6 ps (shift) | R6 sign-off |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | R6 sign-off |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass | R6 sign-off |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | R6, `scripts/check_clock.tcl` |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps (sign-off, registers: 27.0 ps) | R6, `scripts/check_clock.tcl` |
+| Filter latency, port to port | <= 8 cycles | 5 | R6 bench, workload run |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | R6 bench, workload run |
+| Throughput | 1 symbol per cycle | 1.000 | R6 bench, workload run |
+| Register fan-out after placement | <= 24 loads | largest 24 | R6, `scripts/check_fanout.tcl` |
+| SLVT share | <= 25% of cells | 0% | R6, `scripts/check_vt.tcl` |
+| Modes | func and scan shift | both timed at SS, TT and FF | R6 sign-off |
+| Outline | 1.6:1 at 54% start | die 180.144 x 112.590 um, core 177.984 x 110.430 um, 53.92% | R6, `scripts/check_floorplan.tcl` |
+| Pin edges | samples W, symbols E, APB and framer S | pass | R6, `scripts/check_floorplan.tcl` |
+| Macro channels | 5 um keep-out on pin edges | every span blocked, no logic inside | R6, `scripts/check_floorplan.tcl` |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | R6 sign-off |
+| Static IR drop | <= 2% per rail | 0.82% (5.8 mV) | R6 sign-off |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized, TAPS = 5 | R6 sign-off, R1 trial |
+| DRC, LVS | clean | 0 judged markers, LVS pass | R6 sign-off |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | R6 sign-off |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points rest on random cycles) | R6 sign-off |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk; every chain flushed | R6, `make scan-sim` on the final netlist |
+| Power at the workload | none | 37.1 mW | R6 sign-off |
 
 Paths through the SRAMs are estimates, because the kit's macro views are typical only,
 and the power and drop figures rest on the macro powers of the requirements. ASAP7 has
 one set of extraction rules, so the SS and FF parasitics are the same. The design is
 flat, so flat timing across a hierarchy has nothing to judge.
+
+## Open points and known limits
+
+- Scan capture is not tested: the scan simulation shifts a pattern through every chain of
+  the final netlist, but no pattern set for stuck-at faults (ATPG) exists yet.
+- The SRAM timing views are typical only, so paths through the macros are estimates
+  (the SDC derates them by 10%); the SS and FF parasitics are the same file.
+- The sign-off DRC deck runs on 46 of the die's 228 windows, which the command draws.
+- In the rtl check, 258 of 31,894 compare points rest on random cycles rather than a
+  proof (the error units' E1 registers with their synthesis copies). In R5 the same check
+  left 545 RTL registers unpaired; the cause was not found, and the R6 netlist pairs.
+- Two mutants survive (90% of the control draw), argued unreachable in the bench's notes.
+- The bench takes 26 to 32 s of the 40 s that the sign-off command allows for all runs
+  together on an idle machine, more under load.
+- The equivalence proof's fault test on a broken netlist ended without an answer (counted
+  as a failure) rather than with a counterexample.
 
 ## Documents
 
