@@ -107,3 +107,10 @@ max = 8
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 16
+
+# OUTLINE, FIXED AT RTL FREEZE
+# The die is 180.144 x 112.590 um (1.6:1), the outline that 54% starting utilization gave at the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+min = 20280
+max = 20285
