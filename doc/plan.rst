@@ -120,11 +120,14 @@ pilot amplitude replica are in the RTL (run R5: the amplitude's bit 0 at 28 load
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 54% starting utilization, sized from the netlist with
-scan flip-flops. With the frozen RTL and the register copies that the fan-out limit needs
-(run R6), the cells take 8,491 um2 and the macros 2,107 um2, so the frozen outline is a
-core of 177.984 x 110.430 um (53.92%) in a die of 180.144 x 112.590 um (1.600:1). Data
-flows west to east.
+The outline is fixed. It was derived once, at the RTL freeze, as a 1.6:1 core at 54%
+starting utilization with every flip-flop counted as its scan twin, and four rows of
+margin round it. With the frozen RTL and the register copies that the fan-out limit needs
+(run R6), the cells take 8,491 um2 and the macros 2,107 um2, which gave a core of
+177.984 x 110.430 um (53.92%) in a die of 180.144 x 112.590 um (1.600:1, 20,282 um2).
+The floorplan script places exactly this die and core and prints the utilization that
+the current netlist gives, and the floorplan check fails when die or core differ or the
+starting utilization passes 54.5%. Data flows west to east.
 
 * The snapshot SRAMs (``fakeram_256x64``, 16.7 x 42 um) of paths 0 and 1 sit flush in the
   north-west and south-west corners with their pins facing east, and the template SRAMs
@@ -145,7 +148,7 @@ RTL freeze
 
 The RTL is frozen at commit ``b5dfaa2``, the last RTL change, which run R6 signed off
 (run record R6 in the runs folder). A later RTL change needs a reason from a report, a review or
-a failing test, and the outline above holds until such a change moves the cell area.
+a failing test, and it must fit the fixed outline above.
 
 Clock tree
 ----------

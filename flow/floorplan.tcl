@@ -8,7 +8,13 @@ proc microns {value} {
 }
 
 # OUTLINE
-# The die is a 1.6:1 rectangle with a margin of four rows round the core, and the core is sized for 54% with every flip-flop counted as its scan twin, because the swap comes after the floorplan.
+# The outline is frozen: a 1.6:1 die of 180.144 x 112.590 um with four rows of margin round the core. The utilization
+# that it gives is printed with every flip-flop counted as its scan twin, because the swap comes after the floorplan.
+set die_width 180.144
+set die_height 112.590
+set margin 1.08
+set width [expr {$die_width - 2 * $margin}]
+set height [expr {$die_height - 2 * $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,17 +30,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.54
-set aspect 1.6
-set margin 1.08
-set row_height 0.270
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(2.6 * $margin + sqrt(pow(2.6 * $margin, 2) - $aspect * (4 * $margin * $margin - $core_area))) / $aspect}]
-set height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$height + 2 * $margin}]
-set width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$width + 2 * $margin}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $die_width $die_height $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 set core_right [expr {$margin + $width}]

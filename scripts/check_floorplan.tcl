@@ -33,8 +33,17 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # OUTLINE
+# The frozen die and core, to the database unit.
+proc same {value wanted} {
+    return [expr {abs($value - $wanted) < 0.0005}]
+}
 set aspect [expr {$width / $height}]
-result outline [expr {abs($aspect - 1.6) <= 0.01}] [format "die %.3f x %.3f um, %.3f:1" $width $height $aspect]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+result outline [expr {[microns [$die xMin]] == 0 && [microns [$die yMin]] == 0 && [same $width 180.144] && [same $height 112.590] \
+    && abs($aspect - 1.6) <= 0.001}] [format "die %.3f x %.3f um, %.3f:1, frozen 180.144 x 112.590 um" $width $height $aspect]
+result core [expr {[same [lindex $core_box 0] 1.08] && [same [lindex $core_box 1] 1.08] && [same [lindex $core_box 2] 179.064] \
+    && [same [lindex $core_box 3] 111.51]}] [format "core %.3f x %.3f um at %.3f %.3f, frozen 177.984 x 110.430 um at 1.080 1.080" \
+    [microns [$core dx]] [microns [$core dy]] [lindex $core_box 0] [lindex $core_box 1]]
 
 # STARTING UTILIZATION
 # The synthesized netlist with every flip-flop counted as its scan twin, and the macros, over the core.
@@ -56,8 +65,9 @@ while {[gets $file line] >= 0} {
     set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 close $file
+# The outline was sized for 54%, and a later netlist must still fit it.
 set start [expr {100.0 * $start_area / $core_area}]
-result utilization [expr {abs($start - 54.0) <= 0.5}] [format "%.2f%% at the start, target 54%%" $start]
+result utilization [expr {$start <= 54.5}] [format "%.2f%% at the start, at most 54.5%%" $start]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
