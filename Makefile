@@ -14,7 +14,7 @@ SDC := $(wildcard constraints/*.sdc)
 FLOW_LIBRARY := flow/setup.tcl flow/scan.tcl $(SDC) $(LAYOUT_OPTIONS)
 FILLED := $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.sdc $(FLOW)/final_ss.spef $(FLOW)/final_ff.spef
 
-.PHONY: all synth floorplan place clock global-route route final gds views layout-image check-flow check-routed equiv signoff
+.PHONY: all synth floorplan place clock global-route route eco final gds views layout-image check-flow check-routed equiv signoff
 
 # FLOW
 all: gds views
@@ -25,6 +25,7 @@ place: $(FLOW)/place.odb
 clock: $(FLOW)/clock.odb
 global-route: $(FLOW)/global_route.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FILLED)
 gds: $(FLOW)/final.gds
 
@@ -50,7 +51,11 @@ $(FLOW)/global_route.odb: $(FLOW)/clock.odb flow/global_route.tcl $(FLOW_LIBRARY
 $(FLOW)/route.odb: $(FLOW)/global_route.odb flow/route.tcl $(FLOW_LIBRARY)
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(FLOW)/route.log
 
-$(FILLED) &: $(FLOW)/route.odb flow/final.tcl $(FLOW_LIBRARY)
+# The ECO stage repairs what the routed database still violates, and copies it unchanged when nothing does.
+$(FLOW)/eco.odb: $(FLOW)/route.odb flow/eco.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
+
+$(FILLED) &: $(FLOW)/eco.odb flow/final.tcl $(FLOW_LIBRARY)
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
 
 $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
@@ -132,11 +137,17 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv
 	grep -q '^XCHECK PASS' build/xcheck/netlist.log
 
 # SIGN-OFF
-# The sign-off command and the project's own checks all run, and the target fails if any of them fails.
-signoff: $(FLOW)/final.gds $(FILLED)
+# The sign-off command and the project's own checks all run on the build, and the target fails if any of them fails.
+# SIGNOFF_ARGS passes --record or --release to the command.
+SIGNOFF_ARGS ?=
+
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
 	status=0; \
-	signoff run signoff/aeq.toml -j 4 || status=1; \
+	signoff run signoff/aeq.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do $(LAYOUT) $$check || status=1; done; \
+	$(MAKE) equiv || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # CI

@@ -7,28 +7,79 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Sign-off's own extraction, one file a corner, so that the repairs see the slack that sign-off judges.
-foreach corner {ss ff} {
-    read_spef -corner $corner build/signoff/aeq/parasitics/$corner.spef
+# ASAP7 has one set of extraction rules, so both corners read the same file.
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef build/flow/${name}_ss.spef
+    file copy -force build/flow/${name}_ss.spef build/flow/${name}_ff.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner build/flow/${name}_$corner.spef
+    }
+}
+
+# Setup and hold at each corner, with scan_en free so that the shift paths count for hold too.
+proc timing_summary {} {
+    unset_case_analysis [get_ports scan_en]
+    set summary {}
+    foreach corner {ss ff} {
+        dict set summary setup_$corner [sta::worst_slack -max -corner $corner]
+        dict set summary hold_$corner [sta::worst_slack -min -corner $corner]
+    }
+    dict set summary slew [sta::max_slew_violation_count]
+    dict set summary capacitance [sta::max_capacitance_violation_count]
+    dict set summary fanout [sta::max_fanout_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return $summary
+}
+
+proc print_summary {label summary} {
+    puts [format "ECO %s: setup %.1f ps SS, %.1f ps FF; hold %.1f ps SS, %.1f ps FF; %d slew, %d capacitance, %d fanout violations" \
+        $label [dict get $summary setup_ss] [dict get $summary setup_ff] [dict get $summary hold_ss] [dict get $summary hold_ff] \
+        [dict get $summary slew] [dict get $summary capacitance] [dict get $summary fanout]]
+}
+
+proc violates {summary} {
+    foreach key {setup_ss setup_ff hold_ss hold_ff} {
+        if {[dict get $summary $key] < 0} {
+            return 1
+        }
+    }
+    return [expr {[dict get $summary slew] + [dict get $summary capacitance] + [dict get $summary fanout] > 0}]
+}
+
+extract_corners eco_start
+set before [timing_summary]
+print_summary "on the routed database" $before
+
+# NOTHING TO DO
+if {![violates $before]} {
+    puts "ECO: nothing violates, so the routed database is kept as it is"
+    file copy -force build/flow/route.odb build/flow/eco.odb
+    exit
 }
 
 # EDITS
-# SLVT is freed here only, for paths that the routed timing still misses.
-set before {}
+# Setup repair may take SLVT, and only on the paths that still fail. Hold and electrical repair keep to LVT.
+set placed {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+repair_design
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use *_SL
-repair_timing -setup -hold
+repair_timing -setup -skip_pin_swap
+set_dont_use *_SL
 detailed_placement
 
 # Nets at new, moved or resized cells lose their wires, so that the router connects them again.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -43,10 +94,24 @@ foreach net [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# ROUTE AND FILL
+# SLVT cells take fill of their own implant.
+set fill {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill
 global_connect
+check_placement -verbose
+detailed_route -output_drc build/flow/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![file exists build/flow/eco_drc.rpt] || [file size build/flow/eco_drc.rpt] > 0} {
+    error "ECO: the router left violations, see build/flow/eco_drc.rpt"
+}
 
 # FLAVOURS
 set total 0
@@ -61,10 +126,16 @@ foreach inst [$block getInsts] {
         incr slvt
     }
 }
-puts [format "ECO: %d of %d cells are SLVT (%.1f%%, limit 25%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+puts [format "ECO: %d of %d cells are SLVT (%.1f%%, at most 25%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 if {$slvt > 0.25 * $total} {
-    error "SLVT over a quarter of the cells"
+    error "ECO: SLVT over a quarter of the cells"
 }
 
+# RESULT
+extract_corners eco_end
+set after [timing_summary]
+print_summary "after repair" $after
+if {[violates $after]} {
+    puts "ECO: violations remain after repair"
+}
 write_db build/flow/eco.odb
-write_def build/flow/eco.def

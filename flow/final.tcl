@@ -1,4 +1,4 @@
-set start_db build/flow/route.odb
+set start_db build/flow/eco.odb
 source flow/setup.tcl
 
 set ::clock_tree_built 1
@@ -9,7 +9,13 @@ set_propagated_clock [all_clocks]
 # Both are written before extraction, which drops the router's patches.
 write_db build/flow/final.odb
 write_def build/flow/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} build/flow/final.v
+set physical {}
+foreach flavour {L SL} {
+    foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend physical ${cell}_ASAP7_75t_$flavour
+    }
+}
+write_verilog -remove_cells $physical build/flow/final.v
 write_sdc build/flow/final.sdc
 
 # PARASITICS
