@@ -99,8 +99,12 @@ check-flow: $(FLOW)/place.odb
 check-placed-%: $(FLOW)/place.odb
 	$(LAYOUT) scripts/$*.tcl
 
+define run_equiv
+$(EQUIV) $(FLOW)/place.v $(RTL_FILES) 2>&1 | tee $(FLOW)/equiv.log
+endef
+
 equiv: $(FLOW)/place.odb
-	$(EQUIV) $(FLOW)/place.v $(RTL_FILES) 2>&1 | tee $(FLOW)/equiv.log
+	$(run_equiv)
 
 # CHECKS ON THE ROUTED DESIGN
 ROUTED_CHECKS := scripts/check_clock.tcl scripts/check_vt.tcl
@@ -121,20 +125,49 @@ $(CELL_MODELS): scripts/cell_models.tcl
 	mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $@
 
+define run_scan_sim
+mkdir -p build/scan
+cp $(SCAN_NETLIST) build/scan/netlist.v
+tclsh scripts/scan_chains.tcl build/scan/netlist.v build/scan/chains.txt build/scan/chains.args 2>&1 | tee build/scan/chains.log
+$(call SIM_CHECK,aeq_scan_tb) $(CELL_MODELS) $(MACRO_MODELS) build/scan/netlist.v tb/aeq_scan_tb.sv $$(cat build/scan/chains.args) 2>&1 | tee build/scan/scan_sim.log
+grep -q '^SCAN PASS' build/scan/scan_sim.log
+endef
+
+define run_xcheck
+mkdir -p build/xcheck
+cp $(XCHECK_NETLIST) build/xcheck/netlist.v
+$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/rtl.log
+grep -q '^XCHECK PASS' build/xcheck/rtl.log
+$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) build/xcheck/netlist.v tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/netlist.log
+grep -q '^XCHECK PASS' build/xcheck/netlist.log
+endef
+
 scan-sim: $(SCAN_NETLIST) $(CELL_MODELS) scripts/scan_chains.tcl tb/aeq_scan_tb.sv
-	mkdir -p build/scan
-	cp $(SCAN_NETLIST) build/scan/netlist.v
-	tclsh scripts/scan_chains.tcl build/scan/netlist.v build/scan/chains.txt build/scan/chains.args 2>&1 | tee build/scan/chains.log
-	$(call SIM_CHECK,aeq_scan_tb) $(CELL_MODELS) $(MACRO_MODELS) build/scan/netlist.v tb/aeq_scan_tb.sv $$(cat build/scan/chains.args) 2>&1 | tee build/scan/scan_sim.log
-	grep -q '^SCAN PASS' build/scan/scan_sim.log
+	$(run_scan_sim)
 
 xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv
-	mkdir -p build/xcheck
-	cp $(XCHECK_NETLIST) build/xcheck/netlist.v
-	$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/rtl.log
-	grep -q '^XCHECK PASS' build/xcheck/rtl.log
-	$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) build/xcheck/netlist.v tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/netlist.log
-	grep -q '^XCHECK PASS' build/xcheck/netlist.log
+	$(run_xcheck)
+
+# CHECKS ON THE BUILD AS IT STANDS
+# The same checks with no prerequisites, so that they judge the files already built. The sign-off command runs its fault cases this way, in a copy of the build whose timestamps would otherwise make every stage run again.
+.PHONY: equiv-built scan-sim-built xcheck-built
+
+check-built-%:
+	$(LAYOUT) scripts/$*.tcl
+
+equiv-built:
+	$(run_equiv)
+
+scan-sim-built:
+	$(run_scan_sim)
+
+xcheck-built:
+	$(run_xcheck)
+
+# FAULT CASES
+# A case damages the built files in place, so it is run only in a copy of the build, such as the one that the sign-off command makes for each fault.
+case-%: tests/cases/%.tcl
+	$(LAYOUT) $<
 
 # SIGN-OFF
 # The sign-off command and the project's own checks all run on the build, and the target fails if any of them fails.
