@@ -141,3 +141,55 @@ reason = "the APB holding registers are stable from before the request rises unt
 scheme = "qualified"
 from = ["u_regs.acknowledge_error", "u_regs.acknowledge_rdata"]
 reason = "the core holds the read data and the error flag from before it raises the acknowledge until the request falls, and the front end takes them only after its acknowledge synchronizer"
+
+# FAULT CASES OF THE OWN CHECKS
+# Each case damages the copy of the build that the sign-off command makes for it, and the check then runs on that copy as it stands. Cases on the routed database run only in a release run.
+[[fault]]
+name = "floorplan_die"
+build = "make case-check_floorplan_die"
+command = "make check-built-check_floorplan"
+says = "check_floorplan: outline FAIL"
+
+[[fault]]
+name = "fanout_copy_dropped"
+build = "make case-check_fanout_copy"
+command = "make check-built-check_fanout"
+says = "registers over 24 loads"
+
+[[fault]]
+name = "placed_supply_open"
+build = "make case-check_placed_supply"
+command = "make check-built-check_placed"
+says = "check_placed: supplies FAIL"
+
+[[fault]]
+name = "clock_leaf_resistance"
+build = "python3 tests/cases/check_clock_leaf_resistance.py"
+command = "make check-built-check_clock"
+says = "check_clock: FAIL"
+release = true
+
+[[fault]]
+name = "vt_slvt_share"
+build = "make case-check_vt_slvt"
+command = "make check-built-check_vt"
+says = "check_vt: FAIL"
+release = true
+
+[[fault]]
+name = "equiv_output_inverted"
+build = "python3 tests/cases/equiv_output_inverted.py"
+command = "make equiv-built"
+says = "equivalence copies: FAIL"
+
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/cases/scan_enable_tied.py"
+command = "make scan-sim-built"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "xcheck_state_unreset"
+build = "python3 tests/cases/xcheck_state_unreset.py"
+command = "make xcheck-built"
+says = "XCHECK FAIL"

@@ -66,8 +66,11 @@ flat, so flat timing across a hierarchy has nothing to judge.
 - Two mutants survive (90% of the control draw), argued unreachable in the bench's notes.
 - The bench takes 26 to 32 s of the 40 s that the sign-off command allows for all runs
   together on an idle machine, more under load.
-- The equivalence proof's fault test on a broken netlist ended without an answer (counted
-  as a failure) rather than with a counterexample.
+- An earlier fault test of the equivalence proof on a broken netlist ended without an
+  answer (counted as a failure). Its kept case, an inverted output driver, ends with a
+  counterexample at `symbol_x_i[0]`.
+- The fault cases of the clock and Vt checks need the routed database, so they run only in
+  a release run, which runs every check.
 
 ## Documents
 
@@ -95,6 +98,25 @@ A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and 
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
 `place`, `clock`, `global-route`, `route`, `final`, `gds` and `views`. `make signoff`
 rebuilds the block and runs the whole sign-off and the project's own scripts.
+
+Each own check has a fault case in `tests/cases/`, a short script that damages the copy of
+the build that the sign-off command makes for it. The `[[fault]]` entries of
+`signoff/aeq.toml` name the case, the check as make runs it and a line that the failing
+check prints, and `signoff run signoff/aeq.toml --only faults --out build/so-faults` shows
+every check passing on a clean copy and failing on its case. The checks run there through
+the `check-built-%`, `equiv-built`, `scan-sim-built` and `xcheck-built` targets, which
+judge the files already built and never rebuild them.
+
+| Check | Case | Damage |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | `check_floorplan_die.tcl` | die 6.4 um wider and 4 um taller, still 1.6:1 |
+| `scripts/check_fanout.tcl` | `check_fanout_copy.tcl` | the loads of every synthesis copy of one register moved back to it |
+| `scripts/check_placed.tcl` | `check_placed_supply.tcl` | the VDD pin of one scan flip-flop left unconnected |
+| `scripts/check_clock.tcl` | `check_clock_leaf_resistance.py` | 50 times the resistance on one clock leaf net in the SS SPEF |
+| `scripts/check_vt.tcl` | `check_vt_slvt.tcl` | every third logic cell of the routed database swapped to SLVT |
+| `make equiv` | `equiv_output_inverted.py` | the buffer that drives `symbol_x_i[0]` replaced by an inverter |
+| `make scan-sim` | `scan_enable_tied.py` | the scan enable of one filter flip-flop tied low |
+| `make xcheck` | `xcheck_state_unreset.py` | the APB front end's state register without its reset |
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml` with the locked limits in `signoff/aeq.limits.toml`), the synthesis,
