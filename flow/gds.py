@@ -43,5 +43,8 @@ result.create_cell(design).copy_tree(top)
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
 if empty:
     raise RuntimeError(f"cells without layout: {' '.join(empty[:10])}")
-result.write(gds_file)
+# The stream carries no write time, so that two builds of one database give the same bytes.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 print(f"GDS: {gds_file} with {result.cells()} cells")
