@@ -55,6 +55,7 @@ print_summary "on the routed database" $before
 if {![violates $before]} {
     puts "ECO: nothing violates, so the routed database is kept as it is"
     file copy -force build/flow/route.odb build/flow/eco.odb
+    file mtime build/flow/eco.odb [clock seconds]
     exit
 }
 
