@@ -58,7 +58,9 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, from constraints without the driving cells, which would otherwise be counted into every arc.
-views: $(VIEWS)/aeq.gds $(VIEWS)/aeq.lef $(VIEWS)/aeq_ss.lib $(VIEWS)/aeq_ff.lib $(VIEWS)/aeq.v $(VIEWS)/aeq_ss.spef $(VIEWS)/aeq_ff.spef $(VIEWS)/aeq.sdc
+VIEW_FILES := $(VIEWS)/aeq.gds $(VIEWS)/aeq.lef $(VIEWS)/aeq_ss.lib $(VIEWS)/aeq_ff.lib $(VIEWS)/aeq.v $(VIEWS)/aeq_ss.spef $(VIEWS)/aeq_ff.spef $(VIEWS)/aeq.sdc
+
+views: $(VIEW_FILES)
 
 $(VIEWS)/sdc/func.sdc: $(SDC) | $(VIEWS)
 	mkdir -p $(VIEWS)/sdc
@@ -80,6 +82,19 @@ $(VIEWS)/aeq_%.spef: $(FLOW)/final_%.spef | $(VIEWS)
 
 $(VIEWS)/aeq.sdc: $(FLOW)/final.sdc | $(VIEWS)
 	cp $< $@
+
+# READ-BACK OF THE VIEWS
+# The views are loaded as the chip takes them and held against the RTL ports, the pin plan and the port budgets. CHECK_VIEWS names another folder of views, such as a damaged copy.
+CHECK_VIEWS ?= $(VIEWS)
+CHECK_VIEWS_OUT := build/check_views/$(notdir $(CHECK_VIEWS))
+
+.PHONY: check-views
+check-views: $(VIEW_FILES) rtl/aeq.sv signoff/aeq.toml signoff/aeq.limits.toml scripts/check_views.tcl scripts/check_views_netlist.tcl scripts/check_views_spec.py
+	mkdir -p $(CHECK_VIEWS_OUT)
+	status=0; \
+	VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
+	VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
+	exit $$status
 
 layout-image: $(FLOW)/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds_file=$(FLOW)/final.gds -rd png_file=doc/layout.png
