@@ -148,6 +148,10 @@ proc port_kind {port direction} {
 }
 
 proc port_group {port} {
+    global unread
+    if {$port in $unread} {
+        return "unread inputs"
+    }
     switch -regexp -- $port {
         {^sample_} {return samples}
         {^symbol_} {return symbols}
@@ -158,7 +162,7 @@ proc port_group {port} {
         {^scan_out} {return "scan outputs"}
         {^(rst_n|presetn)$} {return resets}
     }
-    return other
+    return $port
 }
 
 # {min max} external delay in ps, counted from the clock at the block's registers, or empty.
@@ -243,7 +247,7 @@ proc planned_edge {port} {
 }
 
 # PINS
-set edge_pins {}
+set group_pins {}
 foreach {port direction} $ports {
     set mterm [$master findMTerm $port]
     if {$mterm eq "NULL"} {
@@ -285,7 +289,7 @@ foreach {port direction} $ports {
         if {$position < [lindex $span 0] || $position > [lindex $span 1]} {
             lappend problems [format "at %.3f um, outside %.2f to %.2f um" $position {*}$span]
         }
-        dict lappend edge_pins $edge [list $position $found_layer $port]
+        dict lappend group_pins [port_group $port] [list $position $found_layer [lindex $touches 0]]
     }
     if {[llength $problems]} {
         result "lef pin $port" 0 [join $problems ", "]
@@ -301,19 +305,15 @@ foreach mterm [$master getMTerms] {
 }
 result "lef pin set" [expr {[llength $extra] == 0}] [expr {[llength $extra] ? "pins not in the RTL: $extra" : "every RTL port bit has one pin and no other signal pin"}]
 
-# The pin map by edge, for the integration notes.
-foreach edge {left right bottom top} {
-    if {![dict exists $edge_pins $edge]} {
-        continue
-    }
-    set entries [lsort -real -index 0 [dict get $edge_pins $edge]]
-    set layers [lsort -unique [lmap entry $entries {lindex $entry 1}]]
-    puts [format "check_views: lef %s edge, %d pins on %s, from %.3f um (%s) to %.3f um (%s)" $edge [llength $entries] [join $layers ,] \
-        [lindex $entries 0 0] [lindex $entries 0 2] [lindex $entries end 0] [lindex $entries end 2]]
+# The pin map by group, for the integration notes.
+dict for {group entries} $group_pins {
+    set entries [lsort -real -index 0 $entries]
+    set places [lsort -unique [lmap entry $entries {list [lindex $entry 2] [lindex $entry 1]}]]
+    puts [format "check_views: lef %s, %d on %s, %s %.3f to %.3f um" $group [llength $entries] [join [lmap place $places {join $place " "}] ", "] \
+        [expr {[lindex $places 0 0] in {left right} ? "y" : "x"}] [lindex $entries 0 0] [lindex $entries end 0]]
 }
-set clock_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
-puts [format "check_views: lef clk at x %.3f um on the bottom edge (%s), planned %.2f to %.2f um" \
-    [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] [[$clock_box getTechLayer] getName] {*}$clock_span]
+puts [format "check_views: lef pin plan, west and east y %.2f to %.2f um, south x %.2f to %.2f um, clk x %.2f to %.2f um" \
+    {*}$west_span {*}$south_span {*}$clock_span]
 
 # SUPPLY PINS
 foreach {supply use} {VDD POWER VSS GROUND} {
@@ -325,18 +325,23 @@ foreach {supply use} {VDD POWER VSS GROUND} {
     set layers {}
     set widths {}
     set starts {}
+    set bottoms {}
+    set tops {}
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
             lappend layers [[$box getTechLayer] getName]
             lappend widths [format %.3f [microns [$box getDX]]]
             lappend starts [microns [$box xMin]]
+            lappend bottoms [microns [$box yMin]]
+            lappend tops [microns [$box yMax]]
         }
     }
     set starts [lsort -real $starts]
     set pitch [expr {[llength $starts] > 1 ? [lindex $starts 1] - [lindex $starts 0] : 0}]
     set layers [lsort -unique $layers]
     result "lef $supply" [expr {[$mterm getSigType] eq $use && $layers eq "M9"}] \
-        [format "%s, %d straps on %s, %s um wide, pitch %.3f um" [$mterm getSigType] [llength $starts] [join $layers ,] [join [lsort -unique $widths] ,] $pitch]
+        [format "%s, %d straps on %s, %s um wide, x from %.3f um at a pitch of %.3f um, y %.3f to %.3f um" [$mterm getSigType] [llength $starts] \
+        [join $layers ,] [join [lsort -unique $widths] ,] [lindex $starts 0] $pitch [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops]]
 }
 
 set obstructed {}

@@ -97,7 +97,7 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 rebuilds the block and runs the whole sign-off and the project's own scripts.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
-plan and the port budgets; `CHECK_VIEWS=DIR` points it at another folder of views, and
+plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views, and
 the scripts in `tests/cases/` show it failing on damaged copies.
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
