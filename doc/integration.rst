@@ -1,75 +1,396 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``aeq`` beside the dispersion-compensation
-block (west), carrier recovery (east) and the framer and APB fabric (south). The ports and
-registers are specified in :doc:`interface`.
+``aeq`` is a flat hard block that sits between the dispersion-compensation block (west),
+carrier recovery (east) and the framer and APB fabric (south). It is one subcarrier's
+equalizer, so the chip places 32 of them. The ports and registers are specified in
+:doc:`interface`, and the floorplan and clocking are derived in :doc:`plan`.
 
-Hand-off views
---------------
+Figures marked R6 come from run R6 (``signoff run signoff/aeq.toml --record`` at commit
+``83cf7e4``, on the build of the RTL frozen at ``b5dfaa2``). Figures marked with a script
+name were printed by that script on the same build: ``check_views`` (``make
+check-views``), ``check_clock`` (``make check-routed``) and the scan shift simulation
+(``make scan-sim``).
 
-A plain ``make`` rebuilds every view from the repository into ``build/views``. Nothing
-built is committed. The outline is a die of 180.144 x 112.590 um, frozen with the RTL
-(run R6); the pins stand where :doc:`plan` (section Floorplan) places them.
+Views
+-----
+
+A plain ``make`` writes the views into ``build/views``, and ``make check-views`` reads
+them back as the chip takes them. It builds a top with one ``aeq``, links it against the
+LEF and both Liberty files, and holds the pins to the RTL ports and the pin plan and the
+timing arcs to the port budgets at SS and FF. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
-   * - GDS
-     - the routed block with fill, macros as the kit's abstracts
-   * - LEF
-     - abstract for the top-level floorplan and router
-   * - Liberty, SS and FF
-     - timing views, each written in a session of its own with only its corner loaded
+     - File
+     - Contents
+   * - Layout
+     - ``aeq.gds``
+     - routed block with fill, macros as the kit's abstracts
+   * - Abstract
+     - ``aeq.lef``
+     - outline, signal pins, M9 supply straps, obstructions
+   * - Timing, SS and FF
+     - ``aeq_ss.lib``, ``aeq_ff.lib``
+     - functional mode, each corner written in a session of its own
    * - Netlist
-     - the final netlist with scan stitched
-   * - SPEF, SS and FF
-     - extracted parasitics
-   * - SDC
-     - the block's constraints by mode (``func`` and ``shift``)
+     - ``aeq.v``
+     - final netlist with the scan chains stitched
+   * - Parasitics
+     - ``aeq_ss.spef``, ``aeq_ff.spef``
+     - one extraction, the same file for both corners
+   * - Constraints
+     - ``aeq.sdc``
+     - functional mode, written with the final database, port delays against a reference
+       register
 
-Clocks and resets
------------------
+The shift mode has no view of its own. Its constraints are ``constraints/shift.sdc`` with
+``constraints/aeq.sdc``.
 
-* ``clk`` must arrive at the south edge just east of the south-west macro. The block
-  balances its tree from that pin, with at most 350 ps insertion and 80 ps skew at SS, so
-  carrier recovery can be balanced against it.
-* ``pclk`` is asynchronous to ``clk``. No phase relation is assumed.
-* ``rst_n`` and ``presetn`` are asynchronous at the pins and act four edges of their own
-  clock after they change. Hold each low for at least four edges of its clock.
+Outline and pins
+----------------
+
+The die is 180.144 x 112.590 um (20,282 um2, 1.600:1) around a core of 177.984 x
+110.430 um, frozen with the RTL (R6). The SRAMs sit flush in the four
+corners of the core, 16.72 x 42 um in the west and 8.36 x 42 um in the east. Every signal
+pin is a single rectangle on the die edge, 0.024 um wide and 0.084 um deep, on M4 on the
+west and east edges and on M5 on the south edge. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 54 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+   * - West
+     - M4
+     - ``sample_valid``, ``sample_x_i``, ``sample_x_q``, ``sample_y_i``, ``sample_y_q`` (49)
+     - y 52.332 to 59.628 um
+   * - East
+     - M4
+     - ``symbol_valid``, ``symbol_x_i``, ``symbol_x_q``, ``symbol_y_i``, ``symbol_y_q`` (37)
+     - y 44.172 to 68.460 um
+   * - South
+     - M5
+     - ``clk``
+     - x 25.740 um
+   * - South
+     - M5
+     - ``paddr[1:0]`` (not read)
+     - x 55.116 to 55.212 um
+   * - South
+     - M5
+     - ``scan_in`` (8)
+     - x 55.308 to 55.980 um
+   * - South
+     - M5
+     - ``scan_en``
+     - x 60.588 um
+   * - South
+     - M5
+     - ``scan_out`` (8)
+     - x 95.244 to 95.916 um
+   * - South
+     - M5
+     - ``frame_start``, ``switch_event``, ``switch_path``
+     - x 116.844 to 125.004 um
+   * - South
+     - M5
+     - ``rst_n``, ``presetn``
+     - x 117.036 to 120.492 um
+   * - South
+     - M5
+     - ``psel``, ``penable``, ``pwrite``, ``paddr[12:2]``, ``pwdata`` (46)
+     - x 117.132 to 124.908 um
+   * - South
+     - M5
+     - ``prdata``, ``pready``, ``pslverr`` (34)
+     - x 120.300 to 123.852 um
+   * - South
+     - M5
+     - ``pclk``
+     - x 122.316 um
+
+The pins are taken from the LEF by ``check_views``, which also holds them to the spans of
+the floorplan: y 44.08 to 68.51 um on the west and east edges, between the macro pairs
+and 1 um clear of them, x 55.07 to 125.07 um on the south edge and x 23.80 to 25.80 um
+for ``clk``. The pin placer has packed the APB, framer and reset pins into the east end
+of the south span, so the chip's wires to them should approach from the south-east.
+
+Clocks
+------
+
+``clk`` enters on the south edge at x 25.740 um, 2.9 um east of the 5 um channel beside
+the south-west snapshot SRAM. A root buffer stands at the pin and the tree builder balances
+every register and SRAM clock pin below it. ``pclk`` is asynchronous to ``clk`` and
+reaches the APB front end alone.
+
+Carrier recovery and the dispersion-compensation block must clock their port registers
+in step with the block's registers, because every port budget counts from the mean clock
+arrival at the block's registers. At SS that is 197.5 to 224.9 ps after the edge at the
+block's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, after the edge at the block's pin
+     - SS
+     - FF
+     - Source
+   * - ``clk`` at the registers, middle of early and late, earliest to latest
+     - 197.5 to 224.9 ps
+     -
+     - R6, ``check_clock``
+   * - ``clk`` skew over 9,782 sinks with the SRAMs (limit 80 ps)
+     - 27.4 ps
+     -
+     - R6, ``check_clock``
+   * - ``clk`` insertion, latest with the 5% derate (limit 350 ps)
+     - 245.0 ps
+     -
+     - R6, ``check_clock``
+   * - ``clk`` clock-tree path of the views, early to late
+     - 184.8 to 226.7 ps
+     - 111.3 to 141.5 ps
+     - ``check_views``
+   * - ``pclk`` clock-tree path of the views, early to late
+     - 50.5 to 55.1 ps
+     - 31.8 to 34.5 ps
+     - ``check_views``
+   * - Clock-to-output of the symbols
+     - 296.7 to 346.2 ps
+     - 176.1 to 199.2 ps
+     - ``check_views``
+   * - Clock-to-output of ``prdata``, ``pready``, ``pslverr``
+     - 163.1 to 231.8 ps
+     - 89.8 to 121.9 ps
+     - ``check_views``
+   * - ``clk`` minimum period of the views (estimate, SRAM paths included)
+     - 957.3 ps
+     - 532.2 ps
+     - ``check_views``
+
+The latest ``clk`` sink is the clock pin of template SRAM Y. The views' figures are read
+at 20 ps clock transition and 2 fF on every output.
 
 Port timing
 -----------
 
-The block's budgets assume 400 ps outside on the sample inputs, 450 ps on the symbol
-outputs, 550 ps on the framer inputs and 4.5 ns on APB, each counted from the mean clock
-arrival at the block's registers. The sample and symbol registers sit at the west and east
-pins so that abutting neighbours meet these budgets.
+The budgets are the specification's: 400 ps outside on the samples, 550 ps on the framer
+inputs, 450 ps on the symbols, 4.5 ns on APB and 40% of their own clock's period on the
+scan ports, each counted from the mean clock arrival at the block's registers, with 30 ps
+setup and 8 ps hold uncertainty. ``check_views`` moves that reference to the block's
+clock pin by the views' own insertion L, and takes its early (Le) or late (Ll) end against
+each check. D is the budget, T the clock period, and the minimum external delay is 0:
 
-Power
------
+* input: D + Ll + setup <= T - 30 ps, and hold <= Le - 8 ps
+* output: D + clock-to-output (late) <= T + Le - 30 ps, and clock-to-output (early)
+  >= Ll + 8 ps
 
-The supply pins are on M9, over an M8 and M9 mesh. Signals use M1 to M7 only. The static
-drop inside the block is held to 2% of the supply, with 1.2 mW for each snapshot SRAM and
-0.7 mW for each template SRAM. A hierarchy above the block must share its own drop
-budget with this one, since the drops add.
+This rule is slightly harder than the block's own sign-off, which counts from one
+reference register near the mean arrival. No port has a path to or from an SRAM
+(``check_views``, from the netlist), so the port figures rest on the standard cells
+alone.
 
-Software sequence
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
 
-1. After ``presetn`` and ``rst_n``, write the pilot templates, ``PILOT_AMP``,
+   * - Ports
+     - Budget
+     - Slack at SS, setup / hold
+     - Slack at FF, setup / hold
+   * - ``sample_*`` (49, ``clk``)
+     - 400 ps
+     - 153.0 / 40.8 ps
+     - 323.5 / 14.3 ps
+   * - ``frame_start``, ``switch_*`` (3, ``clk``)
+     - 550 ps
+     - 141.2 / 60.1 ps
+     - 267.1 / 20.5 ps
+   * - ``symbol_*`` (37, ``clk``)
+     - 450 ps
+     - 358.6 / 62.0 ps
+     - 432.0 / 26.6 ps
+   * - APB inputs (46, ``pclk``)
+     - 4.5 ns
+     - 5,043.4 / 48.5 ps
+     - 5,233.3 / 20.7 ps
+   * - APB outputs (34, ``pclk``)
+     - 4.5 ns
+     - 5,288.7 / 100.0 ps
+     - 5,379.9 / 47.3 ps
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (``clk``)
+     - 400 ps
+     - 382.5 / 47.4 ps, 400.4 / 62.0 ps
+     - 463.8 / 19.3 ps, 476.4 / 23.7 ps
+   * - ``scan_in[7]``, ``scan_out[7]`` (``pclk``)
+     - 4.0 ns
+     - 5,855.5 / 52.1 ps, 5,834.6 / 116.6 ps
+     - 5,907.0 / 26.6 ps, 5,900.7 / 55.5 ps
+
+The worst setup on the samples is ``sample_valid`` (190.3 ps at SS), which enables the
+whole delay line. ``rst_n`` and ``presetn`` have a setup arc and no hold arc, because the
+constraints bound their wire to the first synchronizer stage and do not check hold there.
+
+Resets
+------
+
+Each reset pin is asynchronous, passes a two-flop synchronizer and a two-stage register
+tree in its own domain, and acts four edges of its own clock after the pin changes. A
+reset is seen when its pin is low at a rising edge of its own clock. Either reset can be
+asserted alone while the other domain keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - The core returns to its reset state. The taps take the centre-spike default, the
+       snapshot valid flags clear (the SRAM contents stay), ``symbol_valid`` is 0 and
+       samples are ignored. When it ends, the current path is loaded from
+       ``switch_path`` and the schedule restarts. An APB transfer meanwhile ends at once
+       with ``pslverr`` and no effect, and a write that meets the reset may already have
+       taken effect.
+   * - ``presetn``
+     - The APB front end drops its request and ``pready``. The core keeps running with
+       its registers, and an access that it has already copied completes there with its
+       acknowledge discarded. The first transfer after the reset waits until the
+       acknowledge is seen low.
+
+The exact first cycle at which samples and APB transfers are accepted after each reset is
+given in :doc:`interface` (section Resets).
+
+Start-up
+--------
+
+1. Release ``presetn`` and ``rst_n``, then write the pilot templates, ``PILOT_AMP``,
    ``PILOT_FRAME``, ``CM_RADIUS``, the lock thresholds and the schedule.
 2. Write 1 to ``CTRL.RESTART`` to start the schedule from entry 0 with the new settings.
 3. Poll ``STATUS`` for lock. Set ``SNAP_INTERVAL`` to keep snapshots of the current path,
    or write ``CTRL.SNAPSHOT``.
-4. On a protection switch, the framer pulses ``switch_event`` with ``switch_path`` at the
-   new path. The block restores that path's latest set by itself.
+4. On a protection switch the framer pulses ``switch_event`` with ``switch_path`` at the
+   new path, and the block restores that path's latest set by itself.
+
+Power
+-----
+
+The block has one supply pair. The grid below is built by the power-grid script of the
+flow, and the SRAMs' M4 supply bars are reached from the M5 straps that cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps over the core and the SRAMs
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 12.0 um
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 12.0 um
+     - mesh
+   * - M9
+     - vertical
+     - 1.6 um
+     - 12.0 um
+     - mesh and supply pins
+
+The supply pins are the M9 straps, 15 for ``VDD`` (x 5.48 um, then every 12 um) and 15
+for ``VSS`` (x 2.28 um, then every 12 um), each running from y 1.07 um to the top of the
+core, 111.52 um for ``VDD`` and 111.88 um for ``VSS`` (``check_views``). The sign-off
+drop analysis feeds each net over all of its M9 straps along their whole length, so the
+chip must connect every strap.
+
+The static drop inside the block is 0.82% (5.8 mV at the typical corner) with 37.1 mW at
+the workload (R6). The specification allows 2% per rail, so the block takes 41% of it.
+In the chip the drops add, so the chip's grid down to the M9 straps can take at most the
+remaining 1.18% if the 2% is to hold at the cells. The power and the drop assume
+1.2 mW for each snapshot SRAM (256x64) and 0.7 mW for each template SRAM (256x32), as the
+specification gives, 3.8 mW in all.
+
+Routing layers
+--------------
+
+Signals and clocks route on M2 to M7 inside the block, with the pins on M4 and M5. M1,
+M2 and M5 to M9 carry the grid. The abstract obstructs every layer from M1 to M9 over the
+whole outline (``check_views``), so the chip routes no wire across the block and reaches
+it only at the edge pins and the M9 straps.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` at 1, both
-clocks at 100 MHz. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``. The chains and
-their lengths are listed by the flow in ``build/flow``.
+``scan_en`` at 1 shifts all 8 chains from ``scan_in[i]`` to ``scan_out[i]``, with both
+clocks at 100 MHz, and the clock gates pass the clock meanwhile. ``scan_en`` must be 0 in
+functional mode, and the Liberty views time that mode alone, so ``scan_en`` has no arc
+in them. The chains were stitched by location after placement, the ``clk`` registers cut
+west to east into 7 strips, and each chain starts and ends near the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Source
+   * - 0 to 6
+     - ``clk``
+     - 1,396, 1,396, 1,396, 1,397, 1,396, 1,396, 1,397
+     - R6, ``scan-sim`` on the final netlist
+   * - 7
+     - ``pclk``
+     - 90 (the APB front end)
+     - R6, ``scan-sim`` on the final netlist
+
+The shift simulation pushed a pattern through every chain of the final netlist (R6). No
+capture patterns exist.
+
+Known limits
+------------
+
+* The SRAM timing views are typical only, and the constraints derate them by 10% each way.
+  Every figure on a path into or out of an SRAM is an estimate, which covers the ``clk``
+  minimum period and insertion above but none of the port figures.
+* ASAP7 has one set of extraction rules, so the SS and FF parasitics are one extraction
+  (``check_views`` finds the two files the same).
+* The Liberty views model the functional mode only. They have no arc on ``scan_en`` and,
+  since the APB address is word aligned, none on ``paddr[1:0]``.
+* The Liberty writer leaves out internal exceptions given with ``-through`` or ``-to``,
+  so the views' minimum periods may be tighter than the block's own timing.
+* Where ``check_views`` reads no figure, it checks only that the view is there: the GDS,
+  the SDC and the contents of the SPEF files.
+* No scan capture patterns (ATPG) exist, so stuck-at coverage is unknown.
+* The sign-off DRC deck ran on 46 of the die's 228 windows (R6).
+
+Later changes
+-------------
+
+Changes to the block after this hand-off will be listed here.
