@@ -270,18 +270,18 @@ foreach {port direction} $ports {
     lassign [planned_edge $port] edge layer span
     foreach box $shapes {
         set found_layer [[$box getTechLayer] getName]
-        set touches {}
-        if {[$box xMin] == 0} { lappend touches left }
-        if {[$box xMax] == [$master getWidth]} { lappend touches right }
-        if {[$box yMin] == 0} { lappend touches bottom }
-        if {[$box yMax] == [$master getHeight]} { lappend touches top }
+        set edges {}
+        if {[$box xMin] == 0} { lappend edges left }
+        if {[$box xMax] == [$master getWidth]} { lappend edges right }
+        if {[$box yMin] == 0} { lappend edges bottom }
+        if {[$box yMax] == [$master getHeight]} { lappend edges top }
         if {$edge in {left right}} {
             set position [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
         } else {
             set position [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         }
-        if {$touches ne $edge} {
-            lappend problems "on edge '$touches', planned $edge"
+        if {$edges ne $edge} {
+            lappend problems "on edge '$edges', planned $edge"
         }
         if {$found_layer ne $layer} {
             lappend problems "on $found_layer, planned $layer"
@@ -289,7 +289,7 @@ foreach {port direction} $ports {
         if {$position < [lindex $span 0] || $position > [lindex $span 1]} {
             lappend problems [format "at %.3f um, outside %.2f to %.2f um" $position {*}$span]
         }
-        dict lappend group_pins [port_group $port] [list $position $found_layer [lindex $touches 0]]
+        dict lappend group_pins [port_group $port] [list $position $found_layer [lindex $edges 0]]
     }
     if {[llength $problems]} {
         result "lef pin $port" 0 [join $problems ", "]
