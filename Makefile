@@ -63,7 +63,7 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, from constraints without the driving cells, which would otherwise be counted into every arc.
-VIEW_FILES := $(VIEWS)/aeq.gds $(VIEWS)/aeq.lef $(VIEWS)/aeq_ss.lib $(VIEWS)/aeq_ff.lib $(VIEWS)/aeq.v $(VIEWS)/aeq_ss.spef $(VIEWS)/aeq_ff.spef $(VIEWS)/aeq.sdc
+VIEW_FILES := $(VIEWS)/aeq.gds $(VIEWS)/aeq.lef $(VIEWS)/aeq_ss.lib $(VIEWS)/aeq_ff.lib $(VIEWS)/aeq.v $(VIEWS)/aeq_ss.spef $(VIEWS)/aeq_ff.spef $(VIEWS)/aeq_func.sdc $(VIEWS)/aeq_shift.sdc
 
 views: $(VIEW_FILES)
 
@@ -85,8 +85,8 @@ $(VIEWS)/aeq.v: $(FLOW)/final.v | $(VIEWS)
 $(VIEWS)/aeq_%.spef: $(FLOW)/final_%.spef | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/aeq.sdc: $(FLOW)/final.sdc | $(VIEWS)
-	cp $< $@
+$(VIEWS)/aeq_%.sdc: $(FILLED) constraints/%.sdc flow/views_sdc.tcl $(FLOW_LIBRARY) | $(VIEWS)
+	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/views_sdc_$*.log
 
 # READ-BACK OF THE VIEWS
 # The views are loaded as the chip takes them and held against the RTL ports, the pin plan and the port budgets. CHECK_VIEWS names another folder of views, such as a damaged copy.

@@ -42,12 +42,12 @@ timing arcs to the port budgets at SS and FF. Nothing built is committed.
      - ``aeq_ss.spef``, ``aeq_ff.spef``
      - one extraction, the same file for both corners
    * - Constraints
-     - ``aeq.sdc``
-     - functional mode, written with the final database, port delays against a reference
-       register
+     - ``aeq_func.sdc``, ``aeq_shift.sdc``
+     - functional and shift mode, each written from the final database in a session of its
+       own, with propagated clocks and the port budgets
 
-The shift mode has no view of its own. Its constraints are ``constraints/shift.sdc`` with
-``constraints/aeq.sdc``.
+The timing views are written in the functional mode only. Shift mode is held by its SDC
+view (``scan_en`` at 1, both clocks at 100 MHz).
 
 Outline and pins
 ----------------
@@ -393,4 +393,20 @@ Known limits
 Later changes
 -------------
 
-Changes to the block after this hand-off will be listed here.
+The released RTL and scripts stay as they are, so that ``make`` rebuilds the frozen
+database. Two clean builds at 8 threads gave the same netlists, DEF, SPEF and GDS, byte
+for byte (run record R7). A later change is made as an ECO on that database:
+
+* The change is a script in ``eco/`` that works on a copy of the frozen routed database.
+  A round follows the flow's own ECO stage (``flow/eco.tcl``): extraction at SS and FF,
+  the edits or repairs, placement of new and resized cells only, incremental global
+  routing of the nets whose pins changed, detailed routing to no violations, and fill.
+* An RTL or testbench change is a patch in ``eco/`` that ``make`` applies to a copy of the
+  sources. The patched RTL is synthesized to give the netlist that the equivalence check
+  compares the patched layout with.
+* The ECO has its own sign-off configuration, which includes the same limits file and
+  adds its own targets and a ``[frozen]`` table with the release's final database as its
+  start. It keeps ``pins`` and ``outline`` always, and ``placement`` or ``base_layers``
+  where the change is meant to leave them.
+* The ECO is signed off on its own configuration like the release, and its views are
+  written by the same ``make views`` rules from the patched database.

@@ -34,7 +34,7 @@ proc ps {value} {
 
 # FILES
 set missing {}
-foreach view {aeq.gds aeq.lef aeq_ss.lib aeq_ff.lib aeq.v aeq_ss.spef aeq_ff.spef aeq.sdc} {
+foreach view {aeq.gds aeq.lef aeq_ss.lib aeq_ff.lib aeq.v aeq_ss.spef aeq_ff.spef aeq_func.sdc aeq_shift.sdc} {
     if {![file isfile $views/$view] || [file size $views/$view] == 0} {
         lappend missing $view
     }

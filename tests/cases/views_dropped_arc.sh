@@ -7,7 +7,7 @@ pin=sample_valid
 # The hold arc of one input goes from the FF Liberty.
 rm -rf "$copy"
 mkdir -p "$copy"
-for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq.sdc; do
+for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq_func.sdc build/views/aeq_shift.sdc; do
     ln -s "$(realpath "$view")" "$copy/"
 done
 rm "$copy/aeq_ff.lib"

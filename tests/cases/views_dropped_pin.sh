@@ -6,7 +6,7 @@ pin='symbol_x_q[3]'
 # DAMAGED COPY
 rm -rf "$copy"
 mkdir -p "$copy"
-for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq.sdc; do
+for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq_func.sdc build/views/aeq_shift.sdc; do
     ln -s "$(realpath "$view")" "$copy/"
 done
 rm "$copy/aeq.lef"

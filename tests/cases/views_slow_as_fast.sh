@@ -6,7 +6,7 @@ copy=build/views_slow_as_fast
 # The SS Liberty under the FF name and operating point, as a view written from the wrong corner would be.
 rm -rf "$copy"
 mkdir -p "$copy"
-for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq.sdc; do
+for view in build/views/aeq.gds build/views/aeq.lef build/views/aeq_ss.lib build/views/aeq_ff.lib build/views/aeq.v build/views/aeq_ss.spef build/views/aeq_ff.spef build/views/aeq_func.sdc build/views/aeq_shift.sdc; do
     ln -s "$(realpath "$view")" "$copy/"
 done
 rm "$copy/aeq_ff.lib"
