@@ -163,6 +163,7 @@ signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
 	$(MAKE) equiv || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
 
 # CI
