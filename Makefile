@@ -94,12 +94,16 @@ CHECK_VIEWS ?= $(VIEWS)
 CHECK_VIEWS_OUT := build/check_views/$(notdir $(CHECK_VIEWS))
 
 .PHONY: check-views
+define run_check_views
+mkdir -p $(CHECK_VIEWS_OUT)
+status=0; \
+VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
+VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
+exit $$status
+endef
+
 check-views: $(VIEW_FILES) rtl/aeq.sv signoff/aeq.toml signoff/aeq.limits.toml scripts/check_views.tcl scripts/check_views_netlist.tcl scripts/check_views_spec.py
-	mkdir -p $(CHECK_VIEWS_OUT)
-	status=0; \
-	VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
-	VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
-	exit $$status
+	$(run_check_views)
 
 layout-image: $(FLOW)/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds_file=$(FLOW)/final.gds -rd png_file=doc/layout.png
@@ -165,7 +169,7 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv
 
 # CHECKS ON THE BUILD AS IT STANDS
 # The same checks with no prerequisites, so that they judge the files already built. The sign-off command runs its fault cases this way, in a copy of the build whose timestamps would otherwise make every stage run again.
-.PHONY: equiv-built scan-sim-built xcheck-built
+.PHONY: equiv-built scan-sim-built xcheck-built check-views-built
 
 check-built-%:
 	$(LAYOUT) scripts/$*.tcl
@@ -178,6 +182,9 @@ scan-sim-built:
 
 xcheck-built:
 	$(run_xcheck)
+
+check-views-built:
+	$(run_check_views)
 
 # FAULT CASES
 # A case damages the built files in place, so it is run only in a copy of the build, such as the one that the sign-off command makes for each fault.

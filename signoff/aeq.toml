@@ -193,3 +193,10 @@ name = "xcheck_state_unreset"
 build = "python3 tests/cases/xcheck_state_unreset.py"
 command = "make xcheck-built"
 says = "XCHECK FAIL"
+
+[[fault]]
+name = "views_lef_pin"
+build = "python3 tests/cases/check_views_lef_pin.py"
+command = "make check-views-built"
+says = "check_views: lef pin symbol_x_q[3] FAIL"
+release = true

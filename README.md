@@ -69,8 +69,8 @@ flat, so flat timing across a hierarchy has nothing to judge.
 - An earlier fault test of the equivalence proof on a broken netlist ended without an
   answer (counted as a failure). Its kept case, an inverted output driver, ends with a
   counterexample at `symbol_x_i[0]`.
-- The fault cases of the clock and Vt checks need the routed database, so they run only in
-  a release run, which runs every check.
+- The fault cases of the clock, Vt and views checks need the routed database or the views
+  written from it, so they run only in a release run, which runs every check.
 
 ## Documents
 
@@ -108,8 +108,8 @@ the build that the sign-off command makes for it. The `[[fault]]` entries of
 `signoff/aeq.toml` name the case, the check as make runs it and a line that the failing
 check prints, and `signoff run signoff/aeq.toml --only faults --out build/so-faults` shows
 every check passing on a clean copy and failing on its case. The checks run there through
-the `check-built-%`, `equiv-built`, `scan-sim-built` and `xcheck-built` targets, which
-judge the files already built and never rebuild them.
+the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
+`check-views-built` targets, which judge the files already built and never rebuild them.
 
 | Check | Case | Damage |
 |---|---|---|
@@ -121,6 +121,7 @@ judge the files already built and never rebuild them.
 | `make equiv` | `equiv_output_inverted.py` | the buffer that drives `symbol_x_i[0]` replaced by an inverter |
 | `make scan-sim` | `scan_enable_tied.py` | the scan enable of one filter flip-flop tied low |
 | `make xcheck` | `xcheck_state_unreset.py` | the APB front end's state register without its reset |
+| `make check-views` | `check_views_lef_pin.py` | `symbol_x_q[3]` dropped from the LEF abstract |
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml` with the locked limits in `signoff/aeq.limits.toml`), the synthesis,
