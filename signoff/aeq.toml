@@ -200,3 +200,17 @@ build = "python3 tests/cases/check_views_lef_pin.py"
 command = "make check-views-built"
 says = "check_views: lef pin symbol_x_q[3] FAIL"
 release = true
+
+[[fault]]
+name = "views_hold_arc"
+build = "python3 tests/cases/check_views_hold_arc.py"
+command = "make check-views-built"
+says = "check_views: ff liberty pin sample_valid FAIL"
+release = true
+
+[[fault]]
+name = "views_corner_swap"
+build = "python3 tests/cases/check_views_corner_swap.py"
+command = "make check-views-built"
+says = "check_views: ss/ff clock-to-output FAIL"
+release = true

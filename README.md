@@ -100,8 +100,7 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 rebuilds the block and runs the whole sign-off and the project's own scripts.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
-plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views, and
-the scripts in `tests/cases/` show it failing on damaged copies.
+plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views.
 
 Each own check has a fault case in `tests/cases/`, a short script that damages the copy of
 the build that the sign-off command makes for it. The `[[fault]]` entries of
@@ -122,6 +121,11 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make scan-sim` | `scan_enable_tied.py` | the scan enable of one filter flip-flop tied low |
 | `make xcheck` | `xcheck_state_unreset.py` | the APB front end's state register without its reset |
 | `make check-views` | `check_views_lef_pin.py` | `symbol_x_q[3]` dropped from the LEF abstract |
+| `make check-views` | `check_views_hold_arc.py` | the hold arc of `sample_valid` dropped from the FF Liberty |
+| `make check-views` | `check_views_corner_swap.py` | the SS Liberty written over the FF one |
+
+The cases on the routed database and the views are marked `release = true`, so they run
+in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml` with the locked limits in `signoff/aeq.limits.toml`), the synthesis,
