@@ -140,8 +140,10 @@ starting utilization passes 54.5%. Data flows west to east.
 * The sample pins and ``sample_valid`` stand on the west edge at mid-height, in the gap
   between the west macros, and the symbol pins on the east edge at mid-height.
 * ``clk`` enters on the south edge just east of the south-west macro. The APB, framer,
-  reset and scan pins take the middle of the south edge, with the APB front end, register
-  file and tap-reset controller above them.
+  reset and scan pins are held to the middle 70 um of the south edge (x 55 to 125 um),
+  with the APB front end, register file and tap-reset controller above them. Within that
+  span the pin placer puts the APB, framer and reset pins at x 117 to 125 um and the scan
+  pins at x 55 to 96 um (pin map in the integration notes).
 
 RTL freeze
 ----------
