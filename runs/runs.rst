@@ -5,6 +5,11 @@ One row per run that reached a stage. ``runs/signoff.csv`` holds the main figure
 last recorded sign-off run, written by ``signoff run signoff/aeq.toml --record``. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
+Overflow is the global router's last figure after the repair on global routes: the g-cell
+edges that exceed their adjusted capacity (a quarter of each layer's tracks is held back)
+and the tracks by which they do, with the edges over the full capacity in brackets. DRC is
+the detailed router's violation count. In the rows of whole sign-off runs, WNS is the sign-off
+command's worst setup slack at SS in ``func`` and Hold its worst hold slack at FF.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +76,7 @@ area of standard cells and tap cells, without macros. Overflow and DRC are blank
      - +42.6
      - 0
      - +11.6
-     - 0
+     - not kept
      - 0
      - 57,664
      - 8,999
@@ -82,7 +87,7 @@ area of standard cells and tap cells, without macros. Overflow and DRC are blank
      - +50.6
      - 0
      - +9.1
-     - 0
+     - not kept
      - 0
      - 58,093
      - 9,048
@@ -93,7 +98,18 @@ area of standard cells and tap cells, without macros. Overflow and DRC are blank
      - +48.1
      - 0
      - +11.2
+     - 13 edges, 13 tracks (0)
      - 0
+     - 57,568
+     - 9,038
+   * - R7 clean rebuild at the fixed outline, recorded
+     - 081afca (flow 8dfffe2, RTL b5dfaa2)
+     - 5
+     - sign-off
+     - +48.1
+     - 0
+     - +11.2
+     - 13 edges, 13 tracks (0)
      - 0
      - 57,568
      - 9,038
