@@ -177,6 +177,17 @@ Threshold voltages
 LVT is the base flavour. SLVT goes only where placed timing needs it, up to 25% of the
 cells.
 
+ECO stage
+---------
+
+Between detailed routing and the final database, the ECO stage extracts the routed block
+for SS and FF and looks for setup, hold, slew, capacitance and fan-out violations, with
+``scan_en`` free so that shift paths count for hold. When there are none it keeps the
+routed database unchanged and says so in its log. Otherwise it repairs electrical and hold
+violations in LVT and setup with SLVT allowed, places only the new and resized cells, routes
+the touched nets again and fails on any router violation or on an SLVT share over 25%.
+How a change after the release is made on the frozen database is in the integration notes.
+
 Budgets
 -------
 
