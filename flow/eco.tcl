@@ -74,7 +74,21 @@ set_case_analysis 0 [get_ports scan_en]
 unset_dont_use *_SL
 repair_timing -setup -skip_pin_swap
 set_dont_use *_SL
+
+# Cells that kept their place and size are locked, so that the legalizer moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] \
+            && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Nets at new, moved or resized cells lose their wires, so that the router connects them again.
 set touched {}
