@@ -265,12 +265,13 @@ index is i = u - ``OFFSET``, which selects nibble i mod 8 (bits 4(i mod 8)+3 to 
 of word i / 8 of each polarization's template.
 
 The pilot reader fetches each template word once per frame, in order, ahead of the
-word's first pilot. For a word written while pilots are due, whether the old or the new
-word is used in that frame is free. Software writes templates while no pilots are due
-(``LENGTH`` at 0, or before alignment). ``OFFSET`` and ``LENGTH`` are compared with u as
-each symbol is captured, so a new value applies to symbols captured after the edge at
-which the write is performed. A change while a frame's pilots are being fetched leaves
-the pilot words of that frame free.
+word's first pilot. It reads word i / 8 from both template SRAMs at edge 4 after the
+capture of pilot i, for every i that is a multiple of 8. For a word written while pilots
+are due, whether the old or the new word is used in that frame is free. Software writes
+templates while no pilots are due (``LENGTH`` at 0, or before alignment). ``OFFSET`` and
+``LENGTH`` are compared with u as each symbol is captured, so a new value applies to
+symbols captured after the edge at which the write is performed. A change while a
+frame's pilots are being fetched leaves the pilot words of that frame free.
 
 Lock detector
 ~~~~~~~~~~~~~
@@ -427,10 +428,40 @@ A read of ``STATUS`` after the core reset gives 0 but for the current path. An a
 any other address or a write to a read-only address ends with ``pslverr`` = 1 and has
 no effect (reads return 0).
 
+SRAM accesses
+~~~~~~~~~~~~~
+
 Each SRAM serves one access per cycle. Snapshot SRAMs serve a restore first, then a
 snapshot, then APB. Template SRAMs serve the pilot reader first, then APB. An APB access
-waits for its slot. An APB read of a snapshot word that a snapshot is writing returns
-the word as it stands when the APB read is performed.
+to an SRAM is performed at edge P (see below) and takes its SRAM at edge P + 2. If a
+restore read, a snapshot write or a pilot fetch takes that SRAM at P + 2, the access
+waits for the first later edge at which none does. A read returns the word as it stands
+before the edge at which it takes the SRAM. Its data is held one edge after that edge and
+its acknowledge is raised two edges after it, so at P + 4 for an access that does not
+wait. Restore reads take the SRAM of the new path at edges E0 + 2 to E0 + 1 + W of a
+switch event captured at E0, and snapshot writes at S + 2 to S + 1 + W.
+
+Where an APB access meets other work on its SRAM, the outcome is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - Template read or write whose SRAM edge is a pilot fetch's
+     - The access takes the SRAM one edge later. The fetch and the read return the stored
+       words. A write to a word that no pilot of the current frame uses takes effect.
+       Writes to a word whose pilots are due are covered under Pilots.
+   * - Snapshot read whose SRAM edge falls in a restore
+     - The read waits until the restore's last read and returns the stored word.
+   * - Switch event captured at an edge from P to P + 4 of a snapshot read
+     - The read ends with ``pslverr`` = 0 and the stored word.
+   * - Snapshot read performed at an edge from S to C of a snapshot of its path
+     - The read waits for the snapshot's last write and returns the word as the snapshot
+       leaves it. A read performed before S returns the word as it stood before S.
+   * - Core reset during a snapshot or template read
+     - See Resets.
 
 APB transfers and the crossing
 ------------------------------
@@ -445,12 +476,11 @@ end then ends the transfer with ``pready`` and both levels return to 0 (four-pha
 
 The request rises at the ``pclk`` edge that samples the setup phase (``psel`` = 1,
 ``penable`` = 0). The first ``clk`` edge after it is the first synchroniser stage, and the
-core performs the access at the third ``clk`` edge after it (for an SRAM access, at the
-first such edge at which the SRAM is free). A register write takes effect there, so the
-value written is used from the next edge. The acknowledge is raised at that edge, or when
-the SRAM read data is held, and a register transfer takes about 5 ``pclk`` cycles. The
-testbench keeps the ``clk`` and ``pclk`` edges apart, so that this count is exact in
-simulation.
+core performs the access at the third ``clk`` edge after it (P). A register write takes
+effect there, so the value written is used from the next edge. The acknowledge of a
+register access is raised at P, and that of an SRAM access as given under SRAM accesses.
+A register transfer takes about 5 ``pclk`` cycles. The testbench keeps the ``clk`` and
+``pclk`` edges apart, so that these counts are exact in simulation.
 
 Resets
 ------
@@ -472,7 +502,11 @@ Core reset alone (``rst_n``)
    two ``pclk`` flip-flops, so a transfer whose setup phase is sampled at the second
    ``pclk`` edge after the core leaves reset, or later, is performed. A transfer whose request was raised before the core reset and is still
    unanswered when it ends gets ``pslverr`` = 1 and is not performed again. A write that
-   meets a core reset may already have taken effect.
+   meets a core reset may already have taken effect. A read whose acknowledge is not yet
+   raised at the first edge in reset ends with ``pslverr`` = 1 and ``prdata`` = 0, also
+   when its SRAM was already read. Once the acknowledge is raised, the front end may or
+   may not see it before the reset clears it, so the read ends either with its data or
+   as above.
 
 APB reset alone (``presetn``)
    The front end is in reset at every ``pclk`` edge E such that ``presetn`` was 0 at edge

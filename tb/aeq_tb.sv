@@ -36,12 +36,19 @@ module aeq_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
-    // pclk edges sit 0.3 ns after a clk edge, so that the crossing counts are exact.
+    // pclk edges sit 0.3 ns after a clk edge, so that the crossing counts are exact. A phase step stretches
+    // one low phase by whole clk periods, which moves later transfers against the core cycles.
+    int pclk_step = 0;
+
     initial begin
         #5.3;
         forever begin
             pclk = ~pclk;
             #5.0;
+            if (!pclk && pclk_step > 0) begin
+                #(real'(pclk_step) * period_ns);
+                pclk_step = 0;
+            end
         end
     end
 
@@ -501,6 +508,7 @@ module aeq_tb;
             captures_seen = model.capture_count;
             capture_edge[int'((captures_seen - 1) % RING)] = cycle;
             edge_capture[cycle & 63] = captures_seen - 1;
+            note_fetch();
         end
 
         if (symbol_valid === 1'b1)
@@ -538,6 +546,60 @@ module aeq_tb;
             latency_first   = cycle;
         end
     end
+
+    // PILOT FETCHES
+    // A pilot whose index is a multiple of 8 has its template word read from both SRAMs at edge 4 after its capture.
+    longint fetch_edge [16];
+    int     fetch_count = 0;
+
+    task automatic note_fetch();
+        longint offset;
+        longint length;
+        if (model.aligned) begin
+            offset = longint'(model.reg_pilot_frame[10:0]);
+            length = longint'(model.reg_pilot_frame[27:16]);
+            if (model.frame_position >= offset && model.frame_position < offset + length
+                && (model.frame_position - offset) % 8 == 0) begin
+                fetch_edge[fetch_count % 16] = cycle + 4;
+                fetch_count++;
+            end
+        end
+    endtask
+
+    // Offset of an edge from the nearest recorded fetch, or 100 when none is within 4 edges
+    function automatic int fetch_offset(longint edge_number);
+        for (int n = 0; n < 16 && n < fetch_count; n++)
+            if (edge_number - fetch_edge[n] >= -4 && edge_number - fetch_edge[n] <= 4)
+                return int'(edge_number - fetch_edge[n]);
+        return 100;
+    endfunction
+
+    // HAZARD COVERAGE
+    // Each directed case counts the cycles at which it met its hazard, and a targeted cycle never met fails the run.
+    int hazard_hits [string];
+
+    task automatic hazard_hit(string hazard, longint offset);
+        string key;
+        key = $sformatf("%s at %0d", hazard, offset);
+        if (hazard_hits.exists(key))
+            hazard_hits[key]++;
+        else
+            hazard_hits[key] = 1;
+    endtask
+
+    task automatic hazard_require(string hazard, int first, int last);
+        string key;
+        string met;
+        met = "";
+        for (int offset = first; offset <= last; offset++) begin
+            key = $sformatf("%s at %0d", hazard, offset);
+            if (!hazard_hits.exists(key))
+                fail($sformatf("%s: the case never met offset %0d", hazard, offset));
+            else
+                met = {met, $sformatf(" %0d:%0d", offset, hazard_hits[key])};
+        end
+        $display("%s, offsets met (offset:count):%s", hazard, met);
+    endtask
 
     task automatic clear_error_power();
         error_sum   = 0.0;
@@ -582,7 +644,18 @@ module aeq_tb;
         return model.word_known(target, int'(address[10:3]));
     endfunction
 
+    // A snapshot read performed at an edge from S to C of a snapshot of its path waits for the snapshot and
+    // returns the word as the snapshot leaves it. The model performs such a read at S and S + 1 at once.
+    function automatic bit snapshot_read_waits(bit write, logic [12:0] address);
+        int word;
+        word = int'(address[10:3]);
+        return !write && address[12] && address[11] == model.snapshot_path
+            && transfer_edge >= model.snapshot_start && transfer_edge <= model.snapshot_start + words + 1
+            && word >= model.snapshot_slot * words && word < (model.snapshot_slot + 1) * words;
+    endfunction
+
     // One process runs every transfer, which keeps the generated code small.
+    longint      transfer_edge   = -1;     // edge at which the core performs the latest transfer
     bit          request_pending = 1'b0;
     bit          request_write   = 1'b0;
     logic [12:0] request_address = '0;
@@ -608,6 +681,7 @@ module aeq_tb;
         bit          write;
         logic [12:0] address;
         logic [31:0] filler;
+        logic [31:0] expected;
         write   = request_write;
         address = request_address;
 
@@ -624,6 +698,8 @@ module aeq_tb;
         pwdata  = write ? request_data : filler;
         @(negedge pclk);
         penable = 1'b1;
+        // the third clk edge after the setup phase was sampled, half a pclk period ago
+        transfer_edge = cycle - 2;
         if (pready !== 1'b0)
             fail($sformatf("pready is %b in the first access cycle of a transfer to %h", pready, address));
 
@@ -645,12 +721,15 @@ module aeq_tb;
             fail($sformatf("pslverr unknown at the end of a transfer to %h", address));
         if (!free) begin
             transfers_compared++;
+            expected = model_prdata;
+            if (snapshot_read_waits(write, address))
+                expected = model.snapshot_word[address[11]][address[10:3]][32 * address[2] +: 32];
             if (pslverr !== model_pslverr)
                 note_mismatch($sformatf("pslverr of the %s of %h: block %b, model %b", write ? "write" : "read",
                                         address, pslverr, model_pslverr));
-            else if (!write && known_before && result_known(address) && prdata !== model_prdata)
-                note_mismatch($sformatf("prdata of the read of %h: block %h, model %h", address, prdata,
-                                        model_prdata));
+            else if (!write && known_before && result_known(address) && prdata !== expected)
+                note_mismatch($sformatf("prdata of the read of %h: block %h, expected %h", address, prdata,
+                                        expected));
         end
 
         @(negedge pclk);
@@ -1452,7 +1531,95 @@ module aeq_tb;
             wait_cycles(60);
         end
         apb_write_checked(ADDR_PILOT_AMP, 32'd32);
-        wait_cycles(200);
+        wait_cycles(100);
+
+        // Switch events around a snapshot read of the path being restored, and around the end of the restore
+        for (int offset = -2; offset <= 6; offset++)
+            snapshot_read_against(1'b0, offset);
+        for (int offset = -words - 1; offset <= 2 - words; offset++)
+            snapshot_read_against(1'b0, offset);
+        hazard_require("switch event after a snapshot read is performed", 0, 4);
+        hazard_require("snapshot read against the restore reads", -1, 0);
+        hazard_require("snapshot read against the restore reads", words - 1, words);
+
+        // Core resets around a snapshot read
+        for (int offset = -2; offset <= 6; offset++)
+            snapshot_read_against(1'b1, offset);
+        hazard_require("core reset after a snapshot read is performed", 0, 4);
+    endtask
+
+    // SNAPSHOT READ AGAINST A SWITCH EVENT OR A CORE RESET
+    // The read is set up lead pclk periods after a pclk falling edge at cycle c, so the core performs it at edge
+    // P = c + 10 lead + 8. An event driven at the n-th clk falling edge is captured at edge c + n + 1, and a core
+    // reset started there holds the core in reset from edge c + n + 5. The offset is that edge minus P.
+    task automatic snapshot_read_against(bit core_reset, int offset);
+        logic [31:0] data;
+        logic [31:0] stored;
+        logic        error;
+        int          word;
+        int          half;
+        int          lead;
+        int          steps;
+        longint      event_edge;
+
+        lead   = 1 + (words + 2) / 10;
+        word   = model.latest_slot[0] * words + (offset + 2 * words) % words;
+        half   = (offset + 2 * words) % 2;
+        stored = model.snapshot_word[0][word][32 * half +: 32];
+        steps  = offset + 10 * lead + (core_reset ? 3 : 7);
+        @(negedge pclk);
+        fork
+            begin
+                repeat (lead) @(negedge pclk);
+                apb_free_time = $realtime;
+                apb_transfer(1'b0, snapshot_address(0, word, half), '0, data, error);
+            end
+            begin
+                repeat (steps) @(negedge clk);
+                if (core_reset) begin
+                    note($sformatf("rst_n low for 2 cycles, core in reset from edge %0d", cycle + 5));
+                    event_edge = cycle + 5;
+                    rst_n = 1'b0;
+                    repeat (2) @(negedge clk);
+                    rst_n = 1'b1;
+                end else begin
+                    note($sformatf("switch_event to path 0, captured at edge %0d", cycle + 1));
+                    event_edge   = cycle + 1;
+                    switch_event = 1'b1;
+                    switch_path  = 1'b0;
+                    channel_path = 0;
+                    @(negedge clk);
+                    switch_event = 1'b0;
+                end
+            end
+        join
+
+        if (core_reset) begin
+            hazard_hit("core reset after a snapshot read is performed", event_edge - transfer_edge);
+            // The acknowledge of a read that waits for no SRAM is raised at P + 4.
+            if (event_edge - transfer_edge <= 4) begin
+                if (error !== 1'b1 || data !== 32'd0)
+                    fail($sformatf("snapshot read met by a core reset at P + %0d ended with pslverr %b, prdata %h",
+                                   event_edge - transfer_edge, error, data));
+            end else if (!(error === 1'b1 && data === 32'd0) && !(error === 1'b0 && data === stored)) begin
+                fail($sformatf("snapshot read met by a core reset at P + %0d ended with pslverr %b, prdata %h",
+                               event_edge - transfer_edge, error, data));
+            end
+            wait_core_out_of_reset();
+        end else begin
+            hazard_hit("switch event after a snapshot read is performed", event_edge - transfer_edge);
+            hazard_hit("snapshot read against the restore reads", transfer_edge - event_edge);
+            if (error !== 1'b0 || data !== stored)
+                fail($sformatf("snapshot read met by a switch event at P + %0d ended with pslverr %b, prdata %h",
+                               event_edge - transfer_edge, error, data));
+            wait_cycles(words + 10);
+        end
+
+        // the same word once more, after the event
+        apb_transfer(1'b0, snapshot_address(0, word, half), '0, data, error);
+        if (error !== 1'b0 || data !== stored)
+            fail($sformatf("snapshot read after the event ended with pslverr %b, prdata %h, stored %h", error, data,
+                           stored));
     endtask
 
     // DESIGN REVIEW L2
@@ -1603,14 +1770,124 @@ module aeq_tb;
         apb_write_checked(ADDR_CTRL, 32'(CTRL_RESTART));
     endtask
 
+    // TEMPLATE ACCESS AGAINST A PILOT FETCH
+    // A transfer set up at a pclk falling edge at cycle c, with the low phase stretched by r clk periods, is
+    // performed at P = c + 8 + r and would take its SRAM at P + 2. The next fetches are due every 8 edges after the
+    // last one recorded, so r picks the fetch and the offset. A read takes the word being fetched. A write takes
+    // a word that no pilot uses, so that its outcome is fixed, and the word is read back after the sweep.
+    task automatic template_access_against_fetch(bit write, int offset, int polarization, int word);
+        logic [31:0] data;
+        logic        error;
+        longint      last;
+        longint      step;
+        longint      fetch;
+        longint      position;
+        longint      first;
+        longint      length;
+        longint      start;
+
+        first = longint'(model.reg_pilot_frame[10:0]);
+        length = longint'(model.reg_pilot_frame[27:16]);
+        start = cycle;
+        forever begin
+            @(negedge pclk);
+            if (cycle - start > 4000) begin
+                fail("no pilot fetch to place a template access against");
+                return;
+            end
+            if (fetch_count == 0)
+                continue;
+            last     = fetch_edge[(fetch_count - 1) % 16];
+            step     = modulo(last + offset - cycle - 10, 8);
+            fetch    = cycle + 10 + step - offset;
+            position = model.frame_position + (fetch - 4 - cycle);
+            if (model.aligned && position >= first && position < first + length && last > cycle - 8)
+                break;
+        end
+
+        if (!write)
+            word = int'((position - first) / 8);
+        pclk_step     = int'(step);
+        apb_free_time = $realtime;
+        apb_transfer(write, template_address(polarization, word), write ? apb_random() : '0, data, error);
+        if (write) begin
+            hazard_hit("template write against a pilot fetch", fetch_offset(transfer_edge + 2));
+            if (error !== 1'b0)
+                fail($sformatf("template write of word %0d against a fetch ended with pslverr", word));
+        end else begin
+            hazard_hit("template read against a pilot fetch", fetch_offset(transfer_edge + 2));
+            if (error !== 1'b0 || data !== model.template_word[polarization][word])
+                fail($sformatf("template read of word %0d against a fetch ended with pslverr %b, prdata %h", word,
+                               error, data));
+        end
+    endtask
+
+    // SNAPSHOT READ AGAINST AN AUTOMATIC SNAPSHOT
+    // The snapshot timer gives the edge S at which the next automatic snapshot is taken, and a pclk phase step
+    // places the read so that the core performs it at S + offset. The read takes the word that the SRAM writes
+    // at S + 2 + offset, the edge at which it would take the SRAM. Every slot must hold a known set beforehand,
+    // so that the word before the snapshot can be checked too.
+    task automatic snapshot_read_against_auto(int offset);
+        logic [31:0] data;
+        logic        error;
+        longint      interval;
+        longint      step;
+        longint      start;
+        int          path;
+        int          slot;
+        int          word;
+        int          half;
+        logic [63:0] previous;
+        logic [31:0] expected;
+        logic [31:0] status;
+        longint      met;
+
+        // Random reads of the path fill the wait while the snapshot is far off.
+        interval = 1024 * longint'(model.reg_snap_interval[7:0]);
+        start    = cycle;
+        read_status(status);
+        forever begin
+            @(negedge pclk);
+            if (cycle - start > 4 * interval) begin
+                fail("no automatic snapshot to place a read against");
+                return;
+            end
+            step = interval - model.snapshot_timer + 1 + offset - 8;
+            if (model.lock && model.snapshot_timer > 0 && !model.snapshot_running && step >= 0 && step < 10)
+                break;
+            if (step > 200)
+                random_snapshot_read(model.current_path, status);
+        end
+
+        path = model.current_path;
+        slot = model.path_valid[path] ? (model.latest_slot[path] + 1) % SLOTS : 0;
+        word = slot * words + (offset < 0 ? 0 : offset >= words ? words - 1 : offset);
+        half = offset & 1;
+        if (!model.snapshot_known[path][word])
+            fail($sformatf("snapshot word %0d of path %0d is not known before the read", word, path));
+        previous      = model.snapshot_word[path][word];
+        pclk_step     = int'(step);
+        apb_free_time = $realtime;
+        apb_transfer(1'b0, snapshot_address(path, word, half), '0, data, error);
+        met = transfer_edge - model.snapshot_start;
+        if (met > -10 && met < 40)
+            hazard_hit("snapshot read against an automatic snapshot", met);
+        expected = met < 0 ? previous[32 * half +: 32] : model.snapshot_word[path][word][32 * half +: 32];
+        if (error !== 1'b0 || data !== expected)
+            fail($sformatf("snapshot read performed at S + %0d ended with pslverr %b, prdata %h, expected %h", met,
+                           error, data, expected));
+    endtask
+
     task automatic test_contention();
         logic [31:0] data;
         logic [31:0] status;
         int          word;
         int          choice;
         longint      stop_cycle;
+        int          auto_offsets [5];
 
         cycle_limit = 120000;
+        auto_offsets = '{-1, 0, 1, words - 1, words};
         start_bench();
         program_frames(256, 8, 240, 1);
         write_templates(0, 32);
@@ -1633,6 +1910,15 @@ module aeq_tb;
             repeat (apb_random() % 3) @(negedge pclk);
         end
 
+        // template SRAMs against single fetches, each offset in turn
+        for (int offset = -2; offset <= 2; offset++)
+            for (int write = 0; write < 2; write++)
+                template_access_against_fetch(write, offset, (offset + 2) % 2, 240 + offset);
+        hazard_require("template read against a pilot fetch", -1, 1);
+        hazard_require("template write against a pilot fetch", -1, 1);
+        for (int offset = -2; offset <= 2; offset++)
+            apb_read(template_address((offset + 2) % 2, 240 + offset), data);
+
         // snapshot SRAMs against automatic snapshots and restores, on each path
         for (int path = 0; path < 2; path++) begin
             if (path == 1) begin
@@ -1641,8 +1927,16 @@ module aeq_tb;
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
             stop_cycle = cycle + 3000;
-            if (path == 0)
+            // On path 0 the directed reads, with random reads while they wait, outlast the window.
+            if (path == 0) begin
                 restart_during_auto_snapshot();
+                for (int n = 0; n < SLOTS; n++)
+                    snapshot_now();
+                foreach (auto_offsets[n])
+                    snapshot_read_against_auto(auto_offsets[n]);
+                hazard_require("snapshot read against an automatic snapshot", -1, 1);
+                hazard_require("snapshot read against an automatic snapshot", words - 1, words);
+            end
             while (cycle < stop_cycle) begin
                 read_status(status);
                 for (int n = 0; n < 6; n++)
