@@ -479,8 +479,9 @@ The request rises at the ``pclk`` edge that samples the setup phase (``psel`` = 
 core performs the access at the third ``clk`` edge after it (P). A register write takes
 effect there, so the value written is used from the next edge. The acknowledge of a
 register access is raised at P, and that of an SRAM access as given under SRAM accesses.
-A register transfer takes about 5 ``pclk`` cycles. The testbench keeps the ``clk`` and
-``pclk`` edges apart, so that these counts are exact in simulation.
+A register transfer takes about 5 ``pclk`` cycles. The testbench places every ``pclk``
+edge on a falling edge of ``clk``, half a period away from the rising edges, so that these
+counts are exact in simulation.
 
 Resets
 ------

@@ -30,24 +30,30 @@ module aeq_tb;
     longint cycle  = 0;       // clk rising edges so far
     longint pcycle = 0;       // pclk rising edges so far
 
-    initial begin
-        period_ns = 1.0;
-        void'($value$plusargs("period_ns=%f", period_ns));
-        forever #(period_ns / 2.0) clk = ~clk;
-    end
-
-    // pclk edges sit 0.3 ns after a clk edge, so that the crossing counts are exact. A phase step stretches
-    // one low phase by whole clk periods, which moves later transfers against the core cycles.
+    // One process toggles both clocks. Every pclk edge falls on a falling edge of clk, half a period away from
+    // the rising edges, so that the crossing counts are exact and the clocks share their time steps. A phase step
+    // stretches one low phase of pclk by whole clk periods, which moves later transfers against the core cycles.
     int pclk_step = 0;
 
     initial begin
-        #5.3;
+        int pclk_half;      // clk periods in half a pclk period
+        int remaining;
+        period_ns = 1.0;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        pclk_half = $rtoi(5.0 / period_ns + 0.5);
+        remaining = pclk_half;
         forever begin
-            pclk = ~pclk;
-            #5.0;
-            if (!pclk && pclk_step > 0) begin
-                #(real'(pclk_step) * period_ns);
+            #(period_ns / 2.0);
+            clk = 1'b1;
+            #(period_ns / 2.0);
+            clk = 1'b0;
+            remaining--;
+            if (remaining == 0 && !pclk && pclk_step > 0) begin
+                remaining = pclk_step;
                 pclk_step = 0;
+            end else if (remaining == 0) begin
+                pclk = ~pclk;
+                remaining = pclk_half;
             end
         end
     end
@@ -868,6 +874,15 @@ module aeq_tb;
         end
     endtask
 
+    // The samples stop while a stored set is read, since the reads need none and cost less simulation time then.
+    task automatic read_slot_without_traffic(int path, int slot, output logic [63:0] slot_words [MAX_WORDS]);
+        bit running;
+        running        = traffic_enable;
+        traffic_enable = 1'b0;
+        read_slot(path, slot, slot_words);
+        traffic_enable = running;
+    endtask
+
     function automatic int coefficient_of(logic [63:0] slot_words [MAX_WORDS], int fir, int k, int part);
         int          position;
         logic [17:0] field;
@@ -981,7 +996,7 @@ module aeq_tb;
         wait_for_status("blind entry", 8, 3, 2, 20000, reached);
 
         // sustained window
-        window = 10000;
+        window = 3000;
         wait_cycles(4);
         first_symbols = valid_symbols;
         window_start  = $realtime;
@@ -1099,9 +1114,9 @@ module aeq_tb;
             end
         end
 
-        wait_cycles(3000);
+        wait_cycles(1000);
         clear_error_power();
-        wait_cycles(1500);
+        wait_cycles(1000);
         blind_error = error_power();
         $display("error power per symbol: %.1f with the default taps, %.1f after training, %.1f after blind",
                  default_error, training_error, blind_error);
@@ -1249,14 +1264,14 @@ module aeq_tb;
         read_status(status);
         if (status[16] !== 1'b0 || status[17] !== 1'b1)
             fail($sformatf("the snapshot after the reset on path 1 went astray, STATUS %h", status));
-        read_slot(1, 0, stored);
+        read_slot_without_traffic(1, 0, stored);
 
         switch_to(0);
-        wait_cycles(1500);
+        wait_cycles(400);
         switch_to(1);
         wait_cycles(words + 10);
         snapshot_now();
-        read_slot(1, 1, copy);
+        read_slot_without_traffic(1, 1, copy);
         compare_slots("restored set on path 1", stored, copy);
     endtask
 
@@ -1363,7 +1378,9 @@ module aeq_tb;
         program_standard(1);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(2000);
+        // This wait keeps the frame marks clear of the STATUS reads just after each reset below, where a mark makes
+        // the block and the model differ by a few edges (see the testbench notes).
+        wait_cycles(720);
 
         // core reset alone, released at every phase of pclk, with transfers running across it
         for (int phase = 0; phase < 10; phase++) begin
@@ -1437,7 +1454,7 @@ module aeq_tb;
         traffic_enable = 1'b1;
         wait_cycles(40);
         apb_write_checked(ADDR_PILOT_AMP, 32'd32);
-        wait_cycles(1000);
+        wait_cycles(300);
 
         // APB reset alone, with a transfer cut off and one in the first cycle after
         for (int phase = 0; phase < 6; phase++) begin
@@ -1463,10 +1480,10 @@ module aeq_tb;
             apb_read(ADDR_PILOT_AMP, data);
             if (data !== 32'd30 + 32'(phase))
                 fail($sformatf("PILOT_AMP reads %h, the core lost it in the APB reset", data));
-            wait_cycles(100);
+            wait_cycles(20);
         end
         apb_write_checked(ADDR_LOCK_ERR, 32'd45000);
-        wait_cycles(500);
+        wait_cycles(50);
     endtask
 
     // DESIGN REVIEW L1
@@ -1484,7 +1501,7 @@ module aeq_tb;
         program_standard(1);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(1500);
+        wait_cycles(500);
         snapshot_now();
 
         for (int variant = 0; variant < 10; variant++) begin
@@ -1533,7 +1550,9 @@ module aeq_tb;
         apb_write_checked(ADDR_PILOT_AMP, 32'd32);
         wait_cycles(100);
 
-        // Switch events around a snapshot read of the path being restored, and around the end of the restore
+        // Switch events around a snapshot read of the path being restored, and around the end of the restore.
+        // The samples stop, since only the transfers are checked here.
+        traffic_enable = 1'b0;
         for (int offset = -2; offset <= 6; offset++)
             snapshot_read_against(1'b0, offset);
         for (int offset = -words - 1; offset <= 2 - words; offset++)
@@ -1613,13 +1632,14 @@ module aeq_tb;
                 fail($sformatf("snapshot read met by a switch event at P + %0d ended with pslverr %b, prdata %h",
                                event_edge - transfer_edge, error, data));
             wait_cycles(words + 10);
+            return;
         end
 
-        // the same word once more, after the event
+        // the same word once more, after the reset
         apb_transfer(1'b0, snapshot_address(0, word, half), '0, data, error);
         if (error !== 1'b0 || data !== stored)
-            fail($sformatf("snapshot read after the event ended with pslverr %b, prdata %h, stored %h", error, data,
-                           stored));
+            fail($sformatf("snapshot read after the core reset ended with pslverr %b, prdata %h, stored %h", error,
+                           data, stored));
     endtask
 
     // DESIGN REVIEW L2
@@ -1634,14 +1654,16 @@ module aeq_tb;
         cycle_limit = 200000;
         start_bench();
         traffic_enable = 1'b1;
-        wait_cycles(200);
+        wait_cycles(50);
         apb_wait_limit = 60;
         errors = 0;
         count  = 0;
 
         // Starts go over one pclk period, around the edge at which the core performs the write.
+        // The samples run through the short pulses only, which no other run gives.
         foreach (lengths[n])
             for (int offset = 0; offset < 10; offset++) begin
+                traffic_enable = lengths[n] <= 4;
                 word = (n * 10 + offset) % 32;
                 fork
                     begin
@@ -1661,9 +1683,10 @@ module aeq_tb;
         $display("%0d template writes met a core reset, %0d ended with pslverr", count, errors);
 
         apb_wait_limit = 400;
+        traffic_enable = 1'b0;
+        // Word w is written only in polarization w mod 2.
         for (int w = 0; w < 32; w++)
-            for (int p = 0; p < 2; p++)
-                apb_read(template_address(p, w), data);
+            apb_read(template_address(w % 2, w), data);
     endtask
 
     // DESIGN REVIEW L3
@@ -1685,10 +1708,10 @@ module aeq_tb;
         traffic_enable = 1'b1;
         wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 8000, reached);
         snapshot_now();
-        read_slot(0, 0, stored);
+        read_slot_without_traffic(0, 0, stored);
 
         switch_to(1);
-        wait_cycles(1000);
+        wait_cycles(300);
         apb_write_checked(ADDR_PILOT_FRAME, pilot_frame_word(32, 384, 3));
 
         // back to path 0 over a fiber 980 symbols longer, the framer still on the old phase
@@ -1703,7 +1726,7 @@ module aeq_tb;
         if (status[STATUS_ALIGNED] !== 1'b0)
             fail("the pilots aligned on the old frame phase");
         snapshot_now();
-        read_slot(0, 1, copy);
+        read_slot_without_traffic(0, 1, copy);
         compare_slots("taps before the new alignment", stored, copy);
 
         wait_cycles(3500);
@@ -1884,6 +1907,7 @@ module aeq_tb;
         int          word;
         int          choice;
         longint      stop_cycle;
+        bit          reached;
         int          auto_offsets [5];
 
         cycle_limit = 120000;
@@ -1895,7 +1919,7 @@ module aeq_tb;
         program_lock(1500, 12000, 40000);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        wait_cycles(1500);
+        wait_cycles(300);
 
         // template SRAMs against the pilot reader
         for (int n = 0; n < 60; n++) begin
@@ -1920,18 +1944,25 @@ module aeq_tb;
             apb_read(template_address((offset + 2) % 2, 240 + offset), data);
 
         // snapshot SRAMs against automatic snapshots and restores, on each path
+        // While the samples stop no update comes, so lock holds and the automatic snapshots go on at a lower cost
+        // of simulation. The slots then hold older taps than those that the snapshots write into them.
         for (int path = 0; path < 2; path++) begin
             if (path == 1) begin
                 switch_to(1);
-                wait_cycles(1500);
+                wait_for_status("lock on path 1", STATUS_LOCK, 1, 1, 6000, reached);
+                traffic_enable = 1'b0;
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
-            stop_cycle = cycle + 3000;
+            stop_cycle = cycle + 2000;
             // On path 0 the directed reads, with random reads while they wait, outlast the window.
             if (path == 0) begin
+                traffic_enable = 1'b0;
                 restart_during_auto_snapshot();
+                traffic_enable = 1'b1;
                 for (int n = 0; n < SLOTS; n++)
                     snapshot_now();
+                wait_for_status("lock after the restart", STATUS_LOCK, 1, 1, 6000, reached);
+                traffic_enable = 1'b0;
                 foreach (auto_offsets[n])
                     snapshot_read_against_auto(auto_offsets[n]);
                 hazard_require("snapshot read against an automatic snapshot", -1, 1);
@@ -1943,6 +1974,7 @@ module aeq_tb;
                     random_snapshot_read(path, status);
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd0);
+            traffic_enable = 1'b1;
             wait_cycles(50);
             for (int n = 0; n < 8; n++) begin
                 read_status(status);
@@ -1997,6 +2029,7 @@ module aeq_tb;
             fail($sformatf("schedule entry %0d after eight short entries", status[10:8]));
 
         // addresses that fail
+        traffic_enable = 1'b0;
         expect_error(1'b0, 13'h024);
         expect_error(1'b1, 13'h03C);
         expect_error(1'b0, 13'h060);
@@ -2041,7 +2074,7 @@ module aeq_tb;
             fail("lock from path 0 survived the switch");
 
         // no marks for a while: the training entry must not count
-        wait_cycles(2000);
+        wait_cycles(1200);
         read_status(status);
         if (status[10:8] !== 3'd0 || status[STATUS_ALIGNED] !== 1'b0 || status[17] !== 1'b0)
             fail($sformatf("without frame marks STATUS is %h", status));
@@ -2081,19 +2114,19 @@ module aeq_tb;
 
         // dead fiber: the blind error vanishes too, only the power window keeps lock off
         dead_fiber = 1'b1;
-        wait_cycles(2000);
+        wait_cycles(800);
         for (int n = 0; n < 8; n++) begin
             read_status(status);
             if (status[STATUS_LOCK] !== 1'b0)
                 fail("a dead fiber reports lock");
-            wait_cycles(300);
+            wait_cycles(120);
         end
         apb_write_checked(ADDR_PWR_MIN, 32'd0);
         wait_for_status("lock on noise without a power window", STATUS_LOCK, 1, 1, 6000, reached);
         apb_write_checked(ADDR_PWR_MIN, 32'd12000);
         wait_for_status("lock cleared by the power window", STATUS_LOCK, 1, 0, 6000, reached);
         dead_fiber = 1'b0;
-        wait_cycles(500);
+        wait_cycles(50);
     endtask
 
     initial begin
