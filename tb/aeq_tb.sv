@@ -1084,7 +1084,9 @@ module aeq_tb;
         real         training_error;
         real         blind_error;
         logic [31:0] status;
+        logic [63:0] slot [MAX_WORDS];
         longint      start;
+        bit          reached;
 
         cycle_limit = 60000;
         start_bench();
@@ -1125,6 +1127,22 @@ module aeq_tb;
         if (!(blind_error < default_error / 2.0))
             fail("error power did not stay low in blind mode");
         expect_status("lock after convergence", STATUS_LOCK, 1'b1);
+
+        // ROUNDING TIES IN THE ERROR UNIT
+        // On a clean path without noise the centre-spike default gives symbol parts of 32 and 96 in size, and with
+        // a radius of 64 x 211 every constant-modulus product lies exactly halfway between two errors. Blind updates
+        // then meet round-half-to-even ties all the time, and the stored taps show an error rounded the other way,
+        // which the symbols seldom do.
+        noise_sigma = 0.0;
+        set_channel(1, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0);
+        program_schedule(0, 1'b1, 15, 1);
+        program_schedule(1, 1'b0, 4, 0);
+        apb_write_checked(ADDR_CM_RADIUS, 32'd13504);
+        switch_to(1);
+        wait_for_status("blind entry from the centre-spike default", 8, 3, 1, 4000, reached);
+        wait_cycles(400);
+        snapshot_now();
+        read_slot_without_traffic(1, 0, slot);
     endtask
 
     // SWITCH EVENTS
