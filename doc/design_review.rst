@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan. Each finding below names the failing case, its severity, the fix that is now in
 the plan and the specification (or the reason for none), and the test or run that covers
-it. A second set of cases (S1 to S4) was found later by reading the plan. No requirement
-was eased. The last column names the check as it stands today.
+it. A second set of cases (S1 to S4) was found later by reading the plan, and a third
+(C1 to C4) by reading the signed-off block before its release. No requirement was eased.
+The last column names the check as it stands today.
 
 Ordinary operation
 ------------------
@@ -197,3 +198,59 @@ Second reading of the plan
      - ``frame_start`` marks the next captured pair, and the offset counts captured
        symbols.
      - Bench run ``gaps``.
+
+Closure at the frozen outline
+-----------------------------
+
+These cases were found by reading what had been signed off in run R6, before the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The floorplan derived the die from the synthesized cell area on every run, so any
+       netlist change (an ECO, a synthesis option, a tool update) moved the die and every
+       pin of a footprint that the chip has reserved.
+     - serious
+     - The floorplan places the frozen die (180.144 x 112.590 um) and core (177.984 x
+       110.430 um) and prints the utilization that results.
+     - ``check_floorplan`` (outline, core, starting utilization at most 54.5%), its fault
+       case ``floorplan_die``, the sign-off goal on the die area, run R7.
+   * - C2
+     - Run R5 failed the sign-off ``rtl`` check with 545 RTL and 1,799 netlist registers
+       unpaired, and R6 passed three commits later, so a rebuild of the same commit might
+       not repeat its verdict.
+     - serious
+     - Two clean builds at 8 threads gave equal netlists, DEF, SPEF and views. The GDS
+       differed only in its write times and is now written without them. Why R5 did not
+       pair is not known.
+     - Run R7 (hash comparison, then a recorded sign-off on the rebuild).
+   * - C3
+     - The two surviving mutants sit on the SRAM read-return paths (the reset of the
+       snapshot read return, the load enable of the template read data), and no test met
+       those paths at the cycles where a fault would show.
+     - moderate
+     - Directed cases in the runs ``restore_apb_reset`` and ``contention``: a switch event
+       and, separately, a core reset at each edge from P - 2 to P + 6 of a snapshot read;
+       a template read and a template write one edge before, at and after a pilot fetch;
+       a snapshot read against an automatic snapshot and against a restore. Each case
+       fails its run when a targeted edge is never met. The outcomes are in the
+       specification (SRAM accesses, Resets).
+     - Bench; the mutant check still leaves the two survivors, argued in the testbench
+       notes with the cases that were run against them.
+   * - C4
+     - The bench took 26 to 32 s of the 40 s that the sign-off command allows for all runs
+       together on an idle machine. The mutant and gate-level checks repeat it under load,
+       and a time-out is a failure.
+     - moderate
+     - One clock process with the ``pclk`` edges on falling ``clk`` edges, shorter waits,
+       and samples stopped where no check needs them, with every run, case and check
+       kept.
+     - Bench check figure ``rtl_simulation_s``: 21.3 to 22.1 s idle, 27.4 s on a busy
+       machine.
