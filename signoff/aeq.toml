@@ -214,3 +214,9 @@ build = "python3 tests/cases/check_views_corner_swap.py"
 command = "make check-views-built"
 says = "check_views: ss/ff clock-to-output FAIL"
 release = true
+
+# POWER
+# Power and drop are taken over the workload run's sustained window, where a symbol leaves every cycle, rather than over the whole run with its start-up.
+[power]
+from_ns = 7094
+to_ns = 10094
