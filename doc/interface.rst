@@ -262,7 +262,9 @@ The pilots are aligned once ``ALIGN_FRAMES`` marks (0 counts as 1) have been see
 the core reset or the last switch event, from the last of those marks on. A symbol is a
 pilot when the pilots are aligned and ``OFFSET`` <= u < ``OFFSET`` + ``LENGTH``. Its pilot
 index is i = u - ``OFFSET``, which selects nibble i mod 8 (bits 4(i mod 8)+3 to 4(i mod 8))
-of word i / 8 of each polarization's template.
+of word i / 8 of each polarization's template. ``STATUS`` bit 4 is set at edge 2 of the
+symbol whose mark completes the count and cleared at edge E0 + 1 of a switch event, so a
+``STATUS`` read performed at edge 2 of that symbol gives 0.
 
 The pilot reader fetches each template word once per frame, in order, ahead of the
 word's first pilot. It reads word i / 8 from both template SRAMs at edge 4 after the
@@ -475,10 +477,16 @@ acknowledge with the read data held, and the acknowledge is synchronised back. T
 end then ends the transfer with ``pready`` and both levels return to 0 (four-phase).
 
 The request rises at the ``pclk`` edge that samples the setup phase (``psel`` = 1,
-``penable`` = 0). The first ``clk`` edge after it is the first synchroniser stage, and the
-core performs the access at the third ``clk`` edge after it (P). A register write takes
-effect there, so the value written is used from the next edge. The acknowledge of a
-register access is raised at P, and that of an SRAM access as given under SRAM accesses.
+``penable`` = 0) if the front end sees the previous acknowledge low there. The acknowledge
+reaches the front end through two ``pclk`` flip-flops, so the request rises at the first
+``pclk`` edge m, from the setup edge on, such that the acknowledge was 0 at ``pclk`` edge
+m - 2. The core lowers its acknowledge at the third ``clk`` edge after the request falls,
+so after a transfer that ended normally the next request rises at its setup edge. The
+first ``clk`` edge after the request rises is the first synchroniser stage, and the core
+performs the access at the third ``clk`` edge after it (P). A register write takes effect
+there, so the value written is used from the next edge. A register read returns the
+values as they stand before P. The acknowledge of a register access is raised at P, and
+that of an SRAM access as given under SRAM accesses.
 A register transfer takes about 5 ``pclk`` cycles. The testbench places every ``pclk``
 edge on a falling edge of ``clk``, half a period away from the rising edges, so that these
 counts are exact in simulation.
@@ -501,9 +509,14 @@ Core reset alone (``rst_n``)
    While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1,
    ``prdata`` = 0 and no effect. The core's reset state reaches the front end through
    two ``pclk`` flip-flops, so a transfer whose setup phase is sampled at the second
-   ``pclk`` edge after the core leaves reset, or later, is performed. A transfer whose request was raised before the core reset and is still
-   unanswered when it ends gets ``pslverr`` = 1 and is not performed again. A write that
-   meets a core reset may already have taken effect. A read whose acknowledge is not yet
+   ``pclk`` edge after the core leaves reset, or later, is performed. A transfer whose
+   request was raised before the core reset and is still unanswered when it ends gets
+   ``pslverr`` = 1 and is not performed again. If the core sees that request at its first
+   edge out of reset, it raises an error acknowledge there. If the front end has already
+   raised ``pready`` with ``pslverr`` for that transfer at ``pclk`` edge F and the
+   acknowledge is high at F, the request of the next transfer rises at F + 3 at the
+   earliest, one ``pclk`` period after a setup phase sampled at F + 2. A write that meets
+   a core reset may already have taken effect. A read whose acknowledge is not yet
    raised at the first edge in reset ends with ``pslverr`` = 1 and ``prdata`` = 0, also
    when its SRAM was already read. Once the acknowledge is raised, the front end may or
    may not see it before the reset clears it, so the read ends either with its data or

@@ -201,6 +201,7 @@ module aeq_model #(
     bit       mark_pending;
     int       mark_count;
     bit       aligned;
+    bit       status_aligned;                // STATUS bit 4, one edge behind the marking capture
     longint   frame_position;
 
     // lock detector
@@ -371,7 +372,7 @@ module aeq_model #(
         status[1]  = current_path;
         status[2]  = sequence_running;
         status[3]  = snapshot_running;
-        status[4]  = aligned;
+        status[4]  = status_aligned;
         status[10:8]  = 3'(schedule_entry);
         status[16] = path_valid[0];
         status[17] = path_valid[1];
@@ -418,6 +419,7 @@ module aeq_model #(
         mark_pending     = 1'b0;
         mark_count       = 0;
         aligned          = 1'b0;
+        status_aligned   = 1'b0;
         frame_position   = 0;
         current_path     = switch_path;
         path_valid[0]    = 1'b0;
@@ -449,8 +451,9 @@ module aeq_model #(
     task automatic start_sequence();
         current_path = switch_captured_path;
         abort_snapshot();
-        mark_count = 0;
-        aligned    = 1'b0;
+        mark_count     = 0;
+        aligned        = 1'b0;
+        status_aligned = 1'b0;
 
         for (int flight = 0; flight < FLIGHT; flight++)
             flight_active[flight] = 1'b0;
@@ -738,6 +741,7 @@ module aeq_model #(
         longint interval;
 
         lock_before          = lock;
+        status_aligned       = aligned;
         snapshot_was_running = snapshot_running;
         sequence_was_running = sequence_running;
         starting             = switch_captured;
@@ -820,6 +824,8 @@ module aeq_model #(
     bit        core_result_error    = 1'b0;
     longint    performed_transfer   = -1;
     longint    reset_met_transfer   = -1;
+    bit        memory_waiting       = 1'b0;
+    longint    memory_edge          = 0;     // earliest SRAM edge of a waiting snapshot read
 
     // APB FRONT END
     bit [3:0]  preset_history    = 4'b0000;
@@ -828,7 +834,6 @@ module aeq_model #(
     bit        ack_sync_second   = 1'b1;
     bit        reset_sync_first  = 1'b1;
     bit        reset_sync_second = 1'b1;
-    bit        wait_ack_low      = 1'b1;
     int        front_state       = 0;    // 0 idle, 1 wait for ack low, 2 request raised, 3 error end
     bit [12:0] held_address      = '0;
     bit        held_write        = 1'b0;
@@ -935,6 +940,7 @@ module aeq_model #(
                 template_known[target][int'(held_address[9:2])] = 1'b0;
             core_ack         = 1'b0;
             core_after_reset = 1'b1;
+            memory_waiting   = 1'b0;
             return;
         end
 
@@ -954,15 +960,24 @@ module aeq_model #(
 
         // a falling request also drops an access still waiting for its SRAM
         if (!request_seen) begin
-            core_ack = 1'b0;
+            core_ack       = 1'b0;
+            memory_waiting = 1'b0;
             return;
         end
 
         if (core_ack)
             return;
+
+        // snapshot reads take the SRAM from the second edge after the access is performed
         target = memory_target(held_address);
-        if (target >= 2 && memory_busy[target - 2])
+        if (target >= 2 && !held_write && !memory_waiting) begin
+            memory_waiting     = 1'b1;
+            memory_edge        = edge_number + 2;
+            performed_transfer = transfer_number;
+        end
+        if (memory_waiting && (edge_number < memory_edge || memory_busy[target - 2]))
             return;
+        memory_waiting = 1'b0;
         perform_access(status_before);
         core_ack = 1'b1;
     endtask
@@ -1005,11 +1020,9 @@ module aeq_model #(
             front_request   = 1'b0;
             ack_sync_first  = 1'b1;
             ack_sync_second = 1'b1;
-            wait_ack_low    = 1'b1;
             front_state     = 0;
         end else begin
-            if (!ack_seen)
-                wait_ack_low = 1'b0;
+            // A request rises only once the acknowledge of the previous one is seen low.
             case (front_state)
                 0: if (psel === 1'b1 && penable !== 1'b1) begin
                     transfer_number++;
@@ -1022,7 +1035,7 @@ module aeq_model #(
                     if (core_reset_seen) begin
                         error_transfer = transfer_number;
                         front_state = 3;
-                    end else if (wait_ack_low) begin
+                    end else if (ack_seen) begin
                         front_state = 1;
                     end else begin
                         front_request = 1'b1;

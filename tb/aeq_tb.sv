@@ -311,6 +311,8 @@ module aeq_tb;
     longint      mark_origin      = 0;      // pair index at which frame_start marks
     longint      marks_sent       = 0;
     bit          gap_marked       = 1'b0;
+    longint      forced_mark_edge = -1;     // capture edge of a frame mark placed by a directed case
+    longint      forced_mark_sent = -1;
     bit [3:0]    template_index [2][2048];
 
     function automatic longint modulo(longint value, longint base);
@@ -437,6 +439,10 @@ module aeq_tb;
             if (mark_due) begin
                 mark = !gap_marked || coin;
                 marks_sent++;
+            end
+            if (cycle + 1 == forced_mark_edge) begin
+                mark = 1'b1;
+                forced_mark_sent = cycle + 1;
             end
             gap_marked = 1'b0;
             edge_tx[(cycle + 1) & 63] = tx_count;
@@ -650,18 +656,10 @@ module aeq_tb;
         return model.word_known(target, int'(address[10:3]));
     endfunction
 
-    // A snapshot read performed at an edge from S to C of a snapshot of its path waits for the snapshot and
-    // returns the word as the snapshot leaves it. The model performs such a read at S and S + 1 at once.
-    function automatic bit snapshot_read_waits(bit write, logic [12:0] address);
-        int word;
-        word = int'(address[10:3]);
-        return !write && address[12] && address[11] == model.snapshot_path
-            && transfer_edge >= model.snapshot_start && transfer_edge <= model.snapshot_start + words + 1
-            && word >= model.snapshot_slot * words && word < (model.snapshot_slot + 1) * words;
-    endfunction
-
     // One process runs every transfer, which keeps the generated code small.
     longint      transfer_edge   = -1;     // edge at which the core performs the latest transfer
+    int          mark_lead       = -1;     // frame mark this many edges before the next transfer is performed
+    int          request_delay   = 0;      // edges by which the next request waits for an acknowledge to fall
     bit          request_pending = 1'b0;
     bit          request_write   = 1'b0;
     logic [12:0] request_address = '0;
@@ -687,7 +685,6 @@ module aeq_tb;
         bit          write;
         logic [12:0] address;
         logic [31:0] filler;
-        logic [31:0] expected;
         write   = request_write;
         address = request_address;
 
@@ -702,10 +699,14 @@ module aeq_tb;
         paddr   = address;
         filler  = apb_random();
         pwdata  = write ? request_data : filler;
+        if (mark_lead >= 0)
+            forced_mark_edge = cycle + 8 + request_delay - mark_lead;
+        mark_lead = -1;
         @(negedge pclk);
         penable = 1'b1;
-        // the third clk edge after the setup phase was sampled, half a pclk period ago
-        transfer_edge = cycle - 2;
+        // the third clk edge after the request rose, at the setup phase half a pclk period ago or later
+        transfer_edge = cycle - 2 + request_delay;
+        request_delay = 0;
         if (pready !== 1'b0)
             fail($sformatf("pready is %b in the first access cycle of a transfer to %h", pready, address));
 
@@ -727,15 +728,12 @@ module aeq_tb;
             fail($sformatf("pslverr unknown at the end of a transfer to %h", address));
         if (!free) begin
             transfers_compared++;
-            expected = model_prdata;
-            if (snapshot_read_waits(write, address))
-                expected = model.snapshot_word[address[11]][address[10:3]][32 * address[2] +: 32];
             if (pslverr !== model_pslverr)
                 note_mismatch($sformatf("pslverr of the %s of %h: block %b, model %b", write ? "write" : "read",
                                         address, pslverr, model_pslverr));
-            else if (!write && known_before && result_known(address) && prdata !== expected)
-                note_mismatch($sformatf("prdata of the read of %h: block %h, expected %h", address, prdata,
-                                        expected));
+            else if (!write && known_before && result_known(address) && prdata !== model_prdata)
+                note_mismatch($sformatf("prdata of the read of %h: block %h, model %h", address, prdata,
+                                        model_prdata));
         end
 
         @(negedge pclk);
@@ -1396,9 +1394,6 @@ module aeq_tb;
         program_standard(1);
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
-        // This wait keeps the frame marks clear of the STATUS reads just after each reset below, where a mark makes
-        // the block and the model differ by a few edges (see the testbench notes).
-        wait_cycles(720);
 
         // core reset alone, released at every phase of pclk, with transfers running across it
         for (int phase = 0; phase < 10; phase++) begin
@@ -1502,6 +1497,56 @@ module aeq_tb;
         end
         apb_write_checked(ADDR_LOCK_ERR, 32'd45000);
         wait_cycles(50);
+
+        // ALIGNMENT IN STATUS
+        for (int lead = 0; lead < 4; lead++)
+            read_status_around_mark(1'b0, lead);
+        read_status_around_mark(1'b1, 1);
+        read_status_around_mark(1'b1, 4);
+        hazard_require("STATUS read, edges after the aligning mark", 0, 3);
+        hazard_require("STATUS read after a cut-off transfer, edges after the aligning mark", 1, 1);
+        hazard_require("STATUS read after a cut-off transfer, edges after the aligning mark", 4, 4);
+    endtask
+
+    // STATUS bit 4 against the aligning mark, after a plain core reset and after a transfer that a core reset ended.
+    // In the second case the core answers the cut-off request with an error acknowledge, and the next request
+    // waits one pclk period for it to be seen low.
+    task automatic read_status_around_mark(bit after_cut_off, int lead);
+        logic [31:0] data;
+        logic [31:0] status;
+        logic        error;
+        string       hazard;
+
+        marks_on = 1'b0;
+        if (after_cut_off) begin
+            wait_cycles(20);
+            fork
+                apb_transfer(1'b1, ADDR_PILOT_AMP, 32'd40, data, error);
+                begin
+                    @(posedge psel);
+                    rst_n = 1'b0;
+                    repeat (12) @(negedge clk);
+                    rst_n = 1'b1;
+                end
+            join
+            if (error !== 1'b1)
+                fail("a write cut off by a 12-cycle core reset ended without pslverr");
+            request_delay = 10;
+        end else begin
+            pulse_core_reset(12);
+            wait_core_out_of_reset();
+            wait_cycles(20);
+        end
+
+        forced_mark_sent = -1;
+        mark_lead        = lead;
+        read_status(status);
+        hazard = after_cut_off ? "STATUS read after a cut-off transfer, edges after the aligning mark"
+                               : "STATUS read, edges after the aligning mark";
+        hazard_hit(hazard, transfer_edge - forced_mark_sent);
+        if (status[STATUS_ALIGNED] !== (lead >= 2))
+            fail($sformatf("%s %0d: STATUS bit 4 is %b", hazard, lead, status[STATUS_ALIGNED]));
+        forced_mark_edge = -1;
     endtask
 
     // DESIGN REVIEW L1
