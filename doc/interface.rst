@@ -279,8 +279,8 @@ Lock detector
 ~~~~~~~~~~~~~
 
 For every selected symbol that gives an update the detector takes the error formed at edge 8 and adds
-E = |e\ :sub:`x`\|\ :sup:`2` + |e\ :sub:`y`\|\ :sup:`2` and
-P = |y\ :sub:`x`\|\ :sup:`2` + |y\ :sub:`y`\|\ :sup:`2` into two sums. At edge 11 of
+E = \|e\ :sub:`x`\|\ :sup:`2` + \|e\ :sub:`y`\|\ :sup:`2` and
+P = \|y\ :sub:`x`\|\ :sup:`2` + \|y\ :sub:`y`\|\ :sup:`2` into two sums. At edge 11 of
 the 64th such symbol it sets
 
    lock = (sum E >> 6 <= ``LOCK_ERR``) and (``PWR_MIN`` <= sum P >> 6 <= ``PWR_MAX``)
