@@ -1,7 +1,7 @@
 name,figure,value
 aeq,bench_filter_latency_cycles,5
-aeq,bench_sustained_end_ns,17164
-aeq,bench_sustained_start_ns,7164
+aeq,bench_sustained_end_ns,10094
+aeq,bench_sustained_start_ns,7094
 aeq,bench_symbols_per_cycle,1
 aeq,bench_update_latency_cycles,13
 aeq,cell_area_um2,9038.14
@@ -12,7 +12,7 @@ aeq,exceptions,8
 aeq,hold_slack_ns,0.011247
 aeq,max_delays_ns,1.5
 aeq,period_ns,1
-aeq,power_mw,37.0939
+aeq,power_mw,40.865
 aeq,setup_slack_ns,0.048148
 aeq,synth_cells,52242
 aeq,timed_endpoints,40554
