@@ -7,8 +7,10 @@ equalizer, so the chip places 32 of them. The ports and registers are specified 
 :doc:`interface`, and the floorplan and clocking are derived in :doc:`plan`.
 
 Figures marked R6 come from run R6 (``signoff run signoff/aeq.toml --record`` at commit
-``83cf7e4``, on the build of the RTL frozen at ``b5dfaa2``). Figures marked with a script
-name were printed by that script on the same build: ``check_views`` (``make
+``83cf7e4``, on the build of the RTL frozen at ``b5dfaa2``). The release build of run R8
+has the same netlists and layout, and gave the same timing, clock and scan figures (run
+record R8). Figures marked with a script name were printed by that script on the R6
+build and again on the release build: ``check_views`` (``make
 check-views``), ``check_clock`` (``make check-routed``) and the scan shift simulation
 (``make scan-sim``).
 
@@ -330,10 +332,11 @@ core, 111.52 um for ``VDD`` and 111.88 um for ``VSS`` (``check_views``). The sig
 drop analysis feeds each net over all of its M9 straps along their whole length, so the
 chip must connect every strap.
 
-The static drop inside the block is 0.82% (5.8 mV at the typical corner) with 37.1 mW at
-the workload (R6). The specification allows 2% per rail, so the block takes 41% of it.
-In the chip the drops add, so the chip's grid down to the M9 straps can take at most the
-remaining 1.18% if the 2% is to hold at the cells. The power and the drop assume
+The static drop inside the block is 0.83% (5.8 mV at the typical corner) with 40.9 mW,
+the power of the workload's sustained window at one symbol per cycle (R8). The
+specification allows 2% per rail, so the block takes 41% of it. In the chip the drops
+add, so the chip's grid down to the M9 straps can take at most the remaining 1.17% if the
+2% is to hold at the cells. The power and the drop assume
 1.2 mW for each snapshot SRAM (256x64) and 0.7 mW for each template SRAM (256x32), as the
 specification gives, 3.8 mW in all.
 
@@ -388,7 +391,8 @@ Known limits
 * Where ``check_views`` reads no figure, it checks only that the view is there: the GDS,
   the SDC and the contents of the SPEF files.
 * No scan capture patterns (ATPG) exist, so stuck-at coverage is unknown.
-* The sign-off DRC deck ran on 46 of the die's 228 windows (R6).
+* The sign-off DRC deck checks a draw of 46 of the die's 228 windows. Nine draws on the
+  release GDS covered 170 of them with no judged marker (R8); 58 were never checked.
 
 Later changes
 -------------

@@ -113,3 +113,25 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 57,568
      - 9,038
+   * - R8a release build, recorded
+     - e4cb664 (record in 34a671f)
+     - 5
+     - sign-off
+     - +48.1
+     - 0
+     - +11.2
+     - 13 edges, 13 tracks (0)
+     - 0
+     - 57,568
+     - 9,038
+   * - R8b release run
+     - 34a671f, build of e4cb664
+     - 5
+     - sign-off
+     - +48.1
+     - 0
+     - +11.2
+     - 13 edges, 13 tracks (0)
+     - 0
+     - 57,568
+     - 9,038
