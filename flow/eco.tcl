@@ -150,7 +150,10 @@ if {$slvt > 0.25 * $total} {
 extract_corners eco_end
 set after [timing_summary]
 print_summary "after repair" $after
+
+# A database that still violates is kept under another name for diagnosis, and the stage fails, so that no GDS is made from it.
 if {[violates $after]} {
-    puts "ECO: violations remain after repair"
+    write_db build/flow/eco_violating.odb
+    error "ECO: violations remain after repair, see build/flow/eco_violating.odb"
 }
 write_db build/flow/eco.odb
