@@ -400,6 +400,11 @@ All registers are 32 bits in the core domain. Fields not listed read 0 and ignor
      - RW
      - 0
      - 7:0 interval in units of 1024 cycles, 0 off
+   * - 0x024
+     - ``EVENTS``
+     - RW1C
+     - 0
+     - bit 0 lock lost, 1 switch, 2 switch again, 3 snapshot dropped (release 1.1)
    * - 0x040 + 4j
      - ``SCHEDj``
      - RW
@@ -428,7 +433,87 @@ All registers are 32 bits in the core domain. Fields not listed read 0 and ignor
 
 A read of ``STATUS`` after the core reset gives 0 but for the current path. An access to
 any other address or a write to a read-only address ends with ``pslverr`` = 1 and has
-no effect (reads return 0).
+no effect (reads return 0). In release 1.0, which has no ``EVENTS`` register, 0x024 is
+such an address.
+
+Events
+~~~~~~
+
+``STATUS`` shows protection switching only as it stands when software polls it, so a short
+loss of lock or a dropped snapshot request between two polls would go unseen. Release 1.1
+adds ``EVENTS``, whose bits record such events until software clears them. Each bit is set
+at the edge given below, holds until a write clears it, and is cleared by writing 1 to it.
+A write of 0 leaves a bit as it is, and bits 31:4 read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Bit
+     - Event
+     - Set at
+   * - 0
+     - lock lost
+     - L + 1, where lock falls from 1 to 0 at edge L for any cause: the detector's decision
+       at edge 11 of the window's last symbol, a restart by ``CTRL.RESTART`` (L = P + 1 for
+       the write performed at P), or the restart at R that ends a switch sequence
+   * - 1
+     - switch
+     - E0 + 1, for every ``switch_event`` captured at E0
+   * - 2
+     - switch again
+     - E0' + 1, for a ``switch_event`` captured at E0' while a switch sequence runs, that is
+       E0 < E0' < R of a sequence started at E0. Bit 1 is set at the same edge
+   * - 3
+     - snapshot dropped
+     - P + 1, for a snapshot request raised at P (a write of ``CTRL.SNAPSHOT`` performed at P,
+       or the timer reaching its count at P) while a switch sequence runs (E0 <= P < R) or a
+       snapshot runs (S <= P < C)
+
+A write to ``EVENTS`` performed at P clears at P each bit whose ``pwdata`` bit is 1, unless
+the same bit is set at P, in which case it stays set. A read performed at P returns the
+register as it stands before P, so it does not show a bit set at P. That bit is seen by
+the next read.
+
+The core reset clears the register, and no event reaches it while the core is in reset. A
+loss of lock caused by the core reset itself is not recorded, since lock is 0 from the
+first edge in reset. The APB reset alone leaves the register as it is.
+
+Where requests meet on the register, the outcome is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - A bit set at the edge P of a write that clears it
+     - The bit stays set. A read performed at P returns it as it stood before P.
+   * - Two causes of one bit at one edge (a ``CTRL.SNAPSHOT`` request and a timer request
+       raised at the same P)
+     - The bit is set once.
+   * - ``switch_event`` captured at E0 while a snapshot runs (S <= E0 < C)
+     - Bit 1 at E0 + 1. The snapshot is aborted, which sets no bit.
+   * - Snapshot request raised at P = E0, the edge that captures a ``switch_event``
+     - The request is dropped: bits 1 and 3 at E0 + 1.
+   * - Snapshot request raised at P = E0 - 1
+     - The snapshot is taken at S = E0 and aborted at E0 + 1. Only bit 1 is set.
+   * - Snapshot request raised at P = R, the edge that ends a switch sequence
+     - The request is taken at R + 1. No bit is set by it, and bit 0 is set at R + 1 if lock
+       fell at R.
+   * - ``switch_event`` captured at R, the edge that ends a switch sequence
+     - A new sequence: bit 1 only.
+   * - Core reset while a write to ``EVENTS`` is in flight
+     - The register is 0 from the first edge in reset. A write not performed before the reset
+       is answered with ``pslverr`` = 1 (see Resets) and clears nothing afterwards.
+   * - APB reset while a write to ``EVENTS`` is in flight
+     - A write that the core has already copied is performed and clears its bits. One that it
+       has not copied has no effect.
+   * - Read performed at the first opportunity after the core reset ends
+     - Returns only the events since the first edge E out of reset. A ``switch_event`` at E is
+       captured there, so bit 1 can be set from E + 1 on.
+   * - Read performed at the first opportunity after the APB reset ends
+     - Returns the register as the core kept it through the APB reset.
 
 SRAM accesses
 ~~~~~~~~~~~~~
