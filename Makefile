@@ -191,6 +191,22 @@ check-views-built:
 case-%: tests/cases/%.tcl
 	$(LAYOUT) $<
 
+# ECO 1
+# The frozen sources stay as released. The patches in eco/eco1 are applied to a copy, whose design.json then names the patched files.
+ECO1 := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco1-sources
+
+eco1-sources: $(ECO1)/src/design.json
+
+$(ECO1)/src/design.json: $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(ECO1)/src/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(ECO1)/src
+
 # SIGN-OFF
 # The sign-off command and the project's own checks all run on the build, and the target fails if any of them fails.
 # SIGNOFF_ARGS passes --record or --release to the command.
