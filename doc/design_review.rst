@@ -254,3 +254,63 @@ These cases were found by reading what had been signed off in run R6, before the
        kept.
      - Bench check figure ``rtl_simulation_s``: 21.3 to 22.1 s idle, 27.4 s on a busy
        machine.
+
+Release 1.1 register
+--------------------
+
+We worked the ``EVENTS`` register of release 1.1 edge by edge through its specification
+(Interface and behaviour, sections Events and Switch events and restores) and through the
+ECO's RTL patch. Both findings were checked in a directed simulation of the patched RTL at
+``TAPS`` = 5 (W = 12), with lock forced to 1 before the first event. That simulation is not
+part of the bench, and the events run of the patched bench was not run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A restore starts at E0 while lock is 1, and a second event is captured at
+       E0' = R - 1. The old sequence still sets ``restart_switch`` from its last word, so
+       the schedule restarts and lock falls at E0' + 1, and bit 0 is set at E0' + 2. The
+       specification and the reference model let the new sequence replace the old one, so
+       lock falls at R' and bit 0 is set at R' + 1. In the directed simulation E0 = 622,
+       E0' = 637, lock fell at 638 and bit 0 was set at 639, against R' = 653 with the
+       second path stored. Back-to-back events on a path without a set (E0' = E0 + 1 =
+       R - 1) give the same restart one edge early. ``STATUS`` bits 0 and 10:8 show it in
+       release 1.0 as well.
+     - moderate
+     - The ECO's RTL patch masks the old restart with the new capture
+       (``restart_switch && !switch_event_input``). The specification adds that a
+       sequence replaced by a new event does not complete, so no restart happens at its
+       R, also when E0' = R - 1.
+     - To be covered by the events run of the patched bench: lock at 1, restore, second
+       event at E0' = R - 1 to a stored path and to a path without a set, with ``STATUS``
+       read between E0' + 2 and R' and ``EVENTS`` read after R' + 1.
+   * - E2
+     - The specification gives no edges for ``STATUS`` bits 2 and 3, while Events defines
+       a running sequence as E0 <= P < R and a running snapshot as S <= P < C. Taken as
+       standing before P, a ``STATUS`` read performed at P = E0 + 1 would show bit 2 at 1.
+       The RTL and the model show bit 2 for reads performed at E0 + 2 to R and bit 3 for
+       S + 1 to C, so a testbench written from the text cannot check either bit at its
+       edges.
+     - minor
+     - The specification states those edges as the RTL has them. A read performed at
+       E0 + 1 then shows the state before the switch in every field, as ``EVENTS`` bit 1
+       and the current path already do.
+     - To be covered by the events run of the patched bench: ``STATUS`` reads performed at
+       E0 + 1, E0 + 2, R and R + 1 of a restore, and at S, S + 1, C and C + 1 of a
+       snapshot.
+
+The other cases showed no fault in the patch or the text: the set edge of every bit and
+cause (including snapshot requests at E0 - 1, E0, E0 + 1, R - 1, R, S, C - 1 and C, and
+second events at E0 + 1, E0 + 2, R - 1 and R for bit 2), reads and clearing writes at the
+edge of a set, writes of 0 and to bits 31:4, two causes at one edge, both resets alone
+(lock falling at the first edge in reset, a ``switch_event`` at the first edge out of it,
+writes cut off or already copied, the first read afterwards), reads and writes of 0x024,
+the reset replica that clears the register, the lock timing of the detector and the
+fan-out of the signals that the patch taps.
