@@ -284,10 +284,12 @@ part of the bench, and the events run of the patched bench was not run for this 
        R - 1) give the same restart one edge early. ``STATUS`` bits 0 and 10:8 show it in
        release 1.0 as well.
      - moderate
-     - The ECO's RTL patch masks the old restart with the new capture
-       (``restart_switch && !switch_event_input``). The specification adds that a
-       sequence replaced by a new event does not complete, so no restart happens at its
-       R, also when E0' = R - 1.
+     - The specification now states the released behaviour: a sequence replaced at
+       E0' = R - 1 still restarts the schedule and clears lock at its R, and the new one
+       restarts them again at R'. The RTL keeps it, because the ECO changes no register
+       but ``EVENTS``, and the reference model of release 1.1 follows the text. Masking
+       the old restart with the new capture (``restart_switch && !switch_event_input``)
+       was the other fix, left for a later RTL release.
      - To be covered by the events run of the patched bench: lock at 1, restore, second
        event at E0' = R - 1 to a stored path and to a path without a set, with ``STATUS``
        read between E0' + 2 and R' and ``EVENTS`` read after R' + 1.

@@ -315,6 +315,10 @@ A new ``switch_event`` captured at E0' during a sequence starts it again with th
 path. Words of the old sequence are still loaded at edges up to E0' + 2 as scheduled,
 and none later. At E0' + 2 a centre-spike load takes precedence over such a word. Symbols
 stay valid throughout, and symbols computed during a restore use the taps as they stand.
+The completion of a sequence is decided at R - 1, so a sequence replaced at E0' = R - 1
+(also E0' = E0 + 1 where R = E0 + 2) still restarts the schedule and clears lock at its R.
+The new sequence restarts them again at its own R'. A sequence replaced earlier has no
+restart of its own.
 
 A slot holds the tap vector V of 4 x TAPS x 36 bits in W = ceil(4 x TAPS x 36 / 64)
 64-bit words (12 at TAPS = 5, 16 at TAPS = 7, 21 at TAPS = 9). V lists FIRs ``xx``, ``xy``, ``yx``,
@@ -431,7 +435,9 @@ All registers are 32 bits in the core domain. Fields not listed read 0 and ignor
      - none
      - as path 0
 
-A read of ``STATUS`` after the core reset gives 0 but for the current path. An access to
+A read of ``STATUS`` after the core reset gives 0 but for the current path. Bit 2 reads 1
+for reads performed at edges E0 + 2 to R of a switch sequence, and bit 3 for reads
+performed at S + 1 to C of a snapshot. An access to
 any other address or a write to a read-only address ends with ``pslverr`` = 1 and has
 no effect (reads return 0). In release 1.0, which has no ``EVENTS`` register, 0x024 is
 such an address.
