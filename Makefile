@@ -136,7 +136,10 @@ check-routed: $(FILLED)
 CELL_MODELS := build/models/asap7_cells.v
 MACRO_MODELS := sim/fakeram7_256x32.v sim/fakeram_256x64.v
 SCAN_NETLIST ?= $(FLOW)/place.v
+SCAN_OUT ?= build/scan
 XCHECK_NETLIST ?= $(FLOW)/synth.v
+XCHECK_OUT ?= build/xcheck
+XCHECK_BENCH ?= tb/aeq_xcheck_tb.sv
 
 .PHONY: scan-sim xcheck
 
@@ -145,26 +148,26 @@ $(CELL_MODELS): scripts/cell_models.tcl
 	tclsh scripts/cell_models.tcl $@
 
 define run_scan_sim
-mkdir -p build/scan
-cp $(SCAN_NETLIST) build/scan/netlist.v
-tclsh scripts/scan_chains.tcl build/scan/netlist.v build/scan/chains.txt build/scan/chains.args 2>&1 | tee build/scan/chains.log
-$(call SIM_CHECK,aeq_scan_tb) $(CELL_MODELS) $(MACRO_MODELS) build/scan/netlist.v tb/aeq_scan_tb.sv $$(cat build/scan/chains.args) 2>&1 | tee build/scan/scan_sim.log
-grep -q '^SCAN PASS' build/scan/scan_sim.log
+mkdir -p $(SCAN_OUT)
+cp $(SCAN_NETLIST) $(SCAN_OUT)/netlist.v
+tclsh scripts/scan_chains.tcl $(SCAN_OUT)/netlist.v $(SCAN_OUT)/chains.txt $(SCAN_OUT)/chains.args 2>&1 | tee $(SCAN_OUT)/chains.log
+$(call SIM_CHECK,aeq_scan_tb) $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_OUT)/netlist.v tb/aeq_scan_tb.sv $$(cat $(SCAN_OUT)/chains.args) 2>&1 | tee $(SCAN_OUT)/scan_sim.log
+grep -q '^SCAN PASS' $(SCAN_OUT)/scan_sim.log
 endef
 
 define run_xcheck
-mkdir -p build/xcheck
-cp $(XCHECK_NETLIST) build/xcheck/netlist.v
-$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/rtl.log
-grep -q '^XCHECK PASS' build/xcheck/rtl.log
-$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) build/xcheck/netlist.v tb/aeq_xcheck_tb.sv 2>&1 | tee build/xcheck/netlist.log
-grep -q '^XCHECK PASS' build/xcheck/netlist.log
+mkdir -p $(XCHECK_OUT)
+cp $(XCHECK_NETLIST) $(XCHECK_OUT)/netlist.v
+$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(XCHECK_BENCH) 2>&1 | tee $(XCHECK_OUT)/rtl.log
+grep -q '^XCHECK PASS' $(XCHECK_OUT)/rtl.log
+$(call SIM_CHECK,aeq_xcheck_tb) $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_OUT)/netlist.v $(XCHECK_BENCH) 2>&1 | tee $(XCHECK_OUT)/netlist.log
+grep -q '^XCHECK PASS' $(XCHECK_OUT)/netlist.log
 endef
 
 scan-sim: $(SCAN_NETLIST) $(CELL_MODELS) scripts/scan_chains.tcl tb/aeq_scan_tb.sv
 	$(run_scan_sim)
 
-xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) tb/aeq_xcheck_tb.sv
+xcheck: $(XCHECK_NETLIST) $(CELL_MODELS) $(RTL_FILES) $(XCHECK_BENCH)
 	$(run_xcheck)
 
 # CHECKS ON THE BUILD AS IT STANDS
@@ -192,27 +195,124 @@ case-%: tests/cases/%.tcl
 	$(LAYOUT) $<
 
 # ECO 1
-# The frozen sources stay as released. The patches in eco/eco1 are applied to a copy, whose design.json then names the patched files.
+# Release 1.1 adds the EVENTS register by an ECO on the routed release 1.0. The frozen sources stay as released: the patches in eco/eco1 are applied to a copy, whose design.json then names the patched files.
 ECO1 := build/eco1
+ECO1_FLOW := $(ECO1)/flow
+ECO1_VIEWS := $(ECO1)/views
+ECO1_WORK := $(ECO1)/work
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_DESIGN := $(ECO1)/src/design.json
+ECO1_FILLED := $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.sdc $(ECO1_FLOW)/final_ss.spef $(ECO1_FLOW)/final_ff.spef
+ECO1_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO1_VIEWS)/%,$(VIEW_FILES))
+ECO1_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1 eco1-views
 
-eco1-sources: $(ECO1)/src/design.json
+eco1-sources: $(ECO1_DESIGN)
 
-$(ECO1)/src/design.json: $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+eco1: $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES)
+
+eco1-views: $(ECO1_VIEW_FILES)
+
+$(ECO1_DESIGN): $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
 	rm -rf $(ECO1)/src
 	mkdir -p $(ECO1)/src
 	cp -r rtl model tb $(DESIGN_JSON) $(ECO1)/src/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
 	python3 scripts/relocate_sources.py $@ $(ECO1)/src
 
+# The patched sources are synthesized by the same script as release 1.0. This netlist is the reference of the equivalence checks on the ECO.
+$(ECO1_FLOW)/synth.v: $(ECO1_DESIGN) tools/synth.tcl $(SDC)
+	mkdir -p $(ECO1_FLOW)
+	rm -rf $(ECO1_FLOW)/synth_stages $(ECO1_FLOW)/synth_hints
+	$(SYNTH) $(ECO1_FLOW) $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/synth.log
+
+# The ECO script edits a copy of the released database.
+$(ECO1_FLOW)/start.odb: $(FLOW)/final.odb
+	mkdir -p $(ECO1_FLOW)
+	cp $< $@
+
+$(ECO1_FLOW)/eco.odb: $(ECO1_FLOW)/start.odb $(ECO1_FLOW)/synth.v eco/eco1/eco.tcl $(FLOW_LIBRARY)
+	$(LAYOUT) eco/eco1/eco.tcl 2>&1 | tee $(ECO1_FLOW)/eco.log
+
+# The final database and the views of the ECO come from the release's own scripts, run in a folder whose build/flow and build/views are the ECO's.
+$(ECO1_WORK):
+	mkdir -p $(ECO1_WORK)/build $(ECO1_VIEWS)
+	for folder in flow constraints tools; do ln -sfn $(CURDIR)/$$folder $(ECO1_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/$(ECO1_FLOW) $(ECO1_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(ECO1_VIEWS) $(ECO1_WORK)/build/views
+
+$(ECO1_FILLED) &: $(ECO1_FLOW)/eco.odb flow/final.tcl $(FLOW_LIBRARY) | $(ECO1_WORK)
+	cd $(ECO1_WORK) && $(LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(ECO1_FLOW)/final.log
+
+$(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO1_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(ECO1_FLOW)/gds.log
+
+$(ECO1_VIEWS)/sdc/func.sdc: $(SDC) | $(ECO1_WORK)
+	mkdir -p $(ECO1_VIEWS)/sdc
+	for file in $(SDC); do sed '/^set_driving_cell/d' $$file > $(ECO1_VIEWS)/sdc/$$(basename $$file); done
+
+$(ECO1_VIEWS)/aeq_%.lib: $(ECO1_FILLED) $(ECO1_VIEWS)/sdc/func.sdc flow/views.tcl $(FLOW_LIBRARY)
+	cd $(ECO1_WORK) && VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(ECO1_VIEWS)/views_$*.log
+
+$(ECO1_VIEWS)/aeq.lef: $(ECO1_VIEWS)/aeq_ss.lib
+
+$(ECO1_VIEWS)/aeq.gds: $(ECO1_FLOW)/final.gds
+	cp $< $@
+
+$(ECO1_VIEWS)/aeq.v: $(ECO1_FLOW)/final.v
+	cp $< $@
+
+$(ECO1_VIEWS)/aeq_%.spef: $(ECO1_FLOW)/final_%.spef
+	cp $< $@
+
+$(ECO1_VIEWS)/aeq_%.sdc: $(ECO1_FILLED) constraints/%.sdc flow/views_sdc.tcl $(FLOW_LIBRARY) | $(ECO1_WORK)
+	cd $(ECO1_WORK) && VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(ECO1_VIEWS)/views_sdc_$*.log
+
+# CHECKS ON THE ECO
+# The checks of the placed and routed release run on the ECO's final database, the simulations on the patched sources and the ECO's netlists.
+ECO1_CHECKS := check_floorplan check_fanout check_placed check_clock check_vt
+
+.PHONY: eco1-checks eco1-equiv eco1-scan-sim eco1-xcheck eco1-check-views eco1-events-view
+
+eco1-checks: $(ECO1_FILLED)
+	status=0; for check in $(ECO1_CHECKS); do CHECK=$$check $(LAYOUT) eco/eco1/checks.tcl || status=1; done; exit $$status
+
+eco1-equiv: $(ECO1_FILLED) $(ECO1_DESIGN)
+	$(EQUIV) $(ECO1_FLOW)/final.v $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/equiv.log
+
+eco1-scan-sim: $(ECO1_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(ECO1_FLOW)/final.v SCAN_OUT=$(ECO1)/scan
+
+eco1-xcheck: $(ECO1_FLOW)/synth.v $(ECO1_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(ECO1_DESIGN) XCHECK_NETLIST=$(ECO1_FLOW)/synth.v XCHECK_OUT=$(ECO1)/xcheck XCHECK_BENCH=$(ECO1)/src/tb/aeq_xcheck_tb.sv
+
+eco1-check-views: $(ECO1_VIEW_FILES) eco1-events-view
+	$(MAKE) check-views-built CHECK_VIEWS=$(ECO1_VIEWS)
+
+# EVENTS read back through the APB pins of the hand-off netlist. EVENTS_VIEW names another netlist, such as that of release 1.0, where the register does not exist.
+EVENTS_VIEW ?= $(ECO1_VIEWS)/aeq.v
+
+eco1-events-view: $(CELL_MODELS)
+	mkdir -p $(ECO1)/events_view
+	cp $(EVENTS_VIEW) $(ECO1)/events_view/netlist.v
+	$(call SIM_CHECK,events_view_tb) $(CELL_MODELS) $(MACRO_MODELS) $(ECO1)/events_view/netlist.v eco/eco1/events_view_tb.sv 2>&1 | tee $(ECO1)/events_view/sim.log
+	grep -q '^EVENTS VIEW PASS' $(ECO1)/events_view/sim.log
+
 # SIGN-OFF
-# The sign-off command and the project's own checks all run on the build, and the target fails if any of them fails.
+# The sign-off command and the project's own checks run on release 1.0 and on the ECO, and the target fails if any of them fails.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
+.PHONY: signoff-release signoff-eco1
+
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES)
+	status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
 	status=0; \
 	signoff run signoff/aeq.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do $(LAYOUT) $$check || status=1; done; \
@@ -220,6 +320,16 @@ signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) check-views || status=1; \
+	exit $$status
+
+signoff-eco1: $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_eco1.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco1-equiv || status=1; \
+	$(MAKE) eco1-scan-sim || status=1; \
+	$(MAKE) eco1-xcheck || status=1; \
+	$(MAKE) eco1-check-views || status=1; \
 	exit $$status
 
 # CI

@@ -31,16 +31,17 @@ step() {
 
 # A sign-off run passes on SIGNOFF PARTIAL or PASS alone; OPEN or FAIL is a failure here.
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/aeq.toml "$@" --out "$out" -j 8
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" -j 8
     local status=$?
     [ $status -eq 0 ] || return $status
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "PASS"))' "$out/report.json"
 }
 
 # FUNCTION
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/aeq.toml build/ci/function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
 step place make place
@@ -48,7 +49,12 @@ step check_floorplan make check-placed-check_floorplan
 step check_fanout make check-placed-check_fanout
 step check_placed make check-placed-check_placed
 step equivalence make equiv
-step early signoff_step build/ci/early --early build/flow/place.def
+step early signoff_step signoff/aeq.toml build/ci/early --early build/flow/place.def
+
+# ECO 1
+# The patched testbench on the patched sources.
+step eco1_sources make eco1-sources
+step eco1_function signoff_step signoff/aeq_eco1.toml build/ci/eco1_function --only lock,design,bench
 
 # OWN SIMULATIONS
 step xcheck make xcheck

@@ -2,9 +2,9 @@ include = "signoff/aeq.limits.toml"
 design = "build/eco1/src/design.json"
 
 [files]
-synth = "build/eco1/synth.v"
-def = "build/eco1/final.def"
-gds = "build/eco1/final.gds"
+synth = "build/eco1/flow/synth.v"
+def = "build/eco1/flow/final.def"
+gds = "build/eco1/flow/final.gds"
 
 # MODES
 [[mode]]
