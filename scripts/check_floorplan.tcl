@@ -128,7 +128,7 @@ proc cut_spans {spans low high} {
 }
 
 # KEEP-OUTS
-# Blockages cover the 5 um channel along each pin edge, and only repeaters and taps stand in it.
+# Blockages cover the 5 um channel along each pin edge, and only repeaters and taps stand in it. Fill and decap cells of a routed database are not logic.
 set channel 5.0
 dict for {name entry} $macro_boxes {
     lassign $entry side box
@@ -180,7 +180,7 @@ dict for {name entry} $macro_boxes {
     set intruders {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [is_repeater $inst] || [string match TAPCELL* [$master getName]]} {
+        if {[$master isBlock] || [is_repeater $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
         set area [$inst getBBox]
