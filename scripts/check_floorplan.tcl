@@ -455,12 +455,18 @@ set tech [ord::get_db_tech]
 set lowest [$block getMinRoutingLayer]
 set highest [$block getMaxRoutingLayer]
 set high_signal 0
+# A routed wire is read step by step. Every step but a pin or a rule names the layer it lies on, and a via the layer it ends on.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+            continue
+        }
+        if {[[$decoder getLayer] getRoutingLevel] > 7} {
             incr high_signal
         }
     }
