@@ -154,3 +154,24 @@ to_ns = 10094
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the EVENTS register by an ECO on the placed and routed release 1.0"
+
+# ECO TARGETS
+# Synthesis of the patched sources gives 53,113 cells against 52,246 of release 1.0, 867 more, and the ECO may add at most twice that. The router may take up again at most the 76 nets at the new cells with a quarter over for repair.
+[[goal]]
+figure = "cells_added"
+max = 1734
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 95
+
+# FAULT CASES OF THE OWN CHECKS
+[[fault]]
+name = "events_view_release_netlist"
+build = "cp build/views/aeq.v build/eco1/views/aeq.v"
+command = "make eco1-events-view"
+says = "EVENTS VIEW FAIL"

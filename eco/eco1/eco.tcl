@@ -33,7 +33,7 @@ proc inverted {register} {
 }
 
 # NEW CELLS
-# A cell's output gets a net of the cell's name. Inputs are given as nets.
+# A cell's output gets a net named after the cell, with eco1_n_ for eco1_. Inputs are given as nets.
 proc add_cell {master name inputs {output ""}} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster ${master}_ASAP7_75t_L] $name]
     if {$inst eq "NULL"} {
@@ -43,7 +43,7 @@ proc add_cell {master name inputs {output ""}} {
         [$inst findITerm $pin] connect $net
     }
     if {$output ne ""} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [regsub {^eco1_} $name eco1_n_]]
         [$inst findITerm $output] connect $net
         return $net
     }
@@ -82,10 +82,10 @@ set timer_request_n [inverted {u_tap_ctrl.timer_request$_DFF_P_}]
 # Named as synthesis names them from the patched RTL, so that the equivalence checks pair them.
 set lock_last {u_regs.lock_last$_DFF_P_}
 set registers [list $lock_last]
-set value_names [list eco1_lock_last_n]
+set value_names [list eco1_n_lock_last]
 for {set bit 0} {$bit < 4} {incr bit} {
     lappend registers "u_regs.events\\\[$bit\\\]\$_DFF_P_"
-    lappend value_names eco1_events_${bit}_n
+    lappend value_names eco1_n_events_${bit}
 }
 set events [lrange $registers 1 end]
 foreach register $registers name $value_names {
@@ -332,9 +332,95 @@ set routed [timing_summary "after routing"]
 report_checks -path_delay max -through [get_pins eco1_*/Y] -group_path_count 5 -digits 1 > build/eco1/flow/eco_paths.txt
 report_checks -path_delay min -through [get_pins eco1_*/Y] -group_path_count 5 -digits 1 > build/eco1/flow/eco_hold_paths.txt
 
+# REPAIR
+# Only what the ECO broke is repaired. Released cells may not change, so repair can only size the new cells and add buffers. Hold and electrical repair keep to LVT, and setup may take SLVT on the paths that still fail.
+set result $routed
+if {[violates $routed]} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    set before_repair {}
+    foreach inst [$block getInsts] {
+        dict set before_repair [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    remove_fillers
+    repair_design
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 5
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use *_SL
+    repair_timing -setup -skip_pin_swap
+    set_dont_use *_SL
+
+    set status {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            dict set status $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+
+    set repaired {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend added $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set repaired $net 1
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $repaired] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO 1: repair changed [llength [dict keys $repaired]] nets, [dict size $touched] nets routed again in all"
+    global_route -end_incremental
+    filler_placement -prefix ECO1_FILL_ $fill
+    global_connect
+    detailed_route -output_drc build/eco1/flow/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    if {![file exists build/eco1/flow/eco_drc.rpt] || [file size build/eco1/flow/eco_drc.rpt] > 0} {
+        error "ECO 1: the router left violations after repair, see build/eco1/flow/eco_drc.rpt"
+    }
+    extract_corners eco_repaired
+    set result [timing_summary "after repair"]
+}
+
+# FLAVOURS
+set total 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr total
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "ECO 1: %d of %d cells are SLVT (%.1f%%, at most 25%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+if {$slvt > 0.25 * $total} {
+    error "ECO 1: SLVT over a quarter of the cells"
+}
+
 # RESULT
 # A database that still violates is kept under another name for diagnosis, and the stage fails.
-if {[violates $routed]} {
+if {[violates $result]} {
     write_db build/eco1/flow/eco_violating.odb
     error "ECO 1: violations remain, see build/eco1/flow/eco_violating.odb"
 }
