@@ -46,7 +46,9 @@ proc copy_without_scan_out {from to} {
 copy_without_scan_out $netlist $work/inputs/netlist.v
 copy_without_scan_out $build/synth_hints/copies/single.v $work/inputs/single.v
 file copy $build/synth_stages $work/inputs/stages
-file copy $build/synth_hints/copies/alike $work/inputs/alike
+# EQUIV_ALIKE names the copy hints of another synthesis run, for a netlist whose register copies come from that run, such as an ECO on a released layout.
+set alike [expr {[info exists ::env(EQUIV_ALIKE)] ? $::env(EQUIV_ALIKE) : "$build/synth_hints/copies/alike"}]
+file copy $alike $work/inputs/alike
 
 # JOBS
 # Synthesis copies registers, and a proof with free registers would have to find each copy. The reference is therefore proved against the netlist without copies, and that netlist against the placed one, which acts as golden so that each copy may power up like its source.
