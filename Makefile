@@ -278,8 +278,9 @@ ECO1_CHECKS := check_floorplan check_fanout check_placed check_clock check_vt
 eco1-checks: $(ECO1_FILLED)
 	status=0; for check in $(ECO1_CHECKS); do CHECK=$$check $(LAYOUT) eco/eco1/checks.tcl || status=1; done; exit $$status
 
+# The ECO's netlist keeps the register copies of release 1.0, so the proof takes the copy hints of the release's synthesis.
 eco1-equiv: $(ECO1_FILLED) $(ECO1_DESIGN)
-	$(EQUIV) $(ECO1_FLOW)/final.v $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/equiv.log
+	EQUIV_ALIKE=$(FLOW)/synth_hints/copies/alike $(EQUIV) $(ECO1_FLOW)/final.v $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/equiv.log
 
 eco1-scan-sim: $(ECO1_FILLED) $(CELL_MODELS)
 	$(MAKE) scan-sim-built SCAN_NETLIST=$(ECO1_FLOW)/final.v SCAN_OUT=$(ECO1)/scan
