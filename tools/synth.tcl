@@ -36,6 +36,17 @@ set_register_copies -count 1 {u_pilot.fetch_return_* u_tap_ctrl.restore_return[*
 # each part had 23 to 25 loads after placement at the bound of 14), so they get the tighter bound of 12.
 set_register_copies -max_fanout 12 {u_adapt.u_tap_bank.g_part*.tap*}
 
+# An ECO's reference netlist takes the register copies of the release that the ECO changes, so that the equivalence checks can pair every copy of the ECO's netlist. SYNTH_COPIES names a list of source registers and their numbers of copies.
+if {[info exists ::env(SYNTH_COPIES)]} {
+    set_register_copies -off
+    set listing [open $::env(SYNTH_COPIES)]
+    foreach line [split [read -nonewline $listing] "\n"] {
+        lassign $line register count
+        set_register_copies -count $count [list $register]
+    }
+    close $listing
+}
+
 # DESIGN
 read_rtl -top aeq {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
