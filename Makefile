@@ -221,11 +221,14 @@ $(ECO1_DESIGN): $(ECO1_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DE
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
 	python3 scripts/relocate_sources.py $@ $(ECO1)/src
 
-# The patched sources are synthesized by the same script as release 1.0. This netlist is the reference of the equivalence checks on the ECO.
-$(ECO1_FLOW)/synth.v: $(ECO1_DESIGN) tools/synth.tcl $(SDC)
+# The patched sources are synthesized by the same script as release 1.0. This netlist is the reference of the equivalence checks on the ECO, so it takes the register copies of the release, which the ECO's netlist keeps.
+$(ECO1_FLOW)/release_copies.txt: $(FLOW)/synth.v scripts/register_copies.py
 	mkdir -p $(ECO1_FLOW)
+	python3 scripts/register_copies.py $< $@
+
+$(ECO1_FLOW)/synth.v: $(ECO1_DESIGN) $(ECO1_FLOW)/release_copies.txt tools/synth.tcl $(SDC)
 	rm -rf $(ECO1_FLOW)/synth_stages $(ECO1_FLOW)/synth_hints
-	$(SYNTH) $(ECO1_FLOW) $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/synth.log
+	SYNTH_COPIES=$(ECO1_FLOW)/release_copies.txt $(SYNTH) $(ECO1_FLOW) $(ECO1_RTL_FILES) 2>&1 | tee $(ECO1_FLOW)/synth.log
 
 # The ECO script edits a copy of the released database.
 $(ECO1_FLOW)/start.odb: $(FLOW)/final.odb

@@ -156,10 +156,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the EVENTS register by an ECO on the placed and routed release 1.0"
 
 # ECO TARGETS
-# Synthesis of the patched sources gives 53,113 cells against 52,246 of release 1.0, 867 more, and the ECO may add at most twice that. The router may take up again at most the 76 nets at the new cells with a quarter over for repair.
+# Synthesis of the patched sources, with the register copies of release 1.0, gives 52,848 cells against 52,246 of release 1.0, 602 more, and the ECO may add at most twice that. The router may take up again at most the 76 nets at the new cells with a quarter over for repair.
 [[goal]]
 figure = "cells_added"
-max = 1734
+max = 1204
 
 [[goal]]
 figure = "cells_moved"
