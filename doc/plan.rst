@@ -185,7 +185,9 @@ for SS and FF and looks for setup, hold, slew, capacitance and fan-out violation
 ``scan_en`` free so that shift paths count for hold. When there are none it keeps the
 routed database unchanged and says so in its log. Otherwise it repairs electrical and hold
 violations in LVT and setup with SLVT allowed, places only the new and resized cells, routes
-the touched nets again and fails on any router violation or on an SLVT share over 25%.
+the touched nets again and fails on any router violation or on an SLVT share over 25%. It
+also fails when violations remain after the repair, so that no GDS is made from a
+violating database. That database is then kept as ``eco_violating.odb`` for diagnosis.
 How a change after the release is made on the frozen database is in the integration notes.
 
 Budgets
