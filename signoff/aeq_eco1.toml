@@ -1,8 +1,9 @@
 include = "signoff/aeq.limits.toml"
 design = "build/eco1/src/design.json"
 
+# The ECO's netlist keeps the register copies of release 1.0, and the patched synthesis shares their readers out in its own way. The equivalence check pairs copies by name, so its reference is the same synthesis run's netlist without copies, which the project's own proof also takes.
 [files]
-synth = "build/eco1/flow/synth.v"
+synth = "build/eco1/flow/synth_hints/copies/single.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
