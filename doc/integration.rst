@@ -336,9 +336,34 @@ The static drop inside the block is 0.83% (5.8 mV at the typical corner) with 40
 the power of the workload's sustained window at one symbol per cycle (R8). The
 specification allows 2% per rail, so the block takes 41% of it. In the chip the drops
 add, so the chip's grid down to the M9 straps can take at most the remaining 1.17% if the
-2% is to hold at the cells. The power and the drop assume
-1.2 mW for each snapshot SRAM (256x64) and 0.7 mW for each template SRAM (256x32), as the
-specification gives, 3.8 mW in all.
+2% is to hold at the cells.
+
+The sign-off command takes each SRAM's power from the kit's Liberty view and adds the
+specification's figure for that instance on top (1.2 mW for each 256x64 snapshot SRAM and
+0.7 mW for each 256x32 template SRAM, 3.8 mW in all). Its macro power of 15.1 mW is
+therefore 11.3 mW of Liberty power, about 2.8 mW for each macro, plus the 3.8 mW. With
+the specification's macro figures alone the block draws 29.6 mW in the sustained window,
+and the 40.9 mW above, and the drop computed from it, are on the high side by those
+11.3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power in the sustained window
+     - Release 1.0 (R8)
+     - Release 1.1 (R9)
+   * - Total, as signed off
+     - 40.9 mW
+     - 40.9 mW
+   * - SRAMs, as signed off (Liberty and specification)
+     - 15.1 mW
+     - 15.1 mW
+   * - Total with the specification's SRAM figures alone
+     - 29.6 mW
+     - 29.6 mW
+   * - Static drop, as signed off
+     - 0.83%
+     - 0.83%
 
 Routing layers
 --------------
@@ -394,6 +419,21 @@ Known limits
 * The sign-off DRC deck checks a draw of 46 of the die's 228 windows. Nine draws on the
   release GDS covered 170 of them with no judged marker (R8); 58 were never checked.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``EVENTS`` register at 0x024 (see :doc:`interface`, Events) by an
+ECO on the routed release 1.0. For the chip, only the register map changes: 0x024 reads
+the event flags and takes clearing writes instead of ending with ``pslverr``. The ports,
+pins, outline, clocks, port budgets and latencies are those of release 1.0, and every cell
+of release 1.0 stands where it stood (run record R9).
+
+``make eco1`` writes the views of release 1.1 into ``build/eco1/views``, with the same
+names and by the same scripts as the views of release 1.0. The LEF has the same pins and
+outline. The netlist, GDS, SPEF and Liberty files are new, since 43 cells were added
+inside the block. ``make eco1-check-views`` reads them back like those of release 1.0 and
+also reads ``EVENTS`` through the APB pins of the netlist view.
+
 Later changes
 -------------
 
@@ -412,5 +452,6 @@ for byte (run record R7). A later change is made as an ECO on that database:
   adds its own targets and a ``[frozen]`` table with the release's final database as its
   start. It keeps ``pins`` and ``outline`` always, and ``placement`` or ``base_layers``
   where the change is meant to leave them.
-* The ECO is signed off on its own configuration like the release, and its views are
-  written by the same ``make views`` rules from the patched database.
+* The ECO is signed off on its own configuration like the release, and its final
+  database, GDS and views are written by the release's own scripts from the ECO's
+  database. ``eco/eco1`` is the first such change.
