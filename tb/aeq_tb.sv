@@ -1723,10 +1723,8 @@ module aeq_tb;
         count  = 0;
 
         // Starts go over one pclk period, around the edge at which the core performs the write.
-        // The samples run through the short pulses only, which no other run gives.
         foreach (lengths[n])
             for (int offset = 0; offset < 10; offset++) begin
-                traffic_enable = lengths[n] <= 4;
                 word = (n * 10 + offset) % 32;
                 fork
                     begin
