@@ -872,15 +872,6 @@ module aeq_tb;
         end
     endtask
 
-    // The samples stop while a stored set is read, since the reads need none and cost less simulation time then.
-    task automatic read_slot_without_traffic(int path, int slot, output logic [63:0] slot_words [MAX_WORDS]);
-        bit running;
-        running        = traffic_enable;
-        traffic_enable = 1'b0;
-        read_slot(path, slot, slot_words);
-        traffic_enable = running;
-    endtask
-
     function automatic int coefficient_of(logic [63:0] slot_words [MAX_WORDS], int fir, int k, int part);
         int          position;
         logic [17:0] field;
@@ -1140,7 +1131,7 @@ module aeq_tb;
         wait_for_status("blind entry from the centre-spike default", 8, 3, 1, 4000, reached);
         wait_cycles(400);
         snapshot_now();
-        read_slot_without_traffic(1, 0, slot);
+        read_slot(1, 0, slot);
     endtask
 
     // SWITCH EVENTS
@@ -1280,14 +1271,14 @@ module aeq_tb;
         read_status(status);
         if (status[16] !== 1'b0 || status[17] !== 1'b1)
             fail($sformatf("the snapshot after the reset on path 1 went astray, STATUS %h", status));
-        read_slot_without_traffic(1, 0, stored);
+        read_slot(1, 0, stored);
 
         switch_to(0);
         wait_cycles(400);
         switch_to(1);
         wait_cycles(words + 10);
         snapshot_now();
-        read_slot_without_traffic(1, 1, copy);
+        read_slot(1, 1, copy);
         compare_slots("restored set on path 1", stored, copy);
     endtask
 
@@ -1769,7 +1760,7 @@ module aeq_tb;
         traffic_enable = 1'b1;
         wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 8000, reached);
         snapshot_now();
-        read_slot_without_traffic(0, 0, stored);
+        read_slot(0, 0, stored);
 
         switch_to(1);
         wait_cycles(300);
@@ -1787,7 +1778,7 @@ module aeq_tb;
         if (status[STATUS_ALIGNED] !== 1'b0)
             fail("the pilots aligned on the old frame phase");
         snapshot_now();
-        read_slot_without_traffic(0, 1, copy);
+        read_slot(0, 1, copy);
         compare_slots("taps before the new alignment", stored, copy);
 
         wait_cycles(3500);
