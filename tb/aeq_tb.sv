@@ -1996,16 +1996,16 @@ module aeq_tb;
             apb_read(template_address((offset + 2) % 2, 240 + offset), data);
 
         // snapshot SRAMs against automatic snapshots and restores, on each path
-        // While the samples stop no update comes, so lock holds and the automatic snapshots go on at a lower cost
-        // of simulation. The slots then hold older taps than those that the snapshots write into them.
+        // The samples stop during the directed reads on path 0, so no update comes, lock holds and the automatic
+        // snapshots go on at a lower cost of simulation. The slots then hold older taps than those that the
+        // snapshots write into them. On path 1 the samples run, and the taps move between automatic snapshots.
         for (int path = 0; path < 2; path++) begin
             if (path == 1) begin
                 switch_to(1);
                 wait_for_status("lock on path 1", STATUS_LOCK, 1, 1, 6000, reached);
-                traffic_enable = 1'b0;
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
-            stop_cycle = cycle + 2000;
+            stop_cycle = cycle + 3000;
             // On path 0 the directed reads, with random reads while they wait, outlast the window.
             if (path == 0) begin
                 traffic_enable = 1'b0;
