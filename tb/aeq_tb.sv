@@ -872,15 +872,6 @@ module aeq_tb;
         end
     endtask
 
-    // The samples stop while a stored set is read, since the reads need none and cost less simulation time then.
-    task automatic read_slot_without_traffic(int path, int slot, output logic [63:0] slot_words [MAX_WORDS]);
-        bit running;
-        running        = traffic_enable;
-        traffic_enable = 1'b0;
-        read_slot(path, slot, slot_words);
-        traffic_enable = running;
-    endtask
-
     function automatic int coefficient_of(logic [63:0] slot_words [MAX_WORDS], int fir, int k, int part);
         int          position;
         logic [17:0] field;
@@ -1140,7 +1131,7 @@ module aeq_tb;
         wait_for_status("blind entry from the centre-spike default", 8, 3, 1, 4000, reached);
         wait_cycles(400);
         snapshot_now();
-        read_slot_without_traffic(1, 0, slot);
+        read_slot(1, 0, slot);
     endtask
 
     // SWITCH EVENTS
@@ -1280,14 +1271,14 @@ module aeq_tb;
         read_status(status);
         if (status[16] !== 1'b0 || status[17] !== 1'b1)
             fail($sformatf("the snapshot after the reset on path 1 went astray, STATUS %h", status));
-        read_slot_without_traffic(1, 0, stored);
+        read_slot(1, 0, stored);
 
         switch_to(0);
         wait_cycles(400);
         switch_to(1);
         wait_cycles(words + 10);
         snapshot_now();
-        read_slot_without_traffic(1, 1, copy);
+        read_slot(1, 1, copy);
         compare_slots("restored set on path 1", stored, copy);
     endtask
 
@@ -1723,10 +1714,8 @@ module aeq_tb;
         count  = 0;
 
         // Starts go over one pclk period, around the edge at which the core performs the write.
-        // The samples run through the short pulses only, which no other run gives.
         foreach (lengths[n])
             for (int offset = 0; offset < 10; offset++) begin
-                traffic_enable = lengths[n] <= 4;
                 word = (n * 10 + offset) % 32;
                 fork
                     begin
@@ -1771,7 +1760,7 @@ module aeq_tb;
         traffic_enable = 1'b1;
         wait_for_status("lock on path 0", STATUS_LOCK, 1, 1, 8000, reached);
         snapshot_now();
-        read_slot_without_traffic(0, 0, stored);
+        read_slot(0, 0, stored);
 
         switch_to(1);
         wait_cycles(300);
@@ -1789,7 +1778,7 @@ module aeq_tb;
         if (status[STATUS_ALIGNED] !== 1'b0)
             fail("the pilots aligned on the old frame phase");
         snapshot_now();
-        read_slot_without_traffic(0, 1, copy);
+        read_slot(0, 1, copy);
         compare_slots("taps before the new alignment", stored, copy);
 
         wait_cycles(3500);
@@ -2007,16 +1996,16 @@ module aeq_tb;
             apb_read(template_address((offset + 2) % 2, 240 + offset), data);
 
         // snapshot SRAMs against automatic snapshots and restores, on each path
-        // While the samples stop no update comes, so lock holds and the automatic snapshots go on at a lower cost
-        // of simulation. The slots then hold older taps than those that the snapshots write into them.
+        // The samples stop during the directed reads on path 0, so no update comes, lock holds and the automatic
+        // snapshots go on at a lower cost of simulation. The slots then hold older taps than those that the
+        // snapshots write into them. On path 1 the samples run, and the taps move between automatic snapshots.
         for (int path = 0; path < 2; path++) begin
             if (path == 1) begin
                 switch_to(1);
                 wait_for_status("lock on path 1", STATUS_LOCK, 1, 1, 6000, reached);
-                traffic_enable = 1'b0;
             end
             apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
-            stop_cycle = cycle + 2000;
+            stop_cycle = cycle + 3000;
             // On path 0 the directed reads, with random reads while they wait, outlast the window.
             if (path == 0) begin
                 traffic_enable = 1'b0;
