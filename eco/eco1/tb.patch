@@ -28,7 +28,7 @@
              end
 --- /dev/null
 +++ b/tb/aeq_tb_events.svh
-@@ -0,0 +1,642 @@
+@@ -0,0 +1,632 @@
 +    // EVENTS REGISTER
 +    localparam logic [12:0] ADDR_EVENTS = 13'h024;
 +
@@ -178,8 +178,7 @@
 +    endtask
 +
 +    // LOSS OF LOCK BY THE DETECTOR
-+    // A power floor above every symbol clears lock at the next decision edge L, so bit 0 is set at L + 1. The
-+    // access is a read or a clearing write at L + 1 + offset.
++    // A power floor above every symbol clears lock at the next decision edge L, and bit 0 is set at L + 1.
 +    task automatic lock_lost_by_detector(int offset, bit clear);
 +        longint decision;
 +        logic [3:0] expected;
@@ -212,7 +211,6 @@
 +    endtask
 +
 +    // LOSS OF LOCK AT THE END OF A SWITCH SEQUENCE
-+    // A switch captured at E0 sets bit 1 at E0 + 1. The restart at R clears lock, which sets bit 0 at R + 1.
 +    // With restart_too, CTRL.RESTART is performed at R - 1, so that both restarts clear lock at R.
 +    task automatic lock_lost_at_restart(int path, int offset, bit restart_too);
 +        longint start_edge;
@@ -266,8 +264,7 @@
 +    endtask
 +
 +    // SNAPSHOT REQUEST AGAINST A RUNNING SNAPSHOT
-+    // The timer raises a request at P, taken at S = P + 1, and C = S + 1 + W. A CTRL.SNAPSHOT write performed at
-+    // S + offset is dropped while the snapshot runs (S <= P < C). At S - 1 it meets the timer request.
++    // The timer request is taken at S. A CTRL.SNAPSHOT write performed at S - 1 meets the timer request.
 +    task automatic snapshot_request_against_auto(int offset);
 +        longint request_edge;
 +        longint start_edge;
@@ -289,9 +286,7 @@
 +    endtask
 +
 +    // TIMER REQUEST DURING A SWITCH SEQUENCE
-+    // The timer raises its request at P and the switch is captured at E0 = P - lead, with P in E0 .. R - 1, so
-+    // the request is dropped and bit 3 is set at P + 1. The access at P + 1 is a read, a clearing write of bits
-+    // 1 and 3, or a CTRL.SNAPSHOT write at P itself, two causes of bit 3 at one edge.
++    // The timer raises its request at P = E0 + lead, before R. A CTRL.SNAPSHOT write at P gives bit 3 two causes.
 +    typedef enum int {
 +        READ_AT_SET,
 +        CLEAR_AT_SET,
@@ -336,8 +331,7 @@
 +    endtask
 +
 +    // SWITCH EVENTS
-+    // The read or the clearing write of bit 1 is performed at E0 + 1 + offset. Ahead of a clear, two switches one
-+    // edge apart set bit 2, which the clear must take away whatever happens to bit 1.
++    // Two switches one edge apart set bit 2 ahead of a clear, which must take it away whatever bit 1 does.
 +    task automatic switch_against_access(int offset, bit clear);
 +        longint start_edge;
 +        if (clear) begin
@@ -360,8 +354,6 @@
 +        write_events(32'h0000_000F);
 +    endtask
 +
-+    // A second switch captured at E0 + distance, with the first to a path that has a stored set or not. The
-+    // access to bit 2 is made at the second switch's E0' + 1 + offset, as a read or a clear.
 +    typedef enum int {
 +        NO_ACCESS,
 +        READ_AT_AGAIN,
@@ -404,8 +396,7 @@
 +        write_events(32'h0000_000F);
 +    endtask
 +
-+    // A third switch at E0 + distance, after the restart due for the first switch but within the sequence that
-+    // the second one, at E0 + 5, started. Bit 2 from the second switch is cleared before the third.
++    // A third switch lands after the R of the first but before the R of the second, at E0 + 5.
 +    task automatic switch_third(int distance);
 +        longint start_edge;
 +        longint again_edge;
@@ -426,7 +417,7 @@
 +        write_events(32'h0000_000F);
 +    endtask
 +
-+    // CTRL.SNAPSHOT performed at P and a switch to path 0, which has a stored set, captured at E0 = P + distance
++    // switch to a stored set at E0 = P + distance
 +    task automatic snapshot_request_against_switch(int distance);
 +        longint request_edge;
 +        longint start_edge;
@@ -446,8 +437,7 @@
 +    endtask
 +
 +    // RESETS
-+    // The first edge out of the core reset is E, and a read whose setup phase is sampled at the second pclk edge
-+    // after E is performed. A switch driven at E is captured, one at E - 1 is not.
++    // The setup phase of the read is sampled at the second pclk edge after E, the earliest that is performed.
 +    task automatic core_reset_then_read(int switch_offset);
 +        longint first_edge;
 +        logic [31:0] data;
