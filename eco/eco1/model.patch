@@ -22,7 +22,23 @@
          symbol_valid    <= 1'b0;
      endtask
  
-@@ -765,6 +773,11 @@
+@@ -735,6 +743,7 @@
+         bit lock_before;
+         bit snapshot_was_running;
+         bit sequence_was_running;
++        bit sequence_ending;
+         bit starting;
+         bit restarted;
+         bit requested;
+@@ -744,6 +753,7 @@
+         status_aligned       = aligned;
+         snapshot_was_running = snapshot_running;
+         sequence_was_running = sequence_running;
++        sequence_ending      = sequence_running && edge_number == sequence_end;
+         starting             = switch_captured;
+         restarted            = 1'b0;
+ 
+@@ -765,6 +775,11 @@
          if (leaving_reset)
              current_path = switch_path;
  
@@ -34,7 +50,20 @@
          // tap updates and loads, then the switch sequence drops what is left in flight
          apply_due_updates(snapshot_was_running || sequence_was_running);
          load_taps();
-@@ -789,6 +802,8 @@
+@@ -775,8 +790,10 @@
+         snapshot_step(lock_before);
+ 
+         // restarts
+-        if (sequence_running && edge_number == sequence_end) begin
+-            sequence_running = 1'b0;
++        // A sequence replaced at R - 1 still restarts at its R, since its end is decided at R - 1.
++        if (sequence_ending) begin
++            if (!starting)
++                sequence_running = 1'b0;
+             restarted = 1'b1;
+         end
+         if (restart_pending)
+@@ -789,6 +806,8 @@
          requested = manual_request || auto_request;
          if (requested && !snapshot_was_running && !sequence_was_running && !starting)
              take_snapshot();
@@ -43,7 +72,7 @@
          manual_request = 1'b0;
          auto_request   = 1'b0;
  
-@@ -812,6 +827,7 @@
+@@ -812,6 +831,7 @@
  
          switch_captured      = switch_event;
          switch_captured_path = switch_path;
@@ -51,7 +80,7 @@
      endtask
  
      // APB IN THE CORE
-@@ -894,6 +910,7 @@
+@@ -894,6 +914,7 @@
                  13'h018: reg_pwr_min       = held_data & 32'h0007_FFFF;
                  13'h01C: reg_pwr_max       = held_data & 32'h0007_FFFF;
                  13'h020: reg_snap_interval = held_data & 32'h0000_00FF;
@@ -59,7 +88,7 @@
                  13'h040, 13'h044, 13'h048, 13'h04C,
                  13'h050, 13'h054, 13'h058, 13'h05C:
                      reg_sched[address[4:2]] = held_data & 32'h0FFF_00F1;
-@@ -910,6 +927,7 @@
+@@ -910,6 +931,7 @@
                  13'h018: data = reg_pwr_min;
                  13'h01C: data = reg_pwr_max;
                  13'h020: data = reg_snap_interval;
@@ -67,7 +96,7 @@
                  13'h040, 13'h044, 13'h048, 13'h04C,
                  13'h050, 13'h054, 13'h058, 13'h05C:
                      data = reg_sched[address[4:2]];
-@@ -989,6 +1007,9 @@
+@@ -989,6 +1011,9 @@
          in_reset      = !reset_history[3];
          reset_history = {reset_history[2:0], rst_n === 1'b1};
          status_before = status_word();
@@ -77,7 +106,7 @@
          memory_busy[0] = 1'b0;
          memory_busy[1] = 1'b0;
          if (in_reset)
-@@ -997,6 +1018,12 @@
+@@ -997,6 +1022,12 @@
              run_core(core_in_reset);
          core_in_reset = in_reset;
          apb_core_edge(in_reset, status_before);
@@ -90,7 +119,7 @@
      end
  
      // APB FRONT END EDGE
-@@ -1091,6 +1118,8 @@
+@@ -1091,6 +1122,8 @@
          symbol_y_i   = '0;
          symbol_y_q   = '0;
          pready       = 1'b0;
@@ -101,7 +130,18 @@
                  template_word[target][address]  = '0;
 --- a/model/readings.rst
 +++ b/model/readings.rst
-@@ -126,6 +126,16 @@
+@@ -101,9 +101,7 @@
+ - "Every update in flight is dropped" is read as: at E0+1, after the update due at E0+1
+   is applied, every selected symbol is forgotten. It counts no block and adds nothing to
+   the lock sums, also where its error was formed at E0-1 or E0.
+-- A new event captured at E0' = R-1 starts the new sequence at R, and the old sequence
+-  does not restart the schedule at R. An event captured at R completes the old sequence
+-  first.
++- An event captured at R completes the old sequence first, and the new one starts at R+1.
+ - A snapshot that would complete at C = E0+1 is aborted, so its slot is not marked.
+ - A snapshot request taken at S = E0+1 is not taken, since the abort at that edge wins.
+ - A restore reads word w from the SRAM at E0+2+w. After a second event at E0', reads up to
+@@ -126,6 +124,16 @@
    may not happen. The model marks that word as not known. Writes due after the abort edge
    do not happen.
  
@@ -118,7 +158,7 @@
  Outputs and resets
  ~~~~~~~~~~~~~~~~~~
  
-@@ -173,6 +183,10 @@
+@@ -173,6 +181,10 @@
    The core answers the cut-off request with an error acknowledge, so the request of the
    read rises one ``pclk`` period after its setup phase. The testbench places these marks
    itself and leaves the others off meanwhile.

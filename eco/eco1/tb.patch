@@ -28,7 +28,7 @@
              end
 --- /dev/null
 +++ b/tb/aeq_tb_events.svh
-@@ -0,0 +1,632 @@
+@@ -0,0 +1,699 @@
 +    // EVENTS REGISTER
 +    localparam logic [12:0] ADDR_EVENTS = 13'h024;
 +
@@ -241,26 +241,78 @@
 +        write_events(32'h0000_000F);
 +    endtask
 +
-+    // A second switch at R - 1 starts the sequence again, so lock holds past R and falls at the new sequence's end.
-+    task automatic lock_kept_past_old_restart();
++    // A sequence replaced at R - 1 still restarts at its R, and the new one restarts again at R'. STATUS is read
++    // at R + 1, the first edge at which it shows the restart, while the new sequence runs.
++    task automatic switch_replaced_at_end(int first_path, int second_path);
 +        longint start_edge;
 +        longint end_edge;
-+        wait_for_lock("before the switch at R - 1");
++        longint new_end_edge;
++        logic [31:0] status;
++        logic        error;
++        wait_for_lock("before the switch replaced at R - 1");
 +        lock_fall_edge = -1;
-+        start_edge = cycle + 40;
-+        end_edge   = start_edge + sequence_length(0);
++        start_edge   = cycle + 40;
++        end_edge     = start_edge + sequence_length(first_path);
++        new_end_edge = end_edge - 1 + sequence_length(second_path);
 +        fork
 +            begin
-+                switch_at(start_edge, 0);
-+                switch_at(end_edge - 1, 0);
++                switch_at(start_edge, first_path);
++                switch_at(end_edge - 1, second_path);
 +            end
-+            read_events_at("read at R + 1 after a second switch at R - 1", end_edge + 1, SWITCHED | SWITCHED_AGAIN);
++            transfer_at(end_edge + 1, 1'b0, ADDR_STATUS, '0, status, error);
 +        join
-+        if (lock_fall_edge != end_edge - 1 + sequence_length(0))
-+            fail($sformatf("lock fell at edge %0d, the restart of the second sequence was due at %0d", lock_fall_edge,
-+                           end_edge - 1 + sequence_length(0)));
-+        expect_events("after the second sequence", LOCK_LOST | SWITCHED | SWITCHED_AGAIN);
++        if (error !== 1'b0 || status[STATUS_LOCK] !== 1'b0 || status[STATUS_SWITCH] !== 1'b1 || status[10:8] !== 3'd0
++            || status[STATUS_PATH] !== second_path[0])
++            fail($sformatf("STATUS at R + 1 of a sequence to path %0d replaced at R - 1 by one to path %0d is %h",
++                           first_path, second_path, status));
++        while (cycle <= new_end_edge + 1)
++            @(negedge clk);
++        hazard_hit("sequence replaced at R - 1, STATUS read at edges after R", transfer_edge - end_edge);
++        if (lock_fall_edge != end_edge)
++            fail($sformatf("lock fell at edge %0d, the replaced sequence ends at %0d", lock_fall_edge, end_edge));
++        expect_events($sformatf("after a sequence to path %0d replaced at R - 1 by one to path %0d", first_path,
++                                second_path), LOCK_LOST | SWITCHED | SWITCHED_AGAIN);
 +        write_events(32'h0000_000F);
++    endtask
++
++    // STATUS bit 2 for reads at E0 + 1, E0 + 2, R and R + 1 of a restore, with the current path alongside
++    task automatic status_against_restore(longint offset_from_end, bit from_end);
++        longint start_edge;
++        longint end_edge;
++        longint read_edge;
++        logic [31:0] status;
++        logic        error;
++        switch_at(cycle + 2, 1);
++        start_edge = cycle + 40;
++        end_edge   = start_edge + sequence_length(0);
++        read_edge  = from_end ? end_edge + offset_from_end : start_edge + offset_from_end;
++        fork
++            switch_at(start_edge, 0);
++            transfer_at(read_edge, 1'b0, ADDR_STATUS, '0, status, error);
++        join
++        hazard_hit(from_end ? "STATUS read against a restore, edges after R" : "STATUS read against a restore, edges after E0",
++                   from_end ? transfer_edge - end_edge : transfer_edge - start_edge);
++        if (error !== 1'b0 || status[STATUS_SWITCH] !== (read_edge >= start_edge + 2 && read_edge <= end_edge)
++            || status[STATUS_PATH] !== (read_edge < start_edge + 2))
++            fail($sformatf("STATUS read at edge %0d of a restore from %0d to %0d is %h", read_edge, start_edge,
++                           end_edge, status));
++        wait_cycles(words + 8);
++    endtask
++
++    // STATUS bit 3 for reads at S, S + 1, C and C + 1 of an automatic snapshot
++    task automatic status_against_auto(int offset);
++        longint start_edge;
++        logic [31:0] status;
++        logic        error;
++        wait_for_timer(30);
++        start_edge = timer_request_due() + 1;
++        transfer_at(start_edge + offset, 1'b0, ADDR_STATUS, '0, status, error);
++        wait_cycles(words + 8);
++        if (timer_request_edge != start_edge - 1)
++            fail($sformatf("the timer request came at edge %0d, expected %0d", timer_request_edge, start_edge - 1));
++        hazard_hit("STATUS read against an automatic snapshot, edges after S", transfer_edge - timer_request_edge - 1);
++        if (error !== 1'b0 || status[STATUS_SNAPSHOT] !== (offset >= 1 && offset <= words + 1))
++            fail($sformatf("STATUS read at S + %0d of an automatic snapshot is %h", offset, status));
 +    endtask
 +
 +    // SNAPSHOT REQUEST AGAINST A RUNNING SNAPSHOT
@@ -511,10 +563,13 @@
 +        write_events(32'h0000_000F);
 +
 +        lock_lost_at_restart(1, 0, 1'b0);
-+        lock_lost_at_restart(1, 1, 1'b0);
++        lock_lost_at_restart(0, 1, 1'b0);
 +        lock_lost_at_restart(0, 0, 1'b1);
-+        lock_kept_past_old_restart();
 +        hazard_require("EVENTS read against the restart at R, edges after the set edge", 0, 1);
++        switch_replaced_at_end(0, 1);
++        switch_replaced_at_end(1, 0);
++        switch_replaced_at_end(0, 0);
++        hazard_require("sequence replaced at R - 1, STATUS read at edges after R", 1, 1);
 +
 +        // snapshot requests against automatic snapshots, in lock without samples
 +        wait_for_lock("before the automatic snapshots");
@@ -526,6 +581,12 @@
 +        snapshot_request_against_auto(words + 1);
 +        hazard_require("CTRL.SNAPSHOT against an automatic snapshot, edges after S", -1, 0);
 +        hazard_require("CTRL.SNAPSHOT against an automatic snapshot, edges after S", words, words + 1);
++        status_against_auto(0);
++        status_against_auto(1);
++        status_against_auto(words + 1);
++        status_against_auto(words + 2);
++        hazard_require("STATUS read against an automatic snapshot, edges after S", 0, 1);
++        hazard_require("STATUS read against an automatic snapshot, edges after S", words + 1, words + 2);
 +
 +        // timer requests during switch sequences
 +        timer_request_in_switch(3, READ_AT_SET);
@@ -544,6 +605,12 @@
 +        end
 +        hazard_require("EVENTS read against a switch, edges after the set edge", -1, 1);
 +        hazard_require("EVENTS clear against a switch, edges after the set edge", -1, 1);
++        status_against_restore(1, 1'b0);
++        status_against_restore(2, 1'b0);
++        status_against_restore(0, 1'b1);
++        status_against_restore(1, 1'b1);
++        hazard_require("STATUS read against a restore, edges after E0", 1, 2);
++        hazard_require("STATUS read against a restore, edges after R", 0, 1);
 +
 +        for (int distance = 1; distance <= 5 + words; distance++)
 +            switch_again(0, distance, NO_ACCESS, 0);
