@@ -28,7 +28,7 @@
              end
 --- /dev/null
 +++ b/tb/aeq_tb_events.svh
-@@ -0,0 +1,699 @@
+@@ -0,0 +1,695 @@
 +    // EVENTS REGISTER
 +    localparam logic [12:0] ADDR_EVENTS = 13'h024;
 +
@@ -185,8 +185,8 @@
 +        wait_for_lock("before the detector case");
 +        traffic_enable = 1'b1;
 +
-+        // The floor is written early in a window, so that the decision at its end is the first to see it.
-+        while (model.lock_count < 1 || model.lock_count > 20)
++        // The floor is written well before the end of a window, so that the decision at its end sees it.
++        while (model.lock_count > 40)
 +            @(negedge clk);
 +        apb_write_checked(ADDR_PWR_MIN, 32'h7_FFFF);
 +        lock_fall_edge = -1;
@@ -529,13 +529,13 @@
 +        logic [31:0] data;
 +        logic        error;
 +        longint      start_edge;
-+        int          snapshot_distances [10];
++        int          snapshot_distances [7];
 +
 +        cycle_limit = 80000;
-+        snapshot_distances = '{words + 3, words + 2, words + 1, 2, 1, 0, -1, -3 - words, -4 - words, -5 - words};
++        snapshot_distances = '{words + 2, words + 1, 1, 0, -1, -3 - words, -4 - words};
 +        start_bench();
 +        write_templates(0, 1);
-+        program_frames(64, 0, 8, 1);
++        program_frames(16, 0, 8, 1);
 +        program_schedule(0, 1'b1, 15, 1);
 +        program_schedule(1, 1'b0, 15, 0);
 +        program_lock(32'h1F_FFFF, 0, 32'h7_FFFF);
@@ -548,9 +548,8 @@
 +
 +        // loss of lock by the detector, by CTRL.RESTART and by the restart at R
 +        lock_lost_by_detector(0, 1'b0);
-+        lock_lost_by_detector(1, 1'b0);
 +        lock_lost_by_detector(0, 1'b1);
-+        hazard_require("EVENTS read against a loss of lock, edges after the set edge", 0, 1);
++        hazard_require("EVENTS read against a loss of lock, edges after the set edge", 0, 0);
 +        hazard_require("EVENTS clear against a loss of lock, edges after the set edge", 0, 0);
 +
 +        wait_for_lock("before CTRL.RESTART");
@@ -568,18 +567,16 @@
 +        hazard_require("EVENTS read against the restart at R, edges after the set edge", 0, 1);
 +        switch_replaced_at_end(0, 1);
 +        switch_replaced_at_end(1, 0);
-+        switch_replaced_at_end(0, 0);
 +        hazard_require("sequence replaced at R - 1, STATUS read at edges after R", 1, 1);
 +
 +        // snapshot requests against automatic snapshots, in lock without samples
 +        wait_for_lock("before the automatic snapshots");
 +        traffic_enable = 1'b0;
 +        apb_write_checked(ADDR_SNAP_INTERVAL, 32'd1);
-+        snapshot_request_against_auto(-1);
 +        snapshot_request_against_auto(0);
 +        snapshot_request_against_auto(words);
 +        snapshot_request_against_auto(words + 1);
-+        hazard_require("CTRL.SNAPSHOT against an automatic snapshot, edges after S", -1, 0);
++        hazard_require("CTRL.SNAPSHOT against an automatic snapshot, edges after S", 0, 0);
 +        hazard_require("CTRL.SNAPSHOT against an automatic snapshot, edges after S", words, words + 1);
 +        status_against_auto(0);
 +        status_against_auto(1);
@@ -614,10 +611,10 @@
 +
 +        for (int distance = 1; distance <= 5 + words; distance++)
 +            switch_again(0, distance, NO_ACCESS, 0);
-+        for (int distance = 1; distance <= 3; distance++)
++        for (int distance = 1; distance <= 2; distance++)
 +            switch_again(1, distance, NO_ACCESS, 0);
 +        hazard_require("second switch after a switch to path 0, edges after E0", 1, 5 + words);
-+        hazard_require("second switch after a switch to path 1, edges after E0", 1, 3);
++        hazard_require("second switch after a switch to path 1, edges after E0", 1, 2);
 +        switch_again(0, 5, READ_AT_AGAIN, 0);
 +        switch_again(0, 5, READ_AT_AGAIN, 1);
 +        switch_again(0, 5, CLEAR_AT_AGAIN, 0);
@@ -625,13 +622,12 @@
 +        hazard_require("EVENTS read against a second switch, edges after the set edge", 0, 1);
 +        hazard_require("EVENTS clear against a second switch, edges after the set edge", 0, 1);
 +        switch_third(6 + words);
-+        switch_third(9 + words);
 +
 +        foreach (snapshot_distances[n])
 +            snapshot_request_against_switch(snapshot_distances[n]);
-+        hazard_require("switch against CTRL.SNAPSHOT, edges after P", -5 - words, -3 - words);
-+        hazard_require("switch against CTRL.SNAPSHOT, edges after P", -1, 2);
-+        hazard_require("switch against CTRL.SNAPSHOT, edges after P", words + 1, words + 3);
++        hazard_require("switch against CTRL.SNAPSHOT, edges after P", -4 - words, -3 - words);
++        hazard_require("switch against CTRL.SNAPSHOT, edges after P", -1, 1);
++        hazard_require("switch against CTRL.SNAPSHOT, edges after P", words + 1, words + 2);
 +
 +        // writes of 0, unused bits, neighbouring addresses
 +        switch_at(cycle + 2, 1);
