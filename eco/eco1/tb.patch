@@ -1,6 +1,6 @@
 --- a/tb/aeq_tb.sv
 +++ b/tb/aeq_tb.sv
-@@ -2093,7 +2093,7 @@
+@@ -2082,7 +2082,7 @@
  
          // addresses that fail
          traffic_enable = 1'b0;
@@ -9,7 +9,7 @@
          expect_error(1'b1, 13'h03C);
          expect_error(1'b0, 13'h060);
          expect_error(1'b1, 13'h07C);
-@@ -2192,6 +2192,8 @@
+@@ -2181,6 +2181,8 @@
          wait_cycles(50);
      endtask
  
@@ -18,7 +18,7 @@
      initial begin
          failures           = 0;
          mismatches         = 0;
-@@ -2221,6 +2223,7 @@
+@@ -2210,6 +2212,7 @@
              "contention":     test_contention();
              "gaps":           test_gaps();
              "lock_switch":    test_lock_switch();
