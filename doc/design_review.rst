@@ -290,9 +290,10 @@ part of the bench, and the events run of the patched bench was not run for this 
        but ``EVENTS``, and the reference model of release 1.1 follows the text. Masking
        the old restart with the new capture (``restart_switch && !switch_event_input``)
        was the other fix, left for a later RTL release.
-     - To be covered by the events run of the patched bench: lock at 1, restore, second
-       event at E0' = R - 1 to a stored path and to a path without a set, with ``STATUS``
-       read between E0' + 2 and R' and ``EVENTS`` read after R' + 1.
+     - Events run of the patched bench: lock at 1, a restore replaced at R - 1 by a
+       switch to a path without a set, and back-to-back switches (no set, then a
+       restore), with ``STATUS`` read at R + 1 and ``EVENTS`` after R' + 1. A variant of
+       the RTL that masks the old restart fails it.
    * - E2
      - The specification gives no edges for ``STATUS`` bits 2 and 3, while Events defines
        a running sequence as E0 <= P < R and a running snapshot as S <= P < C. Taken as
@@ -304,9 +305,30 @@ part of the bench, and the events run of the patched bench was not run for this 
      - The specification states those edges as the RTL has them. A read performed at
        E0 + 1 then shows the state before the switch in every field, as ``EVENTS`` bit 1
        and the current path already do.
-     - To be covered by the events run of the patched bench: ``STATUS`` reads performed at
-       E0 + 1, E0 + 2, R and R + 1 of a restore, and at S, S + 1, C and C + 1 of a
-       snapshot.
+     - Events run of the patched bench: ``STATUS`` reads performed at E0 + 1, E0 + 2, R
+       and R + 1 of a restore (bit 2 reads 0, 1, 1, 0), and at S, S + 1, C and C + 1 of a
+       snapshot (bit 3 reads 0, 1, 1, 0).
+   * - E3
+     - After the APB reset the two rules on the request's rise disagree. Take an
+       ``EVENTS`` clearing write set up at the first ``pclk`` edge m out of the APB reset,
+       with a second APB reset in effect at m + 2. The crossing rule (acknowledge 0 at
+       m - 2) lets the request rise at m, so the write is copied and clears. The Resets
+       section (the acknowledge synchroniser resets to 1) lets it rise only at m + 2, so
+       the write has no effect. The RTL and the model do the second.
+     - minor
+     - The crossing rule now counts an edge in the APB reset as acknowledge 1.
+     - Events run of the patched bench, APB reset cases.
+   * - E4
+     - Two set edges cannot be seen at the ports: bit 0 after a ``CTRL.RESTART`` write
+       performed at P (set at P + 2) and bit 3 after a dropped ``CTRL.SNAPSHOT`` write
+       (set at P + 1). A read would have to be performed within two edges of the write,
+       and a transfer takes about 50 ``clk`` cycles. An RTL that set bit 0 one edge early
+       passed every run of the bench.
+     - minor
+     - None in the RTL, since the ports cannot show the edge. The equivalence proof of
+       the ECO's netlist against the patched RTL holds the implemented edge, and the
+       testbench notes list the case.
+     - Equivalence (R9). The bench checks both bits only at a later read.
 
 The other cases showed no fault in the patch or the text: the set edge of every bit and
 cause (including snapshot requests at E0 - 1, E0, E0 + 1, R - 1, R, S, C - 1 and C, and

@@ -571,7 +571,8 @@ The request rises at the ``pclk`` edge that samples the setup phase (``psel`` = 
 ``penable`` = 0) if the front end sees the previous acknowledge low there. The acknowledge
 reaches the front end through two ``pclk`` flip-flops, so the request rises at the first
 ``pclk`` edge m, from the setup edge on, such that the acknowledge was 0 at ``pclk`` edge
-m - 2. The core lowers its acknowledge at the third ``clk`` edge after the request falls,
+m - 2. An edge at which the front end is in reset counts as acknowledge 1, since the
+synchroniser resets to 1. The core lowers its acknowledge at the third ``clk`` edge after the request falls,
 so after a transfer that ended normally the next request rises at its setup edge. The
 first ``clk`` edge after the request rises is the first synchroniser stage, and the core
 performs the access at the third ``clk`` edge after it (P). A register write takes effect
