@@ -272,6 +272,14 @@ $(ECO1_VIEWS)/aeq_%.spef: $(ECO1_FLOW)/final_%.spef
 $(ECO1_VIEWS)/aeq_%.sdc: $(ECO1_FILLED) constraints/%.sdc flow/views_sdc.tcl $(FLOW_LIBRARY) | $(ECO1_WORK)
 	cd $(ECO1_WORK) && VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(ECO1_VIEWS)/views_sdc_$*.log
 
+# The cells that the ECO added, drawn over the routed block.
+ECO1_ADDED := ^(eco1_|u_regs\.(events|lock_last))
+
+.PHONY: eco1-image
+
+eco1-image: $(ECO1_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_image.py -rd gds_file=$(ECO1_FLOW)/final.gds -rd def_file=$(ECO1_FLOW)/final.def -rd png_file=doc/eco1_cells.png -rd added='$(ECO1_ADDED)'
+
 # CHECKS ON THE ECO
 # The checks of the placed and routed release run on the ECO's final database, the simulations on the patched sources and the ECO's netlists.
 ECO1_CHECKS := check_floorplan check_fanout check_placed check_clock check_vt
