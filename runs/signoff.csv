@@ -17,3 +17,21 @@ aeq,setup_slack_ns,0.048148
 aeq,synth_cells,52242
 aeq,timed_endpoints,40554
 aeq,wire_length_um,375501
+aeq_eco1,bench_filter_latency_cycles,5
+aeq_eco1,bench_sustained_end_ns,10094
+aeq_eco1,bench_sustained_start_ns,7094
+aeq_eco1,bench_symbols_per_cycle,1
+aeq_eco1,bench_update_latency_cycles,13
+aeq_eco1,cell_area_um2,9043.41
+aeq_eco1,core_area_um2,19654.8
+aeq_eco1,die_area_um2,20282.4
+aeq_eco1,excepted_endpoints,1552
+aeq_eco1,exceptions,8
+aeq_eco1,hold_slack_ns,0.011247
+aeq_eco1,max_delays_ns,1.5
+aeq_eco1,period_ns,1
+aeq_eco1,power_mw,40.873
+aeq_eco1,setup_slack_ns,0.048149
+aeq_eco1,synth_cells,49597
+aeq_eco1,timed_endpoints,40574
+aeq_eco1,wire_length_um,375876
