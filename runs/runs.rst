@@ -2,7 +2,10 @@ Runs
 ====
 
 One row per run that reached a stage. ``runs/signoff.csv`` holds the main figures of the
-last recorded sign-off run, written by ``signoff run signoff/aeq.toml --record``. Timing is at SS (0.63 V, 100 C) with 5% derates and
+last recorded sign-off run of each configuration, written by ``signoff run
+signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
+signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``). The ECO's incremental
+global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
 Overflow is the global router's last figure after the repair on global routes: the g-cell
@@ -135,3 +138,37 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 57,568
      - 9,038
+   * - R9a clean rebuild of releases 1.0 and 1.1, ``make signoff``
+     - d59571d
+     - 5
+     - sign-off, both levels
+     - +48.1
+     - 0
+     - +11.2
+     - 13 edges, 13 tracks (0)
+     - 0
+     - 57,611 (1.1), 57,568 (1.0)
+     - 9,043 (1.1)
+   * - R9b release 1.1, recorded
+     - d59571d (record in fb6a678)
+     - 5
+     - sign-off of ``aeq_eco1``
+     - +48.1
+     - 0
+     - +11.2
+     -
+     - 0
+     - 57,611
+     - 9,043
+   * - R9c release 1.1 run
+     - fb6a678, build of d59571d
+     - 5
+     - sign-off of ``aeq_eco1``
+     - +48.1
+     - 0
+     - +11.2
+     -
+     - 0
+     - 57,611
+     - 9,043
+

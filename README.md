@@ -9,65 +9,84 @@ The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
 ![Routed layout of aeq, release 1.0 (run R8)](doc/layout.png)
 
-This is **release 1.0** of the block, signed off at the frozen outline. The release run R8b
-(`signoff run signoff/aeq.toml --release` at commit `34a671f` on a clean build of `e4cb664`)
-gave SIGNOFF PASS with nothing open, and the project's own scripts pass on the same build
-(`runs/r8_release.rst`). The RTL is frozen at commit `b5dfaa2`. The outline is fixed: a
-die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x 110.430 um, which the
-current netlist fills to 53.92% at the start (the plan, sections Floorplan and RTL
-freeze). The hand-off views and how to integrate the block are in `doc/integration.rst`.
+This is **release 1.1** of the block. It adds the `EVENTS` register at 0x024, which keeps
+a short loss of lock, a switch event and a dropped snapshot request visible until
+software clears them (`doc/interface.rst`, Events). The change was made as an ECO on the
+routed release 1.0: 43 cells were added near the register file, no cell of release 1.0
+moved, and the ports, pins, outline and latencies are those of release 1.0. The released
+RTL, bench and flow stay as they are, so that a plain `make` still builds release 1.0 to
+the same bytes. The ECO's patches and script are in `eco/eco1`, and `make eco1` builds
+release 1.1 from them (`runs/r9_eco1.rst`, `doc/integration.rst`, Release 1.1).
+
+![Cells added by ECO 1 (red) near the register file (run R9)](doc/eco1_cells.png)
+
+Release 1.1 was signed off on a clean checkout of commit `d59571d`: `make signoff`
+rebuilt release 1.0 and the ECO and signed off both configurations with the project's
+own scripts (run R9a), `signoff run signoff/aeq_eco1.toml --record` wrote the ECO's
+figures (R9b), and `signoff run signoff/aeq_eco1.toml --release` at `fb6a678`, which adds that record, gave
+SIGNOFF PASS with nothing open (R9c). Release 1.0 (tag `v1.0`, run R8) keeps its own record. The outline is
+fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x 110.430 um.
 
 ## Targets and results
 
-Figures come from run R8a (`signoff run signoff/aeq.toml --record` on the release build of
-commit `e4cb664`, whose figures are in `runs/signoff.csv`) and the project's own scripts on
-the same build, unless the row names another run. R8b, the release run on the same build,
-gave the same verdict. Runs are described in `runs/`.
+Figures of release 1.0 come from run R8a (the release build of commit `e4cb664`), those
+of release 1.1 from run R9b (`signoff run signoff/aeq_eco1.toml --record` on the clean
+build of `d59571d`) and the project's own scripts on that build, unless the row names
+another run. Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Result | Run |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) |
 |---|---|---|---|
-| Setup slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func), +247.6 ps (shift) | R8a sign-off |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | R8a sign-off |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back against them | R8a sign-off, `make check-views` |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | R8, `scripts/check_clock.tcl` |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps (sign-off, registers: 27.0 ps) | R8, `scripts/check_clock.tcl` |
-| Filter latency, port to port | <= 8 cycles | 5 | R8a bench, workload run |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | R8a bench, workload run |
-| Throughput | 1 symbol per cycle | 1.000 | R8a bench, workload run |
-| Register fan-out after placement | <= 24 loads | largest 24 | R8, `scripts/check_fanout.tcl` |
-| SLVT share | <= 25% of cells | 0% | R8, `scripts/check_vt.tcl` |
-| Modes | func and scan shift | both timed at SS, TT and FF | R8a sign-off |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), core 177.984 x 110.430 um, 53.92% at the start | R8a sign-off goal, `scripts/check_floorplan.tcl` |
-| Pin edges | samples W, symbols E, APB and framer S | pass | R8, `scripts/check_floorplan.tcl`, `make check-views` |
-| Macro channels | 5 um keep-out on pin edges | every span blocked, no logic inside | R8, `scripts/check_floorplan.tcl` |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | R8a sign-off |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | R8a sign-off |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized, TAPS = 5 | R8a sign-off, R1 trial |
-| DRC, LVS | clean | 0 judged markers in 170 of the die's 228 windows, LVS pass | R8a, nine draws of the deck (release record) |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | R8a sign-off |
-| Bench time, all ten runs | 40 s | 23.4 s on an idle machine, 24.1 s in the whole release run | bench check alone on `e4cb664`, R8b |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points rest on random cycles) | R8a sign-off |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk; every chain flushed | R8, `make scan-sim` on the final netlist |
-| Power in the sustained window | none | 40.9 mW | R8a sign-off |
+| Setup slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func), +247.6 ps (shift) | +48.1 ps (func), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 |
+| ECO targets (own) | added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) |
 
-Paths through the SRAMs are estimates, because the kit's macro views are typical only,
-and the power and drop figures rest on the macro powers of the requirements. ASAP7 has
-one set of extraction rules, so the SS and FF parasitics are the same. The design is
-flat, so flat timing across a hierarchy has nothing to judge.
+The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro, with
+the specification's 1.2 and 0.7 mW added on top for each instance, so the SRAMs count
+15.1 mW. With the specification's macro figures alone the block draws 29.6 mW in the
+sustained window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
+because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
+the SS and FF parasitics are the same. The design is flat, so flat timing across a
+hierarchy has nothing to judge.
 
-## Closed for the release
+## Closed for release 1.1
 
-- The outline is fixed at the frozen die and core, and the floorplan check and the
-  sign-off goal hold it.
-- A rebuild repeats: two clean builds gave equal netlists, DEF, SPEF, views and GDS
-  bytes (run R7).
-- The ECO stage runs in the flow on the routed database. In the release build nothing
-  violated, and it kept the database unchanged.
-- The hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of both modes) are
-  read back by `make check-views`.
-- Every own check has a fault case that the sign-off command runs, the routed ones in a
-  release run.
-- The SRAM read-return hazards have directed cases, and the bench takes 23 s of its 40 s.
+What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_release.rst`.
+
+- `EVENTS` is specified with the edge of every set and the outcome of every meeting on
+  the register, reviewed by concrete cases (`doc/design_review.rst`, E1 to E4) and
+  checked by a new bench run, `events`, on the patched RTL, with both resets alone, in
+  mid-traffic and with an access in the first cycle after each reset.
+- The ECO script adds the register to the routed release 1.0 and signs off with its own
+  configuration: 43 cells added, none moved or removed, 79 nets routed again, no margin
+  of release 1.0 given away.
+- The ECO stage of the flow now fails when violations remain after repair.
+- The bench sections that sent no samples in release 1.0 (the longer reset pulses of
+  `reset_during_write`, the snapshot-slot reads and 1,000 cycles of random reads on path 1
+  in `contention`) send them again, and their symbols are compared.
+- A plain `make` rebuilds release 1.0 byte for byte: `synth.v` a640f1a2..., `final.v`
+  462c7026..., `final.gds` 3d52e923..., as in R8.
 
 ## Open points and known limits
 
@@ -76,17 +95,25 @@ flat, so flat timing across a hierarchy has nothing to judge.
 - The SRAM timing views are typical only, so paths through the macros are estimates
   (the SDC derates them by 10%). The SS and FF parasitics are the same file.
 - The sign-off DRC deck checks a draw of 46 of the die's 228 windows. Nine draws on the
-  release GDS covered 170 windows; 58 were never checked.
-- In the rtl check, 258 of 31,894 compare points rest on random cycles rather than a
-  proof (the error units' E1 registers with their synthesis copies). In R5 the same check
-  left 545 RTL registers unpaired. The cause was not found; every later netlist pairs, and
-  the flow now repeats exactly.
-- Two mutants survive (90% of the control draw). The directed read-return cases were run
-  against them, and the testbench notes (`model/readings.rst`) argue why they cannot reach
-  a port.
-- Some bench sections run without samples since the bench was shortened (the longer reset
-  pulses of `reset_during_write`, the snapshot-slot reads, and 2,000 instead of 3,000
-  cycles of random reads on path 1 in `contention`), so no symbols are compared there.
+  release 1.0 GDS covered 170 windows; 58 were never checked. Release 1.1 was checked on
+  the default draw only.
+- In the rtl check, about 257 of 31,900 compare points rest on random cycles rather than a
+  proof (the error units' E1 registers with their synthesis copies).
+- Two mutants survive (90% of the control draw), the same in release 1.0 and 1.1. The
+  testbench notes (`model/readings.rst`) argue why they cannot reach a port. An extra draw
+  on the patched RTL (`--seed 2`) left three survivors in release 1.0 logic (a switch's
+  word-select clear, a bit of the lock detector's error sum, a constant of the error
+  units' reset end), which got no better test.
+- Two set edges of `EVENTS` cannot be seen at the ports (bit 0 after a `CTRL.RESTART`
+  write, bit 3 after a dropped `CTRL.SNAPSHOT` write), so the bench checks them at a
+  later read only. The equivalence proof holds the implemented edge.
+- A switch sequence replaced at R - 1 still restarts the schedule and clears lock at its
+  own R, one edge after the new event. Release 1.1 keeps this behaviour of release 1.0,
+  and the specification states it.
+- The bench now takes 26.6 to 29.2 s on an idle machine, near its 30 s aim, and 31.0 s
+  on a busy one. Some bench sections still stop the samples where no symbol check needs
+  them (the snapshot-read sweeps of `restore_apb_reset`, the path-0 reads and bad-address
+  checks of `contention`, the template reads at the end of `reset_during_write`).
 - The request after an APB transfer that a core reset cut off rises only once the
   acknowledge is seen low (F + 3 at the earliest); whether the core's error acknowledge is
   high at F cannot be seen at the pins. STATUS bit 4 follows the pilot alignment one edge
@@ -115,16 +142,25 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command on the function checks (lock, design, bench, coverage,
 mutants), the flow through placement with the placed-design checks, the equivalence
 proof of the placed netlist, the early sign-off of the placed design, and the project's
-own simulations (four-state reset check, scan shift). A failing own check that is listed
-in `signoff/pending` is reported as open. The last line is `N passed, N failed`.
+own simulations (four-state reset check, scan shift), and then the bench of release 1.1
+(`make eco1-sources`, then `signoff run signoff/aeq_eco1.toml --only lock,design,bench`).
+A failing own check that is listed in `signoff/pending` is reported as open. The last line
+is `N passed, N failed`.
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
-`place`, `clock`, `global-route`, `route`, `eco`, `final`, `gds` and `views`. `make signoff`
-rebuilds the block with its ECO stage and runs the whole sign-off and the project's own
-scripts (placed and routed checks, equivalence, scan shift on the final netlist,
-four-state check, view read-back). `SIGNOFF_ARGS` passes one of `--record` or `--release`
-to the command, which takes them only in runs of their own.
+`place`, `clock`, `global-route`, `route`, `eco`, `final`, `gds` and `views`.
+
+`make eco1` builds release 1.1 in `build/eco1`: it applies the patches of `eco/eco1` to a
+copy of the sources (`make eco1-sources`), synthesizes the copy with the project's script,
+runs `eco/eco1/eco.tcl` on a copy of the released database and writes the final database,
+GDS and views with the release's own scripts. `make signoff` rebuilds both releases and
+runs the whole sign-off of `signoff/aeq.toml` and `signoff/aeq_eco1.toml` with the
+project's own scripts on each (placed and routed checks, equivalence, scan shift on the
+final netlist, four-state check, view read-back, and for release 1.1 an APB read of
+`EVENTS` on the netlist view). `make signoff-release` and `make signoff-eco1` run one of
+them. `SIGNOFF_ARGS` passes one of `--record` or `--release` to the command, which takes
+them only in runs of their own.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
 plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views.
@@ -150,6 +186,7 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make check-views` | `check_views_lef_pin.py` | `symbol_x_q[3]` dropped from the LEF abstract |
 | `make check-views` | `check_views_hold_arc.py` | the hold arc of `sample_valid` dropped from the FF Liberty |
 | `make check-views` | `check_views_corner_swap.py` | the SS Liberty written over the FF one |
+| `make eco1-events-view` | (in `signoff/aeq_eco1.toml`) | the netlist view of release 1.0, which has no `EVENTS`, in place of release 1.1's |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
