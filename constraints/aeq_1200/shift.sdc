@@ -1,0 +1,9 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# MODE
+# The chains shift throughout this mode, so scan_en is held high.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] aeq.sdc]
