@@ -91,14 +91,15 @@ $(VIEWS)/aeq_%.sdc: $(FILLED) constraints/%.sdc flow/views_sdc.tcl $(FLOW_LIBRAR
 # READ-BACK OF THE VIEWS
 # The views are loaded as the chip takes them and held against the RTL ports, the pin plan and the port budgets. CHECK_VIEWS names another folder of views, such as a damaged copy.
 CHECK_VIEWS ?= $(VIEWS)
-CHECK_VIEWS_OUT := build/check_views/$(notdir $(CHECK_VIEWS))
+CHECK_VIEWS_OUT ?= build/check_views/$(notdir $(CHECK_VIEWS))
+CHECK_VIEWS_CONFIG ?= aeq
 
 .PHONY: check-views
 define run_check_views
 mkdir -p $(CHECK_VIEWS_OUT)
 status=0; \
-VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
-VIEWS_DIR=$(CHECK_VIEWS) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
+VIEWS_DIR=$(CHECK_VIEWS) VIEWS_OUT=$(CHECK_VIEWS_OUT) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
+VIEWS_DIR=$(CHECK_VIEWS) VIEWS_OUT=$(CHECK_VIEWS_OUT) VIEWS_CONFIG=$(CHECK_VIEWS_CONFIG) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
 exit $$status
 endef
 
@@ -300,28 +301,174 @@ eco1-xcheck: $(ECO1_FLOW)/synth.v $(ECO1_DESIGN) $(CELL_MODELS)
 	$(MAKE) xcheck-built DESIGN_JSON=$(ECO1_DESIGN) XCHECK_NETLIST=$(ECO1_FLOW)/synth.v XCHECK_OUT=$(ECO1)/xcheck XCHECK_BENCH=$(ECO1)/src/tb/aeq_xcheck_tb.sv
 
 eco1-check-views: $(ECO1_VIEW_FILES) eco1-events-view
-	$(MAKE) check-views-built CHECK_VIEWS=$(ECO1_VIEWS)
+	$(MAKE) check-views-built CHECK_VIEWS=$(ECO1_VIEWS) CHECK_VIEWS_OUT=build/check_views/eco1
 
 # EVENTS read back through the APB pins of the hand-off netlist. EVENTS_VIEW names another netlist, such as that of release 1.0, where the register does not exist.
 EVENTS_VIEW ?= $(ECO1_VIEWS)/aeq.v
 
+EVENTS_OUT ?= $(ECO1)/events_view
+
 eco1-events-view: $(CELL_MODELS)
-	mkdir -p $(ECO1)/events_view
-	cp $(EVENTS_VIEW) $(ECO1)/events_view/netlist.v
-	$(call SIM_CHECK,events_view_tb) $(CELL_MODELS) $(MACRO_MODELS) $(ECO1)/events_view/netlist.v eco/eco1/events_view_tb.sv 2>&1 | tee $(ECO1)/events_view/sim.log
-	grep -q '^EVENTS VIEW PASS' $(ECO1)/events_view/sim.log
+	mkdir -p $(EVENTS_OUT)
+	cp $(EVENTS_VIEW) $(EVENTS_OUT)/netlist.v
+	$(call SIM_CHECK,events_view_tb) $(CELL_MODELS) $(MACRO_MODELS) $(EVENTS_OUT)/netlist.v eco/eco1/events_view_tb.sv 2>&1 | tee $(EVENTS_OUT)/sim.log
+	grep -q '^EVENTS VIEW PASS' $(EVENTS_OUT)/sim.log
+
+# SPEED GRADE AEQ_1200
+# The grade runs release 1.1's function at 1.2 GHz on the same die and pins. Its sources are release 1.1's patched
+# sources with the patches in grade/aeq_1200 on top. Synthesis and the flow run in a folder whose constraints are the
+# grade's and whose build/flow and build/views are the grade's, and FLOW_GRADE names its settings next to the release's.
+GRADE := build/aeq_1200
+GRADE_FLOW := $(GRADE)/flow
+GRADE_VIEWS := $(GRADE)/views
+GRADE_WORK := $(GRADE)/work
+GRADE_PATCHES := $(sort $(wildcard grade/aeq_1200/*.patch))
+GRADE_DESIGN := $(GRADE)/src/design.json
+GRADE_SDC := $(wildcard constraints/aeq_1200/*.sdc)
+GRADE_LIBRARY := flow/setup.tcl flow/scan.tcl flow/grade_aeq_1200.tcl $(GRADE_SDC) $(LAYOUT_OPTIONS)
+GRADE_FILLED := $(GRADE_FLOW)/final.odb $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.v $(GRADE_FLOW)/final.sdc $(GRADE_FLOW)/final_ss.spef $(GRADE_FLOW)/final_ff.spef
+GRADE_VIEW_FILES := $(patsubst $(VIEWS)/%,$(GRADE_VIEWS)/%,$(VIEW_FILES))
+GRADE_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
+GRADE_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(GRADE_DESIGN) $(CURDIR))
+GRADE_LAYOUT := cd $(GRADE_WORK) && FLOW_GRADE=aeq_1200 $(LAYOUT)
+
+.PHONY: aeq_1200 aeq_1200-sources aeq_1200-synth aeq_1200-place aeq_1200-global-route aeq_1200-views
+
+aeq_1200: $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES)
+aeq_1200-sources: $(GRADE_DESIGN)
+aeq_1200-synth: $(GRADE_FLOW)/synth.v
+aeq_1200-place: $(GRADE_FLOW)/place.odb
+aeq_1200-global-route: $(GRADE_FLOW)/global_route.odb
+aeq_1200-views: $(GRADE_VIEW_FILES)
+
+# STARTING POINT
+# Release 1.1's routed database timed with the grade's constraints, each mode alone, with failing endpoints grouped
+# by unit and stage and the worst paths taken apart.
+GRADE_START := $(GRADE)/start
+
+.PHONY: aeq_1200-start
+
+aeq_1200-start: $(ECO1_FILLED)
+	mkdir -p $(GRADE_START)
+	for mode in func shift; do \
+		TIMING_DB=$(ECO1_FLOW)/final.odb TIMING_SPEF=$(ECO1_FLOW)/final_ss.spef TIMING_SDC=constraints/aeq_1200/$$mode.sdc \
+		TIMING_REPORT=$(GRADE_START)/$$mode.txt $(LAYOUT) scripts/timing_groups.tcl > $(GRADE_START)/$$mode.log 2>&1 || exit 1; \
+	done
+
+$(GRADE_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(GRADE)/src
+	mkdir -p $(GRADE)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(GRADE)/src/
+	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES); do patch -d $(GRADE)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(GRADE)/src
+
+$(GRADE_WORK):
+	mkdir -p $(GRADE_WORK)/build $(GRADE_FLOW) $(GRADE_VIEWS)
+	for folder in flow tools scripts; do ln -sfn $(CURDIR)/$$folder $(GRADE_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/constraints/aeq_1200 $(GRADE_WORK)/constraints
+	ln -sfn $(CURDIR)/$(GRADE_FLOW) $(GRADE_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(GRADE_VIEWS) $(GRADE_WORK)/build/views
+	ln -sfn $(CURDIR)/$(FLOW) $(GRADE_WORK)/build/release
+
+$(GRADE_FLOW)/synth.v: $(GRADE_DESIGN) tools/synth.tcl $(GRADE_SDC) | $(GRADE_WORK)
+	rm -rf $(GRADE_FLOW)/synth_stages $(GRADE_FLOW)/synth_hints
+	cd $(GRADE_WORK) && $(SYNTH) build/flow $(GRADE_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/synth.log
+
+$(GRADE_FLOW)/floorplan.odb: $(GRADE_FLOW)/synth.v $(FLOW)/final.def flow/floorplan.tcl flow/pdn.tcl $(GRADE_LIBRARY) | $(GRADE_WORK)
+	$(GRADE_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/floorplan.log
+
+$(GRADE_FLOW)/place.odb: $(GRADE_FLOW)/floorplan.odb flow/place.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/place.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/place.log
+
+$(GRADE_FLOW)/clock.odb: $(GRADE_FLOW)/place.odb flow/clock.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/clock.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/clock.log
+
+$(GRADE_FLOW)/global_route.odb: $(GRADE_FLOW)/clock.odb flow/global_route.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/global_route.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/global_route.log
+
+$(GRADE_FLOW)/route.odb: $(GRADE_FLOW)/global_route.odb flow/route.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/route.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/route.log
+
+$(GRADE_FLOW)/eco.odb: $(GRADE_FLOW)/route.odb flow/eco.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/eco.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/eco.log
+
+$(GRADE_FILLED) &: $(GRADE_FLOW)/eco.odb flow/final.tcl $(GRADE_LIBRARY)
+	$(GRADE_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(GRADE_FLOW)/final.log
+
+$(GRADE_FLOW)/final.gds: $(GRADE_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(GRADE_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(GRADE_FLOW)/gds.log
+
+$(GRADE_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(GRADE_WORK)
+	mkdir -p $(GRADE_VIEWS)/sdc
+	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(GRADE_VIEWS)/sdc/$$(basename $$file); done
+
+$(GRADE_VIEWS)/aeq_%.lib: $(GRADE_FILLED) $(GRADE_VIEWS)/sdc/func.sdc flow/views.tcl $(GRADE_LIBRARY)
+	cd $(GRADE_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200 $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(GRADE_VIEWS)/views_$*.log
+
+$(GRADE_VIEWS)/aeq.lef: $(GRADE_VIEWS)/aeq_ss.lib
+
+$(GRADE_VIEWS)/aeq.gds: $(GRADE_FLOW)/final.gds
+	cp $< $@
+
+$(GRADE_VIEWS)/aeq.v: $(GRADE_FLOW)/final.v
+	cp $< $@
+
+$(GRADE_VIEWS)/aeq_%.spef: $(GRADE_FLOW)/final_%.spef
+	cp $< $@
+
+$(GRADE_VIEWS)/aeq_%.sdc: $(GRADE_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(GRADE_LIBRARY) | $(GRADE_WORK)
+	cd $(GRADE_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200 $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(GRADE_VIEWS)/views_sdc_$*.log
+
+# CHECKS ON THE GRADE
+# The project's checks of the placed and routed design run in the grade's folder, where build/flow and the constraints are the grade's.
+.PHONY: aeq_1200-checks aeq_1200-equiv aeq_1200-scan-sim aeq_1200-xcheck aeq_1200-check-views aeq_1200-events-view aeq_1200-apb-runs
+
+aeq_1200-checks: $(GRADE_FILLED)
+	status=0; for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do ($(GRADE_LAYOUT) $$check) || status=1; done; exit $$status
+
+aeq_1200-equiv: $(GRADE_FILLED) $(GRADE_DESIGN)
+	$(EQUIV) $(GRADE_FLOW)/final.v $(GRADE_RTL_FILES) 2>&1 | tee $(GRADE_FLOW)/equiv.log
+
+aeq_1200-scan-sim: $(GRADE_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(GRADE_FLOW)/final.v SCAN_OUT=$(GRADE)/scan
+
+aeq_1200-xcheck: $(GRADE_FLOW)/synth.v $(GRADE_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(GRADE_DESIGN) XCHECK_NETLIST=$(GRADE_FLOW)/synth.v XCHECK_OUT=$(GRADE)/xcheck XCHECK_BENCH=$(GRADE)/src/tb/aeq_xcheck_tb.sv
+
+aeq_1200-check-views: $(GRADE_VIEW_FILES) aeq_1200-events-view
+	$(MAKE) check-views-built CHECK_VIEWS=$(GRADE_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200 CHECK_VIEWS_CONFIG=aeq_1200
+
+# The testbench of release 1.1 places its APB transfers by the crossing latency at 10 clk periods to a pclk period, so four of its runs cannot judge the grade at 833 ps. These runs go through the grade's final netlist at 1 ns instead, from a random start as the sign-off command runs netlists, because the testbench releases the core reset before the APB side has a known request. GRADE_APB_NETLIST names another netlist, such as that of release 1.0.
+GRADE_APB_NETLIST ?= $(GRADE_FLOW)/final.v
+GRADE_APB_RUNS := resets restore_apb_reset contention events
+GRADE_BENCH_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(GRADE_DESIGN))
+
+aeq_1200-apb-runs: $(GRADE_FILLED) $(GRADE_DESIGN) $(CELL_MODELS)
+	mkdir -p $(GRADE)/apb_runs
+	cp $(GRADE_APB_NETLIST) $(GRADE)/apb_runs/netlist.v
+	status=0; \
+	for test in $(GRADE_APB_RUNS); do \
+		$(call SIM_CHECK_RANDOM,aeq_tb,aeq) $(CELL_MODELS) $(GRADE)/apb_runs/netlist.v $(GRADE_BENCH_FILES) +test=$$test +period_ns=1.0 > $(GRADE)/apb_runs/$$test.log 2>&1 || status=1; \
+		tail -n 1 $(GRADE)/apb_runs/$$test.log | grep -q '^BENCH PASS' || status=1; \
+		echo "$$test: $$(tail -n 1 $(GRADE)/apb_runs/$$test.log)"; \
+	done; \
+	exit $$status
+
+aeq_1200-events-view: $(CELL_MODELS)
+	$(MAKE) eco1-events-view EVENTS_VIEW=$(GRADE_VIEWS)/aeq.v EVENTS_OUT=$(GRADE)/events_view
 
 # SIGN-OFF
 # The sign-off command and the project's own checks run on release 1.0 and on the ECO, and the target fails if any of them fails.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco1
+.PHONY: signoff-release signoff-eco1 signoff-aeq_1200
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES)
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES)
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) signoff-aeq_1200 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
@@ -342,6 +489,17 @@ signoff-eco1: $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco1-scan-sim || status=1; \
 	$(MAKE) eco1-xcheck || status=1; \
 	$(MAKE) eco1-check-views || status=1; \
+	exit $$status
+
+signoff-aeq_1200: $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_1200.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) aeq_1200-checks || status=1; \
+	$(MAKE) aeq_1200-equiv || status=1; \
+	$(MAKE) aeq_1200-scan-sim || status=1; \
+	$(MAKE) aeq_1200-xcheck || status=1; \
+	$(MAKE) aeq_1200-check-views || status=1; \
+	$(MAKE) aeq_1200-apb-runs || status=1; \
 	exit $$status
 
 # CI

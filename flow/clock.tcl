@@ -145,7 +145,14 @@ set_propagated_clock [all_clocks]
 # Both corners are repaired at once. scan_en is left free here, so that hold on the scan paths, which only the shift mode times, is repaired too. Hold keeps a margin of 15 ps, because routing took 5 ps of a 10 ps margin and flat timing at the level above reads hold a few picoseconds worse.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 15
+if {$setup_repair_slvt} {
+    allow_slvt
+    repair_timing -setup {*}$setup_repair_options
+    set_dont_use *_SL
+    repair_timing -hold -hold_margin 15
+} else {
+    repair_timing -setup -hold -hold_margin 15
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

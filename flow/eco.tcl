@@ -60,7 +60,8 @@ if {![violates $before]} {
 }
 
 # EDITS
-# Setup repair may take SLVT, and only on the paths that still fail. Hold and electrical repair keep to LVT.
+# Setup repair may take SLVT, and only on the paths that still fail. Hold and electrical repair keep to LVT, and hold
+# comes last, so that no later swap takes the hold margin of 5 ps.
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -68,12 +69,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+allow_slvt
+repair_timing -setup -skip_pin_swap {*}$setup_repair_options
+set_dont_use *_SL
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
-unset_dont_use *_SL
-repair_timing -setup -skip_pin_swap
-set_dont_use *_SL
 
 # Cells that kept their place and size are locked, so that the legalizer moves only new and resized cells.
 set locked {}

@@ -124,6 +124,50 @@ dict for {corner name} $macro_at {
 }
 
 # PINS
+# A grade that takes a release's place on the chip copies that release's pin shapes from its DEF, since the pin placer
+# would place them anew for the grade's netlist.
+proc place_pins_from {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set file [open $def_file]
+    set text [read $file]
+    close $file
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $def_units}]
+    set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set placed 0
+    foreach {entry name body} [regexp -all -inline {\n\s*-\s+(\S+)(\s+\+[^;]*);} $pins] {
+        if {[string match "*SPECIAL*" $body]} {
+            continue
+        }
+        if {![regexp {LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\).*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} $body -> layer x1 y1 x2 y2 x y]} {
+            error "cannot read the entry of pin $name in $def_file"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $def_file is no port of the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}] \
+            [expr {round(($x + $x2) * $scale)}] [expr {round(($y + $y2) * $scale)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    set signals 0
+    foreach bterm [$block getBTerms] {
+        if {![[$bterm getNet] isSpecial]} {
+            incr signals
+        }
+    }
+    if {$placed != $signals} {
+        error "$def_file places $placed pins, the design has $signals signal ports"
+    }
+    puts "Pins: $placed pins copied from $def_file"
+}
+
 # Samples and symbols take the gaps between the macro pairs at mid-height, 1 um clear of the macros.
 proc gap_between {upper lower} {
     set block [ord::get_db_block]
@@ -142,7 +186,11 @@ set_io_pin_constraint -region right:$east_gap -pin_names [get_ports {symbol_vali
 set_io_pin_constraint -region bottom:$south_gap -pin_names [get_ports {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr}]
 set_io_pin_constraint -region bottom:$south_gap -pin_names [get_ports {frame_start switch_event switch_path rst_n scan_en scan_in[*] scan_out[*]}]
 set_io_pin_constraint -region bottom:$clock_start-[expr {$clock_start + 2}] -pin_names [get_ports clk]
-place_pins -hor_layers M4 -ver_layers M5
+if {[info exists pins_from]} {
+    place_pins_from $pins_from
+} else {
+    place_pins -hor_layers M4 -ver_layers M5
+}
 
 # POWER
 source flow/pdn.tcl

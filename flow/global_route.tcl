@@ -15,7 +15,14 @@ global_route -congestion_report_file build/flow/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin 15
+if {$setup_repair_slvt} {
+    allow_slvt
+    repair_timing -setup {*}$setup_repair_options
+    set_dont_use *_SL
+    repair_timing -hold -hold_margin 15
+} else {
+    repair_timing -setup -hold -hold_margin 15
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

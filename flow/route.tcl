@@ -7,7 +7,13 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # Fillers and decaps go in before detailed routing, so that the router sees their metal and no spacing fault is left between them and the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill {}
+foreach flavour $fill_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill
 global_connect
 check_placement -verbose
 

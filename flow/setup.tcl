@@ -50,6 +50,21 @@ read_sdc $sdc_file
 # TOOL OPTIONS
 # Options that only some layout tools know come from a file that the make include names.
 set clock_tree_options {}
+set setup_repair_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
     source $::env(LAYOUT_OPTIONS)
+}
+
+# SPEED GRADE
+# A grade's own settings, named by FLOW_GRADE, follow the release's defaults here.
+set setup_repair_slvt 0
+set fill_flavours {L}
+
+# SLVT for setup repair. The flavour's bar is lifted, but the sizes and flip-flops that every flavour avoids stay barred.
+proc allow_slvt {} {
+    unset_dont_use *_SL
+    set_dont_use {*x1p*_SL *xp*_SL DFFHQx4*_SL DFFLQ*_SL DFFASRHQN*_SL SDFL*_SL DHL*_SL DLL*_SL}
+}
+if {[info exists ::env(FLOW_GRADE)]} {
+    source flow/grade_$::env(FLOW_GRADE).tcl
 }

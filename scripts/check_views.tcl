@@ -1,6 +1,6 @@
 set_thread_count 4
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
-set out_dir build/check_views/[file tail $views]
+set out_dir [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/check_views/[file tail $views]"}]
 file mkdir $out_dir
 set platform /opt/orfs/flow/platforms/asap7
 set corners {ss ff}
@@ -80,7 +80,8 @@ if {[llength $unparsed]} {
 
 # BUDGETS
 # The port budgets, clocks, load, unread inputs and outline of the specification, from the sign-off configuration and its limits.
-if {[catch {exec python3 scripts/check_views_spec.py signoff/aeq.limits.toml signoff/aeq.toml} spec_text]} {
+set configuration [expr {[info exists ::env(VIEWS_CONFIG)] ? $::env(VIEWS_CONFIG) : "aeq"}]
+if {[catch {exec python3 scripts/check_views_spec.py signoff/$configuration.limits.toml signoff/$configuration.toml} spec_text]} {
     result budgets 0 "cannot read the sign-off configuration: $spec_text"
     finish
 }

@@ -1,6 +1,6 @@
 set_thread_count 4
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
-set out_dir build/check_views/[file tail $views]
+set out_dir [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/check_views/[file tail $views]"}]
 file mkdir $out_dir
 set out_file $out_dir/netlist_ports.txt
 file delete -force $out_file

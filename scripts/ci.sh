@@ -56,6 +56,11 @@ step early signoff_step signoff/aeq.toml build/ci/early --early build/flow/place
 step eco1_sources make eco1-sources
 step eco1_function signoff_step signoff/aeq_eco1.toml build/ci/eco1_function --only lock,design,bench
 
+# SPEED GRADE AEQ_1200
+# The locked testbench and model of release 1.1 on the grade's sources, at the grade's period.
+step aeq_1200_sources make aeq_1200-sources
+step aeq_1200_function signoff_step signoff/aeq_1200.toml build/ci/aeq_1200_function --only lock,design,bench
+
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_shift make scan-sim SCAN_NETLIST=build/flow/place.v

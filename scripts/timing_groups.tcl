@@ -13,7 +13,7 @@ set report [open $::env(TIMING_REPORT) w]
 # UNITS AND STAGES
 # A failing endpoint is counted in the unit that holds its register and in the pipeline stage whose edge that register is.
 set stages {
-    {^u_delay_line\.g\[\d+\]\.sample}                    S
+    {^u_delay_line\.g_copy\[\d+\]\.sample}               S
     {^u_filter\.g_fir\[\d+\]\.g_tap\[\d+\]\.u_product}     F1
     {^u_filter\.g_output\[\d+\]\.g_part\[\d+\]\.(u_sum_tree|f1_)} F2
     {^u_filter\.g_output\[\d+\]\.g_part\[\d+\]\.f3_}       F3
