@@ -143,27 +143,31 @@ from = ["u_regs.acknowledge_error", "u_regs.acknowledge_rdata"]
 reason = "the core holds the read data and the error flag from before it raises the acknowledge until the request falls, and the front end takes them only after its acknowledge synchronizer"
 
 # FAULT CASES OF THE OWN CHECKS
-# Each case damages the copy of the build that the sign-off command makes for it, and the check then runs on that copy as it stands. Cases on the routed database run only in a release run.
+# Each case damages the copy of the build that the sign-off command makes for it, and the check then runs on that copy as it stands. With three builds the project passes 3 GB, so each case names the large built files that its copy needs. Cases on the routed database run only in a release run.
 [[fault]]
 name = "floorplan_die"
+needs = ["build/flow/place.odb", "build/flow/synth.v"]
 build = "make case-check_floorplan_die"
 command = "make check-built-check_floorplan"
 says = "check_floorplan: outline FAIL"
 
 [[fault]]
 name = "fanout_copy_dropped"
+needs = ["build/flow/place.odb"]
 build = "make case-check_fanout_copy"
 command = "make check-built-check_fanout"
 says = "registers over 24 loads"
 
 [[fault]]
 name = "placed_supply_open"
+needs = ["build/flow/place.odb"]
 build = "make case-check_placed_supply"
 command = "make check-built-check_placed"
 says = "check_placed: supplies FAIL"
 
 [[fault]]
 name = "clock_leaf_resistance"
+needs = ["build/flow/final.odb", "build/flow/final_ss.spef"]
 build = "python3 tests/cases/check_clock_leaf_resistance.py"
 command = "make check-built-check_clock"
 says = "check_clock: FAIL"
@@ -171,6 +175,7 @@ release = true
 
 [[fault]]
 name = "vt_slvt_share"
+needs = ["build/flow/final.odb"]
 build = "make case-check_vt_slvt"
 command = "make check-built-check_vt"
 says = "check_vt: FAIL"
@@ -178,24 +183,28 @@ release = true
 
 [[fault]]
 name = "equiv_output_inverted"
+needs = ["build/flow/place.v", "build/flow/synth_hints/*", "build/flow/synth_hints/copies/*", "build/flow/synth_hints/copies/alike/*", "build/flow/synth_stages/*"]
 build = "python3 tests/cases/equiv_output_inverted.py"
 command = "make equiv-built"
 says = "equivalence copies: FAIL"
 
 [[fault]]
 name = "scan_enable_tied"
+needs = ["build/flow/place.v", "build/models/asap7_cells.v"]
 build = "python3 tests/cases/scan_enable_tied.py"
 command = "make scan-sim-built"
 says = "SCAN FAIL"
 
 [[fault]]
 name = "xcheck_state_unreset"
+needs = ["build/flow/synth.v", "build/models/asap7_cells.v"]
 build = "python3 tests/cases/xcheck_state_unreset.py"
 command = "make xcheck-built"
 says = "XCHECK FAIL"
 
 [[fault]]
 name = "views_lef_pin"
+needs = ["build/views/*"]
 build = "python3 tests/cases/check_views_lef_pin.py"
 command = "make check-views-built"
 says = "check_views: lef pin symbol_x_q[3] FAIL"
@@ -203,6 +212,7 @@ release = true
 
 [[fault]]
 name = "views_hold_arc"
+needs = ["build/views/*"]
 build = "python3 tests/cases/check_views_hold_arc.py"
 command = "make check-views-built"
 says = "check_views: ff liberty pin sample_valid FAIL"
@@ -210,6 +220,7 @@ release = true
 
 [[fault]]
 name = "views_corner_swap"
+needs = ["build/views/*"]
 build = "python3 tests/cases/check_views_corner_swap.py"
 command = "make check-views-built"
 says = "check_views: ss/ff clock-to-output FAIL"

@@ -25,6 +25,13 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
+# MUTANT SURVIVORS
+# A second bench of the same top, with one run for each mutant of the draws that the main bench left: the lock decision at and one below an exactly known error power, a core reset that meets the first transfer after an APB reset, and snapshots taken soon after an aborted automatic one.
+[[extra_bench]]
+top = "aeq_survivors_tb"
+files = ["sim/fakeram7_256x32.v", "sim/fakeram_256x64.v", "build/eco1/src/model/aeq_model.sv", "build/eco1/src/tb/aeq_tb_pkg.sv", "build/eco1/src/tb/aeq_survivors_tb.sv"]
+plusargs = ["+test=lock_threshold", "+test=pending_reset", "+test=snapshot_after_abort"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -171,8 +178,10 @@ figure = "nets_rerouted"
 max = 95
 
 # FAULT CASES OF THE OWN CHECKS
+# With three builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy of the build only when the fault names them.
 [[fault]]
 name = "events_view_release_netlist"
+needs = ["build/views/aeq.v", "build/models/asap7_cells.v"]
 build = "cp build/views/aeq.v build/eco1/views/aeq.v"
 command = "make eco1-events-view"
 says = "EVENTS VIEW FAIL"
