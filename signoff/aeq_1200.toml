@@ -166,7 +166,7 @@ reason = "the grade takes release 1.1's place on the chip, so its outline, ports
 # With three builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy of the build only when the fault names them.
 [[fault]]
 name = "events_view_release_netlist"
-needs = ["build/views/aeq.v", "build/models/asap7_cells.v"]
+needs = ["build/views/aeq.v", "build/aeq_1200/views/aeq.v", "build/models/asap7_cells.v"]
 build = "cp build/views/aeq.v build/aeq_1200/views/aeq.v"
 command = "make aeq_1200-events-view"
 says = "EVENTS VIEW FAIL"

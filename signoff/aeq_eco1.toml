@@ -181,7 +181,7 @@ max = 95
 # With three builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy of the build only when the fault names them.
 [[fault]]
 name = "events_view_release_netlist"
-needs = ["build/views/aeq.v", "build/models/asap7_cells.v"]
+needs = ["build/views/aeq.v", "build/eco1/views/aeq.v", "build/models/asap7_cells.v"]
 build = "cp build/views/aeq.v build/eco1/views/aeq.v"
 command = "make eco1-events-view"
 says = "EVENTS VIEW FAIL"
