@@ -346,7 +346,14 @@ aeq_1200-views: $(GRADE_VIEW_FILES)
 # by unit and stage and the worst paths taken apart.
 GRADE_START := $(GRADE)/start
 
-.PHONY: aeq_1200-start
+.PHONY: aeq_1200-start aeq_1200-timing
+
+# The same report on the grade's own final database.
+aeq_1200-timing: $(GRADE_FILLED)
+	for mode in func shift; do \
+		TIMING_DB=$(GRADE_FLOW)/final.odb TIMING_SPEF=$(GRADE_FLOW)/final_ss.spef TIMING_SDC=constraints/aeq_1200/$$mode.sdc \
+		TIMING_REPORT=$(GRADE_FLOW)/timing_$$mode.txt $(LAYOUT) scripts/timing_groups.tcl > $(GRADE_FLOW)/timing_$$mode.log 2>&1 || exit 1; \
+	done
 
 aeq_1200-start: $(ECO1_FILLED)
 	mkdir -p $(GRADE_START)
@@ -418,6 +425,12 @@ $(GRADE_VIEWS)/aeq_%.spef: $(GRADE_FLOW)/final_%.spef
 
 $(GRADE_VIEWS)/aeq_%.sdc: $(GRADE_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(GRADE_LIBRARY) | $(GRADE_WORK)
 	cd $(GRADE_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200 $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(GRADE_VIEWS)/views_sdc_$*.log
+
+# The grade's routed block, drawn like release 1.0's.
+.PHONY: aeq_1200-image
+
+aeq_1200-image: $(GRADE_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds_file=$(GRADE_FLOW)/final.gds -rd png_file=doc/aeq_1200_layout.png
 
 # CHECKS ON THE GRADE
 # The project's checks of the placed and routed design run in the grade's folder, where build/flow and the constraints are the grade's.

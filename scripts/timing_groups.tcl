@@ -172,6 +172,28 @@ foreach corner {ss ff} {
     }
 }
 
+# WORST SLACK BY UNIT AND STAGE
+# Every endpoint within 200 ps of failing counts, so that a unit that meets its clock still shows its margin.
+puts $report ""
+puts $report "WORST SETUP SLACK BY UNIT AND STAGE AT SS (endpoints under 200 ps)"
+set units {}
+set stage_worst {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 200] {
+    set slack [get_property $path_end slack]
+    set name [clean [get_full_name [get_property $path_end endpoint]]]
+    foreach {key group} [list units [unit_of $name] stage_worst [stage_of $name]] {
+        if {![dict exists [set $key] $group] || [lindex [dict get [set $key] $group] 0] > $slack} {
+            dict set $key $group [list $slack [clean [get_full_name [get_property $path_end startpoint]]] $name]
+        }
+    }
+}
+foreach {key title} {units unit stage_worst stage} {
+    foreach group [lsort [dict keys [set $key]]] {
+        lassign [dict get [set $key] $group] slack start end
+        puts $report [format "  %-6s %-22s %8.1f ps  %s -> %s" $title $group $slack $start $end]
+    }
+}
+
 # WORST DISTINCT PATHS
 set count [expr {[info exists ::env(TIMING_PATHS)] ? $::env(TIMING_PATHS) : 20}]
 puts $report ""
