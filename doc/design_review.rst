@@ -338,3 +338,94 @@ edge of a set, writes of 0 and to bits 31:4, two causes at one edge, both resets
 writes cut off or already copied, the first read afterwards), reads and writes of 0x024,
 the reset replica that clears the register, the lock timing of the detector and the
 fan-out of the signals that the patch taps.
+
+Speed grade aeq_1200
+--------------------
+
+We worked the plan's section on the 1.2 GHz grade through concrete cases: the budgets at
+833 ps stage by stage, the APB crossing and reset bounds, the symbol output budget in the
+chip's terms, hold at FF with SLVT cells, the SLVT share, and power and drop at the higher
+clock. The figures come from the starting-point report on release 1.1 (run R10a), the
+grade's first layout and its views (R10b), and read-only timing queries on both netlists
+with their extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan said that the delay line does not fail. At the start the path from the
+       ``sample_valid`` pin to ``u_delay_line.g_copy[1].sample[2][4][4]`` takes 362.4 ps
+       through nets of 32, 13 and 12 loads against the 403 ps inside (833 - 400 - 30), so
+       25 endpoints fail by up to 19.1 ps. The report's stage pattern missed the
+       ``g_copy`` registers and counted them as control. The path is fan-out bound,
+       against the plan's reason for keeping the register copies.
+     - moderate
+     - The report's pattern now names ``g_copy``, and the plan lists the S group with its
+       budget. Synthesis for 833 ps rebuilds the pin's tree.
+     - R10a report rerun; the grade keeps 34.8 ps there (R10c), and the samples keep 31.7
+       ps by the views' rule (``make aeq_1200-check-views``).
+   * - G2
+     - The plan quoted release 1.1's view (346 ps clock-to-output) and said the balance
+       was as at 1 GHz. With the grade's SS view (clock-to-output up to 356.1 ps on the
+       first layout), carrier recovery clocked at the edge on the block's ``clk`` pin gets
+       833 - 30 - 356.1 = 446.9 ps, 3.1 ps short of its 450 ps. At 1 GHz the same case
+       kept 623.8 ps, so the balance was never binding before.
+     - moderate
+     - The plan and the integration notes give the grade's view figures and state that
+       the chip must clock carrier recovery with the block's insertion.
+     - ``make aeq_1200-check-views`` (R10c: 306.7 to 357.2 ps, 191.7 ps to spare with the
+       insertion).
+   * - G3
+     - The plan said that SLVT goes only on failing paths. On the first layout the tree
+       stage started with 45 failing endpoints (WNS -11.4 ps) and resized 11,047 cells,
+       3,006 of them to SLVT, most on paths that met. Lifting the SLVT bar also lifted it
+       on the sizes that the flow bars in every flavour: 3,263 of the 3,461 SLVT cells
+       were such sizes. Hold repair then added 3,133 buffers.
+     - moderate
+     - Setup repair with SLVT changes the cells of failing paths alone, and the barred
+       sizes and flip-flops stay barred in SLVT.
+     - R10c: 41 SLVT cells of 59,265 (``check_vt``).
+   * - G4
+     - In the ECO stage, hold repair ran before the SLVT setup repair and nothing repaired
+       hold afterwards, so a swap to SLVT could take the hold margin at FF, and the stage
+       would then fail instead of repairing it. Not seen in a run, since the grade's ECO
+       stage found nothing to do.
+     - moderate
+     - The ECO stage repairs setup first and hold last, with its margin of 5 ps stated in
+       the plan.
+     - Not run on a violating database; the grade's routed database had no violation.
+   * - G5
+     - The plan said that E3 keeps over 100 ps, which is false at the start (E3 fails by
+       12.6 ps) and true on the first layout only. It offered G2 to T as a move, but T is
+       the worst group at the start and keeps only 45.6 ps on the first layout.
+     - minor
+     - The plan quotes the first layout's margins (E3 81.5 ps, F4 134.2 ps on R10c) and
+       drops the move into T.
+     - Stage report of the grade's final database (``make aeq_1200-timing``).
+   * - G6
+     - The plan said every one of the 20 worst paths is limited by depth and gave about
+       690 ps of logic a stage. Three are not (F2 with 7 and 14 cells through loaded
+       carry-save rows, E2 with 19 loads), and on F2's rows an SDFHx1 into full adders
+       gives 99.6 ps clock-to-output and 32.6 ps setup, which leaves 648 ps. F2, G1, E3
+       and control were in no step of the plan.
+     - minor
+     - The plan gives 648 to 708 ps and names every failing group in a step.
+     - The same stage report.
+
+The other cases showed no fault. The lock path at the start leaves 707.5 ps for logic
+(833 - 30 - 16.6 setup - 69.2 clock-to-output - 9.7 ps of skew after the credit). On the
+APB crossing the request and the held data launch at one ``pclk`` edge and are copied two
+``clk`` edges after the request reaches its synchronizer, so the data have up to 1,666 ps
+and the 833 ps bound keeps half of that; nothing is eased against release 1.0. The reset
+bound of 416.5 ps applies to ``presetn`` as well, whose synchronizer runs on ``pclk``,
+which is tighter than needed and passes. Hold at FF was +10.5 ps in the sign-off run of
+the first layout, on a ``scan_in[5]`` path with no SLVT cell. The SLVT share was 5.8% on
+the first layout. Power in that run was 48.0 mW, with 17.2 mW in the SRAMs (36%), against
+the plan's 48 mW, and the drop 0.95% of the rail against about 1.0%. The tree gave 215.2
+to 236.4 ps at the registers and 252.6 ps at template SRAM X.

@@ -200,3 +200,153 @@ their 400 ps outside, so the input registers stand within 10 um of the pins. The
 outputs have 520 ps after 450 ps outside and the uncertainty, so each output register
 drives its pin through one buffer. The framer inputs have 420 ps and the APB signals
 5.5 ns.
+
+Speed grade aeq_1200
+--------------------
+
+The grade ``aeq_1200`` is release 1.1's function at 1.2 GHz (``clk`` at 833 ps) on the
+same die, pins and pin order, with the same 5-cycle filter latency and 13-cycle update
+latency. Uncertainty, derates, port budgets in ns, ``pclk``, scan shift, drop, layers and
+the die are those of release 1.0. Its constraints differ from release 1.0's in the period
+and in the two bounds that are derived from it: the APB crossing paths get one core period
+(833 ps) and the reset pins half of one (416.5 ps). Both bounds are tighter than at 1 GHz.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed release 1.1's routed database with the grade's constraints (run R10a, report
+``aeq_1200-start``). Only the functional mode at SS fails. At FF the functional setup
+keeps 108.1 ps and hold 12.2 ps, and the shift mode keeps 57.3 ps of setup (the APB read
+crossing, now bounded to 833 ps) and 33.3 ps of hold at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (unit)
+     - Failing endpoints
+     - Worst (ps)
+     - TNS (ns)
+   * - T (tap bank)
+     - 1,168
+     - -120.3
+     - -98.8
+   * - G2 (gradient)
+     - 658
+     - -108.5
+     - -23.6
+   * - G1 (gradient)
+     - 140
+     - -46.3
+     - -1.5
+   * - E1 (error units)
+     - 73
+     - -116.0
+     - -5.4
+   * - E2 (error units)
+     - 62
+     - -116.4
+     - -3.7
+   * - E3 (error units)
+     - 24
+     - -12.6
+     - -0.1
+   * - F2 (filter)
+     - 113
+     - -82.1
+     - -3.0
+   * - F3 (filter)
+     - 14
+     - -117.8
+     - -1.0
+   * - lock detector
+     - 18
+     - -124.3
+     - -1.0
+   * - S (delay line, from ``sample_valid``)
+     - 25
+     - -19.1
+     - -0.2
+   * - control (schedule, tap-reset controller)
+     - 13
+     - -19.8
+     - -0.2
+
+In all 2,308 endpoints fail, WNS -124.3 ps and TNS -138.4 ns. Seventeen of the 20 worst
+distinct paths are limited by logic depth: 18 to 32 cells that take 720 to 820 ps, with
+under 10 ps of wire. The other three are F2 paths of 7 and 14 cells through loaded
+carry-save rows and an E2 path with 19 loads on one net. The launch clock arrives 10 to
+30 ps after the capture clock on eleven of them. The delay line fails only from the
+``sample_valid`` pin, whose 403 ps inside the block (833 - 400 - 30) pass nets of 32, 13
+and 12 loads. F1, F4 and the symbol outputs do not fail.
+
+At 833 ps a stage has 648 to 708 ps for logic after the 30 ps uncertainty, the 17 to 33
+ps setup and 67 to 100 ps clock-to-output of the scan flip-flop, and up to 22 ps of derated
+clock path that the reconvergence credit does not return. The release's cones were built
+for 1 GHz, so they must lose 10 to 20% of their delay.
+
+Symbol outputs
+~~~~~~~~~~~~~~
+
+The symbol budget is 450 ps outside, so 353 ps remain at 833 ps after the uncertainty.
+The port delays count from the mean clock arrival at the registers, so the insertion is
+not spent from it. On release 1.1 each symbol leaves its output register 289 to 323 ps
+after the clock edge at the pin and reaches its pin by 370 ps, which meets the budget with
+184.5 ps to spare at 833 ps.
+
+The views state the same in the chip's terms. The grade's SS view gives clock-to-output of
+306.7 to 357.2 ps, which includes the block's insertion of 195.9 to 234.7 ps. Carrier
+recovery's registers must be clocked with that insertion, as the 350 ps insertion target
+intends. They then have 191.7 ps to spare. Clocked at the edge on the block's ``clk`` pin,
+they would have 833 - 30 - 357.2 = 445.8 ps, 4.2 ps short of their 450 ps. At 1 GHz the
+same case kept 623.8 ps with release 1.1's view, so the balance was never binding before.
+
+How the groups close
+~~~~~~~~~~~~~~~~~~~~
+
+1. Synthesis at the grade's period. The same RTL is mapped for 833 ps, so the
+   carry-propagate adders of G2, T, F3 and E2, the carry-save rows of F2 and G1, the square
+   sums of the lock detector and the pilot difference of E1 are rebuilt for delay inside
+   their stages. The synthesis estimate of the layout meets 833 ps (3 ps to spare) with
+   1.6% more cells and 1.5% more area.
+2. SLVT in setup repair. Repair after the clock tree and on global routes may use SLVT
+   cells, on the cells of failing paths alone, and the sizes and flip-flops that the flow
+   bars in LVT stay barred in SLVT. Hold and electrical repair stay in LVT, with the hold
+   margin of 15 ps after the tree and on global routes. The ECO stage repairs setup first
+   and hold last, with a margin of 5 ps, so that no later swap takes the hold margin. We
+   expect under 10% SLVT against the limit of 25%.
+3. Logic moved between existing stages, only for a group that still fails after 1 and 2,
+   and without a new stage. The candidates are E2 to E3 (the error product's last adder)
+   and F3 to F4 (the upper half of the carry-propagate add), since E3 and F4 keep over 80
+   ps on the grade's first layout (81.5 and 134.2 ps). T keeps under 30 ps there, so it
+   takes nothing from G2. Each move needs an RTL change that the equivalence job proves
+   and that goes under ``[[retimed]]`` with its reason.
+4. Register copies stay as in release 1.0 (bound 14, 12 on the taps). The only fan-out
+   bound path starts at the ``sample_valid`` pin, which synthesis rebuilds for the period.
+5. Placement, macros and pins stay. Wires take under 10 ps on the worst paths, and the
+   same seeded placement keeps the data flow along the centre line. The grade copies
+   release 1.0's pin shapes from its final DEF, since the pin placer would place them anew
+   for another netlist.
+6. Clock tree. The tree builder keeps its 60 ps skew bound, with insertion under 300 ps
+   at SS and skew under 60 ps over all sinks with the SRAM pins (limits 350 and 80 ps).
+   We plan no useful skew, because clock arrival costs at most 30 ps on the worst paths
+   and the uncertainty already takes 30 ps of the period.
+
+The grade's netlist for 833 ps starts at 54.77% of the frozen core, over the 54.5% that
+the floorplan check allows for a later netlist in the outline of the RTL freeze. The die,
+core, macros, pins and keep-outs stay as they are, and the grade must place legally and
+route with no violation.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching power grows with the clock by 1.2, so about 48 mW at the workload against
+40.9 mW for release 1.1, and the static drop from 0.83% to about 1.0% of the rail, under
+the limit of 2%. SLVT cells add leakage, which is a small share at SS.
+
+Outcome
+~~~~~~~
+
+Steps 1 and 2 closed every group on the first layout (run R10b), so the grade needs no
+RTL change and its sources are release 1.1's. With SLVT on failing paths alone (R10c) the
+routed block keeps +18.0 ps at SS in the flow's own timing, with 41 SLVT cells, insertion
+253.3 ps and skew 25.8 ps. The sign-off figures are in the run records.
