@@ -455,3 +455,63 @@ for byte (run record R7). A later change is made as an ECO on that database:
 * The ECO is signed off on its own configuration like the release, and its final
   database, GDS and views are written by the release's own scripts from the ECO's
   database. ``eco/eco1`` is the first such change.
+
+Speed grade aeq_1200 (release 2.0)
+----------------------------------
+
+Release 2.0 is the speed grade ``aeq_1200``: release 1.1's function at 1.2 GHz on the
+same die. It takes release 1.1's place on the chip for lines of up to 1.2 GBaud per
+subcarrier, one dual-polarization symbol per ``clk`` cycle. The layout was made anew from
+release 1.1's sources, synthesized for 833 ps, so every cell and wire inside is new.
+
+What stays the same for the chip:
+
+* The outline, the ports, the pin shapes, their layers and their order, copied from
+  release 1.0's final DEF (the ``frozen`` check of ``signoff/aeq_1200.toml``). The LEF
+  abstract differs from release 1.1's only in its obstruction, which adds the SLVT
+  implant layers over the block.
+* The register map with ``EVENTS`` at 0x024, the resets, the start-up sequence, the
+  filter latency of 5 cycles and the update latency of 13.
+* ``pclk`` at 100 MHz, the APB budgets, the power grid and its supply pins, and the
+  routing layers.
+
+What differs:
+
+* ``clk`` is 833 ps. The grade's SDC (``constraints/aeq_1200``) differs from release
+  1.0's in the period, the bound on the APB crossing paths (one core period, 833 ps) and
+  the bound on the reset pins (half of one, 416.5 ps).
+* The timing views. At SS the block's ``clk`` insertion is 195.9 to 234.7 ps, and the
+  symbols' clock-to-output is 306.7 to 357.2 ps. Carrier recovery must clock its symbol
+  registers with the block's insertion: it then keeps 191.7 ps, and clocked at the edge
+  on the block's ``clk`` pin it would be 4.2 ps short of its 450 ps (833 - 30 - 357.2 =
+  445.8 ps). At 1 GHz that case had 623.8 ps.
+* SLVT cells: 41 of 59,265 (0.07%), against none in release 1.1.
+* Power, below.
+
+``make aeq_1200`` writes the grade's views into ``build/aeq_1200/views`` with the same
+names as release 1.0's, and ``make aeq_1200-check-views`` reads them back against the
+grade's budgets and also reads ``EVENTS`` through the APB pins of the netlist view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power in the sustained window
+     - Release 1.1 at 1.0 GHz (R9)
+     - Release 2.0 at 1.2 GHz (R10b)
+   * - Total, as signed off
+     - 40.9 mW
+     - 48.0 mW
+   * - SRAMs, as signed off (Liberty and specification)
+     - 15.1 mW
+     - 17.2 mW
+   * - Total with the specification's SRAM figures alone
+     - 29.6 mW
+     - 34.6 mW
+   * - Static drop, as signed off
+     - 0.83%
+     - 0.95%
+
+As for release 1.1, the signed-off SRAM power is the kit's Liberty power of each macro
+(13.4 mW in all at 1.2 GHz, 3.4 mW each) with the specification's 3.8 mW added on top.
+With the specification's macro figures alone the grade draws 34.6 mW. The drop of 0.95%
+leaves the chip's grid 1.05% of the 2% per rail.
