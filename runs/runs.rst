@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage. ``runs/signoff.csv`` holds the main figures of the
 last recorded sign-off run of each configuration, written by ``signoff run
 signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
-signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``). The ECO's incremental
+signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff run
+signoff/aeq_1200.toml --record`` (release 2.0, the 1.2 GHz grade, rows ``aeq_1200``). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
@@ -171,4 +172,36 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 57,611
      - 9,043
-
+   * - R10a release 1.1 timed at 833 ps
+     - d4a2937, build of 62dbc23
+     - 5
+     - timing of the routed release 1.1
+     - -124.3
+     - -138,404
+     - +12.2
+     -
+     -
+     - 57,611
+     - 9,043
+   * - R10b grade, first layout and sign-off run
+     - working tree between d4a2937 and 542ab07
+     - 5
+     - sign-off of ``aeq_1200`` (frozen, bench, faults failed)
+     - +30.8
+     - 0
+     - +10.5
+     - 16 edges, 16 tracks (0)
+     - 0
+     - 59,474
+     - 9,155
+   * - R10c grade, pins of release 1.0, SLVT on failing paths
+     - 542ab07
+     - 5
+     - final database and views, own scripts
+     - +18.0 (flow)
+     - 0
+     - +12.0 (flow)
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265
+     -
