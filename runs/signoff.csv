@@ -17,6 +17,24 @@ aeq,setup_slack_ns,0.048148
 aeq,synth_cells,52242
 aeq,timed_endpoints,40554
 aeq,wire_length_um,375501
+aeq_1200,bench_filter_latency_cycles,5
+aeq_1200,bench_sustained_end_ns,9201
+aeq_1200,bench_sustained_start_ns,6699
+aeq_1200,bench_symbols_per_cycle,1
+aeq_1200,bench_update_latency_cycles,13
+aeq_1200,cell_area_um2,9222.21
+aeq_1200,core_area_um2,19654.8
+aeq_1200,die_area_um2,20282.4
+aeq_1200,excepted_endpoints,1552
+aeq_1200,exceptions,8
+aeq_1200,hold_slack_ns,0.01009
+aeq_1200,max_delays_ns,1.2495
+aeq_1200,period_ns,0.833
+aeq_1200,power_mw,48.4306
+aeq_1200,setup_slack_ns,0.024885
+aeq_1200,synth_cells,53666
+aeq_1200,timed_endpoints,40670
+aeq_1200,wire_length_um,394246
 aeq_eco1,bench_filter_latency_cycles,5
 aeq_eco1,bench_sustained_end_ns,10094
 aeq_eco1,bench_sustained_start_ns,7094
