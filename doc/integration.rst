@@ -497,21 +497,23 @@ grade's budgets and also reads ``EVENTS`` through the APB pins of the netlist vi
 
    * - Power in the sustained window
      - Release 1.1 at 1.0 GHz (R9)
-     - Release 2.0 at 1.2 GHz (R10b)
+     - Release 2.0 at 1.2 GHz (R11)
    * - Total, as signed off
      - 40.9 mW
-     - 48.0 mW
+     - 48.4 mW
    * - SRAMs, as signed off (Liberty and specification)
      - 15.1 mW
      - 17.2 mW
    * - Total with the specification's SRAM figures alone
      - 29.6 mW
-     - 34.6 mW
+     - 35.0 mW
    * - Static drop, as signed off
      - 0.83%
      - 0.95%
 
 As for release 1.1, the signed-off SRAM power is the kit's Liberty power of each macro
 (13.4 mW in all at 1.2 GHz, 3.4 mW each) with the specification's 3.8 mW added on top.
-With the specification's macro figures alone the grade draws 34.6 mW. The drop of 0.95%
-leaves the chip's grid 1.05% of the 2% per rail.
+With the specification's macro figures alone the grade draws 35.0 mW. The drop of 0.95%
+(6.7 mV) leaves the chip's grid 1.05% of the 2% per rail. The grade is not signed off: its
+release run fails only on four runs of release 1.1's testbench that cannot judge a design
+at 0.833 ns, and on what depends on them (run record R11).

@@ -205,3 +205,36 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 59,265
      -
+   * - R11a clean rebuild of releases 1.0, 1.1 and 2.0, ``make signoff``
+     - d9921ab
+     - 5
+     - sign-off, three levels (``aeq_1200`` failed on record, four bench runs open)
+     - +24.9 (2.0)
+     - 0
+     - +10.1 (2.0)
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265 (2.0)
+     - 9,222 (2.0)
+   * - R11b release 2.0, recorded
+     - 55cdd76, build of d9921ab (record in 0292bfe)
+     - 5
+     - sign-off of ``aeq_1200``, open on the four bench runs
+     - +24.9
+     - 0
+     - +10.1
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265
+     - 9,222
+   * - R11c release 2.0 run
+     - 0292bfe, build of d9921ab
+     - 5
+     - release run of ``aeq_1200``, failed on the four bench runs
+     - +24.9
+     - 0
+     - +10.1
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265
+     - 9,222

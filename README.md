@@ -1,74 +1,103 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every 1.0 GHz cycle it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in release 2.0) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of aeq, release 1.0 (run R8)](doc/layout.png)
+![Routed layout of aeq_1200, release 2.0 (run R11)](doc/aeq_1200_layout.png)
 
-This is **release 1.1** of the block. It adds the `EVENTS` register at 0x024, which keeps
-a short loss of lock, a switch event and a dropped snapshot request visible until
-software clears them (`doc/interface.rst`, Events). The change was made as an ECO on the
-routed release 1.0: 43 cells were added near the register file, no cell of release 1.0
-moved, and the ports, pins, outline and latencies are those of release 1.0. The released
-RTL, bench and flow stay as they are, so that a plain `make` still builds release 1.0 to
-the same bytes. The ECO's patches and script are in `eco/eco1`, and `make eco1` builds
-release 1.1 from them (`runs/r9_eco1.rst`, `doc/integration.rst`, Release 1.1).
+This is **release 2.0** of the block, the speed grade `aeq_1200`: release 1.1's function,
+cycle for cycle, closed at 1.2 GHz (`clk` at 833 ps) on the same die, pins and pin order,
+for lines above 1 GBaud. The grade was laid out anew from release 1.1's sources,
+synthesized for 833 ps, with SLVT cells only where setup repair needed them. No RTL
+change was needed (`doc/plan.rst`, Speed grade aeq_1200; `runs/r10_aeq_1200.rst`,
+`runs/r11_release20.rst`). Release 2.0 was built from commit `d9921ab`, its record is
+commit `0292bfe`, and the release commit is the one that adds run record R11 (tag `v2.0`).
 
-![Cells added by ECO 1 (red) near the register file (run R9)](doc/eco1_cells.png)
+**Release 2.0 is not signed off.** Its release run (R11c) passed every check but four
+runs of the locked release 1.1 testbench, which cannot judge any design at 0.833 ns
+because the testbench derives `pclk` from the core period and places its APB transfers by
+the latency at 1 ns, and with them gatesim, coverage and mutants. The project's floorplan
+check also misses its own bound on the starting utilization (54.77% against 54.5%). Both
+are listed in `signoff/pending` with their causes and stand-ins (Open points below).
 
-Release 1.1 was signed off on a clean checkout of commit `d59571d`: `make signoff`
-rebuilt release 1.0 and the ECO and signed off both configurations with the project's
-own scripts (run R9a), `signoff run signoff/aeq_eco1.toml --record` wrote the ECO's
-figures (R9b), and `signoff run signoff/aeq_eco1.toml --release` at `fb6a678`, which adds that record, gave
-SIGNOFF PASS with nothing open (R9c). Release 1.0 (tag `v1.0`, run R8) keeps its own record. The outline is
-fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x 110.430 um.
+Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
+`7c96ef3`, tag `v1.0`, run R8) is the block at 1.0 GHz. Release 1.1 (commit `62dbc23`, tag
+`v1.1`, run R9) adds the `EVENTS` register at 0x024 by an ECO on the routed release 1.0
+(`eco/eco1`, `doc/eco1_cells.png`). A plain `make` still builds release 1.0 and `make
+eco1` release 1.1 to their recorded bytes, and `make aeq_1200` builds the grade. The
+outline is fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x
+110.430 um.
 
 ## Targets and results
 
 Figures of release 1.0 come from run R8a (the release build of commit `e4cb664`), those
 of release 1.1 from run R9b (`signoff run signoff/aeq_eco1.toml --record` on the clean
-build of `d59571d`) and the project's own scripts on that build, unless the row names
-another run. Runs are described in `runs/`.
+build of `d59571d`), and those of release 2.0 from run R11b (`signoff run
+signoff/aeq_1200.toml --record` on the clean build of `d9921ab`, record in `0292bfe`)
+with the project's own scripts on that build (R11a), unless the row names another run.
+Release 2.0 is timed at 1.2 GHz against the same limits with the period at 0.833 ns.
+Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) |
-|---|---|---|---|
-| Setup slack at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func), +247.6 ps (shift) | +48.1 ps (func), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) |
-| Filter latency, port to port | <= 8 cycles | 5 | 5 |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 |
-| Throughput | 1 symbol per cycle | 1.000 | 1.000 |
-| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) |
-| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) |
-| Modes | func and scan shift | both timed at SS, TT and FF | the same |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) |
-| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen |
-| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 |
-| ECO targets (own) | added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted |
-| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) |
-| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed |
-| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Release 2.0, aeq_1200 (R11b) |
+|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized |
+| ECO targets (own) | added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 7 of 11 runs pass at 0.833 ns; 4 cannot judge at that period (listed), so coverage and mutants cannot run there; the same RTL at 1 ns: 100%, 100% and 90% (R11a) |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 43 s at 0.833 ns (R11c, a note of the command, not a failure) |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) |
 
-The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro, with
-the specification's 1.2 and 0.7 mW added on top for each instance, so the SRAMs count
-15.1 mW. With the specification's macro figures alone the block draws 29.6 mW in the
-sustained window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
+The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro at
+1.0 GHz and 3.4 mW at 1.2 GHz, with the specification's 1.2 and 0.7 mW added on top for
+each instance, so the SRAMs count 15.1 mW (17.2 mW in release 2.0). With the
+specification's macro figures alone the block draws 29.6 mW (35.0 mW) in the sustained
+window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
 because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
+
+## Closed for release 2.0
+
+- The grade's starting point: release 1.1's routed database timed at 833 ps failed by
+  124.3 ps on 2,308 endpoints, every group limited by logic depth (run R10a). The plan
+  says how each group closes, and a review of it by concrete cases found six faults, all
+  fixed or stated (`doc/design_review.rst`, G1 to G6).
+- Synthesis for 833 ps and setup repair with SLVT on failing paths closed every group on
+  the first layout, so the RTL is release 1.1's, file for file, and needs no
+  `[[retimed]]` entry. 41 of 59,265 cells are SLVT.
+- The grade keeps release 1.0's ports, pins, pin order and outline (the `frozen` check),
+  and its LEF abstract differs from release 1.1's only by the SLVT implant layers in its
+  obstruction.
+- A new testbench file (`tb/aeq_survivors_tb.sv`, an extra bench of both release 1.1
+  configurations) kills two mutants that the earlier draws left: a bit of the lock
+  detector's error sum (`--seed 2`, 15) and the APB front end's pending state (`--seed 2`,
+  108). The `--seed 2` draw on release 1.1's sources went from 90% and 95% to 93.3% and
+  100%.
+- The fault cases of the own checks name the large files they need, since the sign-off
+  command leaves them out of its copies once the project passes 3 GB.
 
 ## Closed for release 1.1
 
@@ -90,6 +119,31 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
 
 ## Open points and known limits
 
+For release 2.0:
+
+- Four runs of the locked release 1.1 testbench fail at 0.833 ns (`resets`,
+  `restore_apb_reset`, `contention`, `events`), on the RTL and both netlists, and so
+  coverage and mutants cannot run in the grade's configuration. The testbench makes
+  `pclk` 12 `clk` periods at 0.833 ns and places its APB transfers and hazard offsets by
+  the crossing latency at 10 (a transfer at c + 8 + r), so these runs cannot judge any
+  design at that period. The grade's RTL is release 1.1's, and these runs pass on it at
+  1 ns, in CI and in release 1.1's configuration, with coverage 100% and mutants
+  100%/90% there. `make aeq_1200-apb-runs` runs the four on the grade's final netlist at
+  1 ns, and all pass. Listed in `signoff/pending`.
+- The floorplan check fails on the grade's starting utilization, 54.77% against its own
+  bound of 54.5% for a netlist in the frozen outline, because synthesis for 833 ps adds
+  1.5% of area. Die, core, macros, pins and keep-outs pass, and the grade places and
+  routes clean. Listed in `signoff/pending`.
+- Mutants 5 (`--seed 2`, a switch's clear of the upper snapshot word select) and 17
+  (`--seed 2`, the schedule's reset replica stuck at 0) survive; no input sequence makes
+  them visible at a port (`runs/r11_release20.rst`). The default draw's survivors 98 and
+  100 stand as argued in `model/readings.rst`.
+- Carrier recovery must clock its symbol registers with the block's insertion at 1.2
+  GHz: clocked at the edge on the block's `clk` pin they would be 4.2 ps short
+  (`doc/integration.rst`, Speed grade aeq_1200).
+
+For releases 1.0 and 1.1:
+
 - Scan capture is not tested: the scan simulation shifts a pattern through every chain of
   the final netlist, but no pattern set for stuck-at faults (ATPG) exists.
 - The SRAM timing views are typical only, so paths through the macros are estimates
@@ -101,9 +155,8 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
   proof (the error units' E1 registers with their synthesis copies).
 - Two mutants survive (90% of the control draw), the same in release 1.0 and 1.1. The
   testbench notes (`model/readings.rst`) argue why they cannot reach a port. An extra draw
-  on the patched RTL (`--seed 2`) left three survivors in release 1.0 logic (a switch's
-  word-select clear, a bit of the lock detector's error sum, a constant of the error
-  units' reset end), which got no better test.
+  on the patched RTL (`--seed 2`) left four survivors in release 1.0 logic; two now fail
+  the new testbench and two cannot reach a port (see release 2.0 above).
 - Two set edges of `EVENTS` cannot be seen at the ports (bit 0 after a `CTRL.RESTART`
   write, bit 3 after a dropped `CTRL.SNAPSHOT` write), so the bench checks them at a
   later read only. The equivalence proof holds the implemented edge.
@@ -142,10 +195,12 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command on the function checks (lock, design, bench, coverage,
 mutants), the flow through placement with the placed-design checks, the equivalence
 proof of the placed netlist, the early sign-off of the placed design, and the project's
-own simulations (four-state reset check, scan shift), and then the bench of release 1.1
-(`make eco1-sources`, then `signoff run signoff/aeq_eco1.toml --only lock,design,bench`).
-A failing own check that is listed in `signoff/pending` is reported as open. The last line
-is `N passed, N failed`.
+own simulations (four-state reset check, scan shift), then the bench of release 1.1
+(`make eco1-sources`, then `signoff run signoff/aeq_eco1.toml --only lock,design,bench`)
+and the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
+`signoff run signoff/aeq_1200.toml --only lock,design,bench`), which ends open on the four
+listed runs. A failing own check that is listed in `signoff/pending` is reported as open.
+The last line is `N passed, N failed`.
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
@@ -154,13 +209,23 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 `make eco1` builds release 1.1 in `build/eco1`: it applies the patches of `eco/eco1` to a
 copy of the sources (`make eco1-sources`), synthesizes the copy with the project's script,
 runs `eco/eco1/eco.tcl` on a copy of the released database and writes the final database,
-GDS and views with the release's own scripts. `make signoff` rebuilds both releases and
-runs the whole sign-off of `signoff/aeq.toml` and `signoff/aeq_eco1.toml` with the
-project's own scripts on each (placed and routed checks, equivalence, scan shift on the
-final netlist, four-state check, view read-back, and for release 1.1 an APB read of
-`EVENTS` on the netlist view). `make signoff-release` and `make signoff-eco1` run one of
-them. `SIGNOFF_ARGS` passes one of `--record` or `--release` to the command, which takes
-them only in runs of their own.
+GDS and views with the release's own scripts. `make signoff` rebuilds all three releases
+and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml` and
+`signoff/aeq_1200.toml` with the project's own scripts on each (placed and routed checks,
+equivalence, scan shift on the final netlist, four-state check, view read-back, for
+releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 2.0 the
+four APB runs at 1 ns). `make signoff-release`, `make signoff-eco1` and `make
+signoff-aeq_1200` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
+to the command, which takes them only in runs of their own.
+
+`make aeq_1200` builds release 2.0, the speed grade, in `build/aeq_1200`: it applies
+the patches of `eco/eco1` and `grade/aeq_1200` to a copy of the sources, synthesizes it
+for 833 ps and runs the release's flow with the grade's settings
+(`flow/grade_aeq_1200.tcl`) and constraints (`constraints/aeq_1200`) in
+`build/aeq_1200/work`. `make aeq_1200-start` times release 1.1's routed database at
+833 ps, and `make aeq_1200-timing` the grade's own, by unit and stage. `make
+signoff-aeq_1200` signs off the grade with its own scripts, and `make signoff` now
+rebuilds and signs off all three releases.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
 plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views.
@@ -187,12 +252,15 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make check-views` | `check_views_hold_arc.py` | the hold arc of `sample_valid` dropped from the FF Liberty |
 | `make check-views` | `check_views_corner_swap.py` | the SS Liberty written over the FF one |
 | `make eco1-events-view` | (in `signoff/aeq_eco1.toml`) | the netlist view of release 1.0, which has no `EVENTS`, in place of release 1.1's |
+| `make aeq_1200-events-view` | (in `signoff/aeq_1200.toml`) | the netlist view of release 1.0 in place of the grade's |
+| `make aeq_1200-apb-runs` | (by hand, run R11) | `GRADE_APB_NETLIST=build/flow/final.v`, release 1.0's netlist, which has no `EVENTS` |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
-`signoff/aeq.toml` with the locked limits in `signoff/aeq.limits.toml`), the synthesis,
+`signoff/aeq.toml`, `signoff/aeq_eco1.toml` and `signoff/aeq_1200.toml` with the locked
+limits in `signoff/aeq.limits.toml` and `signoff/aeq_1200.limits.toml`), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator,
 OpenROAD and KLayout, and the ASAP7 platform of the OpenROAD flow. `build/` holds every
 built file and is never committed.
