@@ -25,6 +25,10 @@ module aeq_tb;
 
     // CLOCKS
     real  period_ns;
+    int   pclk_half;          // clk periods in half a pclk period
+    int   pclk_period;        // clk periods in a pclk period
+    int   transfer_latency;   // clk edges from the setup phase's pclk falling edge to the edge that performs it
+    int   transfer_lead;      // fewest clk edges ahead at which transfer placement can meet any edge
     logic clk  = 1'b0;
     logic pclk = 1'b0;
     longint cycle  = 0;       // clk rising edges so far
@@ -33,14 +37,19 @@ module aeq_tb;
     // One process toggles both clocks. Every pclk edge falls on a falling edge of clk, half a period away from
     // the rising edges, so that the crossing counts are exact and the clocks share their time steps. A phase step
     // stretches one low phase of pclk by whole clk periods, which moves later transfers against the core cycles.
+    // The counts of clk edges that place transfers against pclk edges come from pclk_half. The front end samples a
+    // setup phase at the pclk rising edge pclk_half edges after the falling edge that set it up, and the core
+    // performs it at the third clk edge after that, through its request synchronizer.
     int pclk_step = 0;
 
     initial begin
-        int pclk_half;      // clk periods in half a pclk period
         int remaining;
         period_ns = 1.0;
         void'($value$plusargs("period_ns=%f", period_ns));
-        pclk_half = $rtoi(5.0 / period_ns + 0.5);
+        pclk_half        = $rtoi(5.0 / period_ns + 0.5);
+        pclk_period      = 2 * pclk_half;
+        transfer_latency = pclk_half + 3;
+        transfer_lead    = transfer_latency + pclk_period;
         remaining = pclk_half;
         forever begin
             #(period_ns / 2.0);
@@ -700,12 +709,12 @@ module aeq_tb;
         filler  = apb_random();
         pwdata  = write ? request_data : filler;
         if (mark_lead >= 0)
-            forced_mark_edge = cycle + 8 + request_delay - mark_lead;
+            forced_mark_edge = cycle + transfer_latency + request_delay - mark_lead;
         mark_lead = -1;
         @(negedge pclk);
         penable = 1'b1;
         // the third clk edge after the request rose, at the setup phase half a pclk period ago or later
-        transfer_edge = cycle - 2 + request_delay;
+        transfer_edge = cycle - pclk_period + transfer_latency + request_delay;
         request_delay = 0;
         if (pready !== 1'b0)
             fail($sformatf("pready is %b in the first access cycle of a transfer to %h", pready, address));
@@ -911,9 +920,12 @@ module aeq_tb;
         for (int i = 0; i < RING; i++)
             capture_edge[i] = -1;
 
+        // presetn puts the front end in reset from the fifth pclk rising edge on. rst_n is released 3 pclk_half - 3
+        // clk periods after presetn, 12 at 10 clk periods to a pclk period, so that the core leaves reset at the same
+        // clk edge after that pclk edge at every ratio.
         repeat (3) @(negedge pclk);
         presetn = 1'b1;
-        repeat (12) @(negedge clk);
+        repeat (3 * pclk_half - 3) @(negedge clk);
         rst_n = 1'b1;
         compare_enable = 1'b1;
         apb_checks     = 1'b1;
@@ -1289,6 +1301,8 @@ module aeq_tb;
     task automatic test_lock_switch();
         logic [31:0] status;
         bit          reached;
+        longint      switch_edge;
+        longint      restore_end;
 
         cycle_limit = 20000;
         start_bench();
@@ -1301,18 +1315,40 @@ module aeq_tb;
         for (int late = 0; late < 2; late++) begin
             apb_write_checked(ADDR_CTRL, 32'(CTRL_RESTART));
             wait_cycles(2);
-            while (model.lock_count != 62)
+            // With a sample in every cycle the count reaches 62 sixteen edges after 58, and the event is captured at
+            // E0, 5 + late edges after that. The restore ends at E0 + 4 + words. The read is set up at the last pclk
+            // falling edge from which the core performs it by then, and a phase step keeps it after E0.
+            while (model.lock_count != 58)
                 @(negedge clk);
-            repeat (4 + late) @(negedge clk);
-            note($sformatf("switch_event to path 0, captured at edge %0d, lock count %0d", cycle + 1,
-                           model.lock_count));
-            switch_event = 1'b1;
-            switch_path  = 1'b0;
-            @(negedge clk);
-            switch_event = 1'b0;
-            @(negedge pclk);
-            apb_free_time = $realtime;
-            read_status(status);
+            switch_edge = cycle + 21 + late;
+            restore_end = switch_edge + 4 + words;
+            fork
+                begin
+                    while (model.lock_count != 62)
+                        @(negedge clk);
+                    if (cycle + 5 + late != switch_edge)
+                        fail($sformatf("lock count 62 at cycle %0d, expected at %0d", cycle, switch_edge - 5 - late));
+                    repeat (4 + late) @(negedge clk);
+                    note($sformatf("switch_event to path 0, captured at edge %0d, lock count %0d", cycle + 1,
+                                   model.lock_count));
+                    switch_event = 1'b1;
+                    switch_path  = 1'b0;
+                    @(negedge clk);
+                    switch_event = 1'b0;
+                end
+                begin
+                    do
+                        @(negedge pclk);
+                    while (cycle + transfer_latency + pclk_period <= restore_end);
+                    if (cycle + transfer_latency <= switch_edge)
+                        pclk_step = int'(switch_edge + 1 - cycle - transfer_latency);
+                    apb_free_time = $realtime;
+                    read_status(status);
+                end
+            join
+            if (transfer_edge <= switch_edge || transfer_edge > restore_end)
+                fail($sformatf("the STATUS read was performed at edge %0d, outside the restore from %0d to %0d",
+                               transfer_edge, switch_edge, restore_end));
             if (status[STATUS_LOCK] !== 1'b0)
                 fail($sformatf("STATUS %h during the restore, lock taken from a symbol whose update was dropped",
                                status));
@@ -1386,8 +1422,10 @@ module aeq_tb;
         start_frames(tx_count + 8);
         traffic_enable = 1'b1;
 
-        // core reset alone, released at every phase of pclk, with transfers running across it
-        for (int phase = 0; phase < 10; phase++) begin
+        // Core reset alone, with transfers running across it, released 24 + phase + phase mod 3 clk periods after a
+        // pclk falling edge, for at least ten phases and for as many as a pclk period holds. At 10 clk periods to a
+        // pclk period the releases miss one phase and take another twice.
+        for (int phase = 0; phase < (pclk_period > 10 ? pclk_period : 10); phase++) begin
             @(negedge pclk);
             fork
                 begin
@@ -1522,7 +1560,7 @@ module aeq_tb;
             join
             if (error !== 1'b1)
                 fail("a write cut off by a 12-cycle core reset ended without pslverr");
-            request_delay = 10;
+            request_delay = pclk_period;
         end else begin
             pulse_core_reset(12);
             wait_core_out_of_reset();
@@ -1623,8 +1661,9 @@ module aeq_tb;
 
     // SNAPSHOT READ AGAINST A SWITCH EVENT OR A CORE RESET
     // The read is set up lead pclk periods after a pclk falling edge at cycle c, so the core performs it at edge
-    // P = c + 10 lead + 8. An event driven at the n-th clk falling edge is captured at edge c + n + 1, and a core
-    // reset started there holds the core in reset from edge c + n + 5. The offset is that edge minus P.
+    // P = c + pclk_period lead + transfer_latency. An event driven at the n-th clk falling edge is captured at edge
+    // c + n + 1, and a core reset started there holds the core in reset from edge c + n + 5. The offset is that edge
+    // minus P.
     task automatic snapshot_read_against(bit core_reset, int offset);
         logic [31:0] data;
         logic [31:0] stored;
@@ -1635,11 +1674,11 @@ module aeq_tb;
         int          steps;
         longint      event_edge;
 
-        lead   = 1 + (words + 2) / 10;
+        lead   = 1 + (words + 2) / pclk_period;
         word   = model.latest_slot[0] * words + (offset + 2 * words) % words;
         half   = (offset + 2 * words) % 2;
         stored = model.snapshot_word[0][word][32 * half +: 32];
-        steps  = offset + 10 * lead + (core_reset ? 3 : 7);
+        steps  = offset + pclk_period * lead + transfer_latency - (core_reset ? 5 : 1);
         @(negedge pclk);
         fork
             begin
@@ -1704,6 +1743,7 @@ module aeq_tb;
         int          errors;
         int          count;
         int          lengths [7] = '{2, 3, 4, 6, 8, 12, 20};
+        int          span;
 
         cycle_limit = 200000;
         start_bench();
@@ -1713,10 +1753,12 @@ module aeq_tb;
         errors = 0;
         count  = 0;
 
-        // Starts go over one pclk period, around the edge at which the core performs the write.
+        // Starts go over one pclk period and at least ten clk periods, from two edges before the one at which the
+        // core performs the write.
+        span = pclk_period > 10 ? pclk_period : 10;
         foreach (lengths[n])
-            for (int offset = 0; offset < 10; offset++) begin
-                word = (n * 10 + offset) % 32;
+            for (int offset = 0; offset < span; offset++) begin
+                word = (n * span + offset) % 32;
                 fork
                     begin
                         apb_transfer(1'b1, template_address(offset % 2, word), apb_random(), data, error);
@@ -1726,8 +1768,11 @@ module aeq_tb;
                     end
                     begin
                         wait (psel === 1'b1);
-                        repeat (offset) @(negedge clk);
-                        pulse_core_reset(lengths[n]);
+                        repeat (offset + transfer_latency - 7) @(negedge clk);
+                        note($sformatf("rst_n low for %0d cycles", lengths[n]));
+                        rst_n = 1'b0;
+                        repeat (lengths[n]) @(negedge clk);
+                        rst_n = 1'b1;
                     end
                 join
                 wait_core_out_of_reset();
@@ -1818,7 +1863,7 @@ module aeq_tb;
 
     // A restart performed between S and C clears lock, so the automatic snapshot must not be marked. The
     // setup phase of a transfer started at a pclk falling edge is sampled at the next rising edge, and the
-    // core performs it 8 clk edges after the falling edge.
+    // core performs it transfer_latency clk edges after the falling edge, from S to S + 11 here.
     task automatic restart_during_auto_snapshot();
         longint interval;
         longint remaining;
@@ -1828,11 +1873,12 @@ module aeq_tb;
         forever begin
             @(negedge pclk);
             remaining = interval - model.snapshot_timer;
-            if (model.snapshot_timer > 0 && remaining <= 7)
+            if (model.snapshot_timer > 0 && remaining <= transfer_latency - 1)
                 break;
             if (model.auto_request)
                 break;
-            if (model.snapshot_running && model.snapshot_auto && cycle - model.snapshot_start <= 3)
+            if (model.snapshot_running && model.snapshot_auto
+                && cycle - model.snapshot_start <= 11 - transfer_latency)
                 break;
             if (cycle - start > 20000) begin
                 fail("no automatic snapshot to restart against");
@@ -1847,9 +1893,9 @@ module aeq_tb;
 
     // TEMPLATE ACCESS AGAINST A PILOT FETCH
     // A transfer set up at a pclk falling edge at cycle c, with the low phase stretched by r clk periods, is
-    // performed at P = c + 8 + r and would take its SRAM at P + 2. The next fetches are due every 8 edges after the
-    // last one recorded, so r picks the fetch and the offset. A read takes the word being fetched. A write takes
-    // a word that no pilot uses, so that its outcome is fixed, and the word is read back after the sweep.
+    // performed at P = c + transfer_latency + r and would take its SRAM at P + 2. The next fetches are due every 8
+    // edges after the last one recorded, so r picks the fetch and the offset. A read takes the word being fetched. A
+    // write takes a word that no pilot uses, so that its outcome is fixed, and the word is read back after the sweep.
     task automatic template_access_against_fetch(bit write, int offset, int polarization, int word);
         logic [31:0] data;
         logic        error;
@@ -1873,8 +1919,8 @@ module aeq_tb;
             if (fetch_count == 0)
                 continue;
             last     = fetch_edge[(fetch_count - 1) % 16];
-            step     = modulo(last + offset - cycle - 10, 8);
-            fetch    = cycle + 10 + step - offset;
+            step     = modulo(last + offset - cycle - transfer_latency - 2, 8);
+            fetch    = cycle + transfer_latency + 2 + step - offset;
             position = model.frame_position + (fetch - 4 - cycle);
             if (model.aligned && position >= first && position < first + length && last > cycle - 8)
                 break;
@@ -1927,8 +1973,8 @@ module aeq_tb;
                 fail("no automatic snapshot to place a read against");
                 return;
             end
-            step = interval - model.snapshot_timer + 1 + offset - 8;
-            if (model.lock && model.snapshot_timer > 0 && !model.snapshot_running && step >= 0 && step < 10)
+            step = interval - model.snapshot_timer + 1 + offset - transfer_latency;
+            if (model.lock && model.snapshot_timer > 0 && !model.snapshot_running && step >= 0 && step < pclk_period)
                 break;
             if (step > 200)
                 random_snapshot_read(model.current_path, status);

@@ -1,6 +1,6 @@
 --- a/tb/aeq_tb.sv
 +++ b/tb/aeq_tb.sv
-@@ -2082,7 +2082,7 @@
+@@ -2128,7 +2128,7 @@
  
          // addresses that fail
          traffic_enable = 1'b0;
@@ -9,7 +9,7 @@
          expect_error(1'b1, 13'h03C);
          expect_error(1'b0, 13'h060);
          expect_error(1'b1, 13'h07C);
-@@ -2181,6 +2181,8 @@
+@@ -2227,6 +2227,8 @@
          wait_cycles(50);
      endtask
  
@@ -18,7 +18,7 @@
      initial begin
          failures           = 0;
          mismatches         = 0;
-@@ -2210,6 +2212,7 @@
+@@ -2256,6 +2258,7 @@
              "contention":     test_contention();
              "gaps":           test_gaps();
              "lock_switch":    test_lock_switch();
@@ -28,7 +28,7 @@
              end
 --- /dev/null
 +++ b/tb/aeq_tb_events.svh
-@@ -0,0 +1,695 @@
+@@ -0,0 +1,700 @@
 +    // EVENTS REGISTER
 +    localparam logic [12:0] ADDR_EVENTS = 13'h024;
 +
@@ -52,14 +52,14 @@
 +
 +    // EDGE PLACEMENT
 +    // A transfer set up at a pclk falling edge at cycle c, with the low phase stretched by r clk periods, is
-+    // performed at P = c + 8 + r, so any edge at least 18 cycles ahead can be met.
++    // performed at P = c + transfer_latency + r, so any edge at least transfer_lead cycles ahead can be met.
 +    task automatic transfer_at(longint edge_number, bit write, logic [12:0] address, logic [31:0] data,
 +                               output logic [31:0] read_data, output logic error);
 +        longint step;
 +        forever begin
 +            @(negedge pclk);
-+            step = edge_number - cycle - 8;
-+            if (step < 10)
++            step = edge_number - cycle - transfer_latency;
++            if (step < pclk_period)
 +                break;
 +        end
 +        if (step < 0) begin
@@ -154,13 +154,14 @@
 +    endtask
 +
 +    // With samples in every cycle, selected symbols are four captures apart, so the decision edge of the window
-+    // follows from the number of symbols already in the sums.
++    // follows from the number of symbols already in the sums. The edge is taken at least six edges beyond
++    // transfer_lead, so that a transfer can still be placed against it.
 +    task automatic next_decision_edge(output longint edge_number);
 +        int count;
 +        count = model.lock_count;
 +        forever begin
 +            @(negedge clk);
-+            if (model.lock_count != count && 64 - model.lock_count >= 6)
++            if (model.lock_count != count && 4 * (64 - model.lock_count) >= transfer_lead + 6)
 +                break;
 +            count = model.lock_count;
 +        end
@@ -185,8 +186,9 @@
 +        wait_for_lock("before the detector case");
 +        traffic_enable = 1'b1;
 +
-+        // The floor is written well before the end of a window, so that the decision at its end sees it.
-+        while (model.lock_count > 40)
++        // The floor is written well before the end of a window, so that the decision at its end sees it and a
++        // transfer can still be placed against that decision: the write takes up to seven pclk periods.
++        while (4 * (64 - model.lock_count) < 7 * pclk_period + transfer_lead + 6)
 +            @(negedge clk);
 +        apb_write_checked(ADDR_PWR_MIN, 32'h7_FFFF);
 +        lock_fall_edge = -1;
@@ -304,7 +306,7 @@
 +        longint start_edge;
 +        logic [31:0] status;
 +        logic        error;
-+        wait_for_timer(30);
++        wait_for_timer(transfer_lead + 12);
 +        start_edge = timer_request_due() + 1;
 +        transfer_at(start_edge + offset, 1'b0, ADDR_STATUS, '0, status, error);
 +        wait_cycles(words + 8);
@@ -321,7 +323,7 @@
 +        longint request_edge;
 +        longint start_edge;
 +        bit     dropped;
-+        wait_for_timer(30);
++        wait_for_timer(transfer_lead + 12);
 +        request_edge = timer_request_due();
 +        start_edge   = request_edge + 1;
 +        request_snapshot_at(start_edge + offset);
@@ -663,6 +665,8 @@
 +        core_reset_then_read(-1);
 +
 +        // a clearing write cut off by a core reset, and a switch at E after it
++        // The core is in reset for four edges from two edges before the one that would perform the write (one edge
++        // before it at 4 clk periods in half a pclk period).
 +        switch_at(cycle + 2, 1);
 +        wait_cycles(10);
 +        @(negedge pclk);
@@ -674,6 +678,7 @@
 +                    fail("a write to EVENTS cut off by a core reset ended without pslverr");
 +            end
 +            begin
++                repeat (transfer_latency > 8 ? transfer_latency - 8 : 0) @(negedge clk);
 +                @(negedge clk);
 +                rst_n = 1'b0;
 +                repeat (4) @(negedge clk);
@@ -689,7 +694,7 @@
 +        note("presetn low for 8 pclk cycles");
 +        presetn = 1'b0;
 +        fork
-+            switch_at(cycle + 70, 0);
++            switch_at(cycle + 7 * pclk_period, 0);
 +            repeat (8) @(negedge pclk);
 +        join
 +        release_apb_reset();
