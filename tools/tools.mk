@@ -14,9 +14,6 @@ EQUIV := tclsh tools/equiv.tcl
 # Simulation checks of the project: $(call SIM_CHECK,TOP), then the sources and plusargs. The generated cell models have no timing, so netlists need no delay options.
 SIM_CHECK = $(SIM) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4
 
-# The same from a random two-state start of the design $(2), as the sign-off command runs netlists, for benches that need every register known.
-SIM_CHECK_RANDOM = $(SIM) --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 --two-state=random:1 --two-state-module $(2)
-
 # The tools themselves must be installed on the machine; CI stops here when one is missing.
 .PHONY: tools-check
 tools-check:
