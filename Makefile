@@ -314,6 +314,18 @@ eco1-events-view: $(CELL_MODELS)
 	$(call SIM_CHECK,events_view_tb) $(CELL_MODELS) $(MACRO_MODELS) $(EVENTS_OUT)/netlist.v eco/eco1/events_view_tb.sv 2>&1 | tee $(EVENTS_OUT)/sim.log
 	grep -q '^EVENTS VIEW PASS' $(EVENTS_OUT)/sim.log
 
+# THE TESTBENCH AT OTHER CLOCK RATIOS
+# Release 1.1's testbench on its patched sources at 9, 8, 7, 6, 5 and 4 clk periods in half a pclk period, pclk near
+# 100 MHz each time. BENCH_PERIODS_DESIGN names the design.json of other sources.
+BENCH_PERIODS := 0.556 0.625 0.714 0.833 1.0 1.25
+BENCH_PERIODS_DESIGN ?= $(ECO1_DESIGN)
+BENCH_PERIODS_OUT ?= build/bench_periods
+
+.PHONY: bench-periods
+
+bench-periods: $(ECO1_DESIGN) $(CELL_MODELS)
+	BENCH_SIM="$(call SIM_CHECK,aeq_tb)" bash scripts/bench_periods.sh $(BENCH_PERIODS_DESIGN) $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS)" $(CELL_MODELS)
+
 # SPEED GRADE AEQ_1200
 # The grade runs release 1.1's function at 1.2 GHz on the same die and pins. Its sources are release 1.1's patched
 # sources with the patches in grade/aeq_1200 on top. Synthesis and the flow run in a folder whose constraints are the
@@ -434,7 +446,7 @@ aeq_1200-image: $(GRADE_FLOW)/final.gds
 
 # CHECKS ON THE GRADE
 # The project's checks of the placed and routed design run in the grade's folder, where build/flow and the constraints are the grade's.
-.PHONY: aeq_1200-checks aeq_1200-equiv aeq_1200-scan-sim aeq_1200-xcheck aeq_1200-check-views aeq_1200-events-view aeq_1200-apb-runs
+.PHONY: aeq_1200-checks aeq_1200-equiv aeq_1200-scan-sim aeq_1200-xcheck aeq_1200-check-views aeq_1200-events-view
 
 aeq_1200-checks: $(GRADE_FILLED)
 	status=0; for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do ($(GRADE_LAYOUT) $$check) || status=1; done; exit $$status
@@ -451,27 +463,12 @@ aeq_1200-xcheck: $(GRADE_FLOW)/synth.v $(GRADE_DESIGN) $(CELL_MODELS)
 aeq_1200-check-views: $(GRADE_VIEW_FILES) aeq_1200-events-view
 	$(MAKE) check-views-built CHECK_VIEWS=$(GRADE_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200 CHECK_VIEWS_CONFIG=aeq_1200
 
-# The testbench of release 1.1 places its APB transfers by the crossing latency at 10 clk periods to a pclk period, so four of its runs cannot judge the grade at 833 ps. These runs go through the grade's final netlist at 1 ns instead, from a random start as the sign-off command runs netlists, because the testbench releases the core reset before the APB side has a known request. GRADE_APB_NETLIST names another netlist, such as that of release 1.0.
-GRADE_APB_NETLIST ?= $(GRADE_FLOW)/final.v
-GRADE_APB_RUNS := resets restore_apb_reset contention events
-GRADE_BENCH_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(GRADE_DESIGN))
-
-aeq_1200-apb-runs: $(GRADE_FILLED) $(GRADE_DESIGN) $(CELL_MODELS)
-	mkdir -p $(GRADE)/apb_runs
-	cp $(GRADE_APB_NETLIST) $(GRADE)/apb_runs/netlist.v
-	status=0; \
-	for test in $(GRADE_APB_RUNS); do \
-		$(call SIM_CHECK_RANDOM,aeq_tb,aeq) $(CELL_MODELS) $(GRADE)/apb_runs/netlist.v $(GRADE_BENCH_FILES) +test=$$test +period_ns=1.0 > $(GRADE)/apb_runs/$$test.log 2>&1 || status=1; \
-		tail -n 1 $(GRADE)/apb_runs/$$test.log | grep -q '^BENCH PASS' || status=1; \
-		echo "$$test: $$(tail -n 1 $(GRADE)/apb_runs/$$test.log)"; \
-	done; \
-	exit $$status
-
 aeq_1200-events-view: $(CELL_MODELS)
 	$(MAKE) eco1-events-view EVENTS_VIEW=$(GRADE_VIEWS)/aeq.v EVENTS_OUT=$(GRADE)/events_view
 
 # SIGN-OFF
-# The sign-off command and the project's own checks run on release 1.0 and on the ECO, and the target fails if any of them fails.
+# The sign-off command and the project's own checks run on release 1.0, on the ECO and on the grade, and the target fails if any
+# of them fails. The testbench at other clock ratios counts its listed misses as open.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
@@ -502,6 +499,7 @@ signoff-eco1: $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco1-scan-sim || status=1; \
 	$(MAKE) eco1-xcheck || status=1; \
 	$(MAKE) eco1-check-views || status=1; \
+	$(MAKE) bench-periods || status=1; \
 	exit $$status
 
 signoff-aeq_1200: $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(CELL_MODELS)
@@ -512,7 +510,6 @@ signoff-aeq_1200: $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) aeq_1200-scan-sim || status=1; \
 	$(MAKE) aeq_1200-xcheck || status=1; \
 	$(MAKE) aeq_1200-check-views || status=1; \
-	$(MAKE) aeq_1200-apb-runs || status=1; \
 	exit $$status
 
 # CI

@@ -29,7 +29,8 @@ step() {
     fi
 }
 
-# A sign-off run passes on SIGNOFF PARTIAL or PASS alone; OPEN or FAIL is a failure here.
+# A sign-off run passes on SIGNOFF PARTIAL or PASS alone, with every check that ran passed or not applicable; OPEN
+# or FAIL, or a check left open by a pending row, is a failure here.
 signoff_step() {
     local config=$1
     local out=$2
@@ -37,7 +38,14 @@ signoff_step() {
     signoff run "$config" "$@" --out "$out" -j 8
     local status=$?
     [ $status -eq 0 ] || return $status
-    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "PASS"))' "$out/report.json"
+    python3 - "$out/report.json" <<'CHECK'
+import json, sys
+report = json.load(open(sys.argv[1]))
+unmet = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+for name in unmet:
+    print(f"check {name}: {report['checks'][name]['status']}")
+sys.exit(report["verdict"] not in ("PARTIAL", "PASS") or bool(unmet))
+CHECK
 }
 
 # FUNCTION
