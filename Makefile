@@ -321,10 +321,18 @@ BENCH_PERIODS := 0.556 0.625 0.714 0.833 1.0 1.25
 BENCH_PERIODS_DESIGN ?= $(ECO1_DESIGN)
 BENCH_PERIODS_OUT ?= build/bench_periods
 
-.PHONY: bench-periods
+.PHONY: bench-periods bench-periods-built
+
+define run_bench_periods
+BENCH_SIM="$(call SIM_CHECK,aeq_tb)" bash scripts/bench_periods.sh $(BENCH_PERIODS_DESIGN) $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS)" $(CELL_MODELS)
+endef
 
 bench-periods: $(ECO1_DESIGN) $(CELL_MODELS)
-	BENCH_SIM="$(call SIM_CHECK,aeq_tb)" bash scripts/bench_periods.sh $(BENCH_PERIODS_DESIGN) $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS)" $(CELL_MODELS)
+	$(run_bench_periods)
+
+# The same on the sources as they stand, for the sign-off command's fault case.
+bench-periods-built:
+	$(run_bench_periods)
 
 # SPEED GRADE AEQ_1200
 # The grade runs release 1.1's function at 1.2 GHz on the same die and pins. Its sources are release 1.1's patched

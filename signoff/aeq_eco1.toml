@@ -185,3 +185,11 @@ needs = ["build/views/aeq.v", "build/eco1/views/aeq.v", "build/models/asap7_cell
 build = "cp build/views/aeq.v build/eco1/views/aeq.v"
 command = "make eco1-events-view"
 says = "EVENTS VIEW FAIL"
+
+# Release 1.1's testbench on release 1.0's RTL, which has no EVENTS: the events run fails at 0.833 ns.
+[[fault]]
+name = "bench_periods_release_rtl"
+needs = ["build/models/asap7_cells.v"]
+build = "python3 -c \"import json; d = json.load(open('build/eco1/src/design.json')); d['files'] = json.load(open('design.json'))['files']; json.dump(d, open('build/eco1/src/design.json', 'w'), indent=2)\""
+command = "make bench-periods-built BENCH_PERIODS=0.833"
+says = "FAIL  0.833 ns  events"
