@@ -429,3 +429,171 @@ the first layout, on a ``scan_in[5]`` path with no SLVT cell. The SLVT share was
 the first layout. Power in that run was 48.0 mW, with 17.2 mW in the SRAMs (36%), against
 the plan's 48 mW, and the drop 0.95% of the rail against about 1.0%. The tree gave 215.2
 to 236.4 ps at the registers and 252.6 ps at template SRAM X.
+
+Testbench at any clock ratio (release 2.0.1)
+--------------------------------------------
+
+The top-level testbench makes ``pclk`` 2 x round(5 / period) ``clk`` periods, but release
+1.1's version placed its transfers, resets and events by numbers of the 10:1 ratio, so
+four of its runs could not judge the grade at 0.833 ns. The change derives those counts
+from the ratio that the bench generates (commit 2883d14). A reviewer who wrote none of it
+read the diff against release 1.1 (62dbc23) and the unchanged rest of both bench files,
+worked each formula at 10:1 and at other ratios, and ran the bench at 0.556, 0.625, 0.714,
+0.833, 1.0 and 1.25 ns. Probes of the RTL, the model and the netlists placed the failures
+that remained at other ratios. T1 to T3 are points of the released design and its
+specification, T4 to T14 points of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - Start-up. The specification gives no order or length for the two resets at
+       power-up. The front end's ``request`` has no reset before its first edge in reset
+       (the fifth ``pclk`` rising edge after ``presetn`` falls), and the core's request
+       synchronizer has none. If the core leaves reset before that request has crossed,
+       it decides on an undefined level: in silicon a phantom request at the first edge
+       out of reset gets an error acknowledge, and at the edges after it one would be
+       performed with the unreset held address and data. The bench releases ``rst_n`` 12
+       ``clk`` periods after ``presetn``, which at 10:1 puts the core's decision one edge
+       before the request is known. Four-state, the RTL hides it (``if`` on X takes the
+       else arm), and a netlist holds X in the core's ``acknowledge`` for good, which is
+       the X on ``pready``/``pslverr`` that four-state netlist runs of the bench show at
+       1.0 ns. With the same 12-cycle gap at 0.833 ns the core's first idle edges see the
+       undefined request, and the events run reads X from ``EVENTS``.
+     - moderate
+     - The order is one the specification allows, so the point is the design's and the
+       specification's, and it stays open in this release (no RTL change). The
+       integration notes now ask that ``rst_n`` be held low until ``presetn`` has been
+       low at five ``pclk`` rising edges. The bench keeps release 1.1's relation at every
+       ratio (``rst_n`` 3 ``pclk_half`` - 3 periods after ``presetn``). Four-state on the
+       1.1 netlist, ``rst_n`` one ``clk`` period later, ``presetn`` held for six ``pclk``
+       periods, or ``rst_n`` released first but after the front end's first edge in reset
+       gave known values; ``rst_n`` released first and early, or both together, did not.
+     - Four-state runs of the bench on the 1.1 netlist at 1.0 ns (not part of any
+       sign-off check, which starts netlists from random states); the RTL runs at 0.833
+       ns with the 12-cycle gap.
+   * - T2
+     - The core's reset state that crosses to the front end (``core_in_reset``) is a leaf
+       of the reset tree in parallel with the replicas, so it rises one ``clk`` edge
+       before the core is in reset and falls one edge early. A ``pclk`` edge in that half
+       period sees a reset that the specification ("in reset at every edge E such that
+       ``rst_n`` was 0 at edge E - 4") does not have yet: at 0.714 ns a read performed
+       after a 6-cycle core reset ended with ``pslverr`` 1 (resets run), at 1.25 ns the
+       read after a cut-off write was performed 8 edges before the model's (resets), and
+       a template write met by a reset two edges later ended with ``pslverr`` 1
+       (reset_during_write). A write so reported has taken effect.
+     - moderate
+     - Not fixed in this release (no RTL change). One flip-flop, taken from the control
+       group's replica, puts it on the specification's edge; with that change all runs
+       pass at every period tried. Listed in ``signoff/pending`` under
+       ``bench_periods``.
+     - ``make bench-periods``: 0.714 ns resets, 1.25 ns resets and reset_during_write
+       fail.
+   * - T3
+     - The snapshot timer requests at ``timer == SNAP_INTERVAL x 1024 - 1``. A write that
+       lowers ``SNAP_INTERVAL`` in lock while the timer stands at or past the new count
+       gives no automatic snapshot until the 18-bit timer wraps, about 262,000 cycles in
+       lock later. The specification ("a snapshot starts when the lock detector has
+       reported lock for ``SNAP_INTERVAL`` x 1024 cycles in a row"; a value written is
+       used from the next edge) and the model start one at the next edge. In the
+       contention run at 0.714 ns the interval went from 2 to 1 with the timer at 1,113,
+       and the taps went on updating where the model froze them.
+     - moderate
+     - Not fixed in this release (no RTL change). A compare of at least the count in
+       place of the equality clears it. The integration notes state it.
+     - ``make bench-periods``: 0.625 and 0.714 ns contention fail.
+   * - T4
+     - lock_switch set up its ``STATUS`` read at the next ``pclk`` falling edge after the
+       event, so the core performed it between E0 + 9 and E0 + 18 at 10:1 (E0 + 15 and
+       E0 + 16 with seed 1) and up to E0 + 23 at 0.714 ns, after the restore's end at
+       E0 + 4 + ``words``, where the restart has cleared lock anyway: the check passed
+       whatever the block did.
+     - high
+     - The read is set up at the last ``pclk`` falling edge from which it is performed
+       by the restore's end, found from the lock count 16 edges ahead, with a phase step
+       that keeps it after E0. The run fails if the read falls outside the restore. At
+       1.0 ns the log is unchanged.
+     - lock_switch at all six periods; before the placement moved to the earlier count,
+       the new check failed at 0.556 ns.
+   * - T5
+     - The events run waited for a lock count of 40 before writing the power floor. The
+       write takes up to seven ``pclk`` periods, so at 9 ``clk`` periods to a half
+       ``pclk`` period the decision edge came too soon to place the read against it.
+     - medium
+     - The wait ends when 4 x (64 - count) reaches 7 ``pclk`` periods plus the placement
+       lead plus 6 edges, which is a count of 40 at 10:1.
+     - events at 0.556 ns (failed before, passes).
+   * - T6
+     - The events run's clearing write cut off by a core reset: the reset (4 edges, from
+       the setup edge + 6) covered the performing edge only up to 6 ``clk`` periods in
+       half a ``pclk`` period; at 7 the write met the first edge out of reset and at 9 it
+       was performed.
+     - medium
+     - The reset starts ``transfer_latency`` - 8 edges later where that is positive, so
+       it covers the performing edge at every ratio.
+     - events at 0.556 to 1.25 ns.
+   * - T7
+     - reset_during_write swept its resets from the setup edge, so the sweep covered P - 2
+       to P + 7 at 10:1 but lost P - 2 at 1.25 ns.
+     - medium
+     - The sweep starts from P - 2 at every ratio. It then shows T2 at 1.25 ns.
+     - reset_during_write at 1.25 ns (fails on T2, listed).
+   * - T8
+     - The resets run's comment said the core reset is released at every phase of
+       ``pclk``. The release falls 24 + phase + phase mod 3 periods after a ``pclk``
+       falling edge, which at 10:1 misses one phase and takes another twice.
+     - medium
+     - Comment corrected. The sweep itself is release 1.1's: changing it would change the
+       released runs at 1.0 ns. Listed.
+     - none
+   * - T9
+     - The comment of the restart against an automatic snapshot gave S + 1 to S + 11;
+       S itself is reachable.
+     - low
+     - Comment corrected.
+     - none
+   * - T10
+     - The start-up comment placed the core's first edge out of reset one edge before
+       the request is known, which the arithmetic does not bear out.
+     - low
+     - The comment now states only what the gap keeps: the same ``clk`` edge after the
+       front end's first edge in reset at every ratio.
+     - none
+   * - T11
+     - The clock process's comment said every count below comes from ``pclk_half``,
+       while T4, T7 and T8 did not.
+     - low
+     - Rewritten after T4 and T7.
+     - none
+   * - T12
+     - Fixed leads in the events run (40, 50 and 60 edges, ``wait_for_timer(60)``) hold
+       while 3 ``pclk_half`` + 3 is 40 or less, up to 12 ``clk`` periods in half a
+       ``pclk`` period.
+     - low
+     - Not changed; beyond that ``transfer_at`` fails with "set up too late".
+     - none
+   * - T13
+     - The README and the pending rows of the grade still described the testbench of
+       release 1.1.
+     - low
+     - Rewritten with release 2.0.1.
+     - none
+   * - T14
+     - The model ends a transfer with an error as soon as it sees the core reset at the
+       setup edge, where the block goes to its pending state and looks again at the
+       next ``pclk`` edge. No run reaches the case.
+     - low
+     - Listed.
+     - none
+
+Nothing was removed or eased: the lines with ``hazard_require``, ``hazard_hit``,
+``fail``, ``cycle_limit`` and ``apb_wait_limit`` are the same in both versions, and every
+run prints the same lines at 1.0 ns as before, traces included. The reviewer did not read
+the scan, four-state and survivors' benches, sizes other than the default, or other
+seeds.
