@@ -468,8 +468,8 @@ for byte (run record R7). A later change is made as an ECO on that database:
   database, GDS and views are written by the release's own scripts from the ECO's
   database. ``eco/eco1`` is the first such change.
 
-Speed grade aeq_1200 (release 2.0)
-----------------------------------
+Speed grade aeq_1200 (releases 2.0 and 2.0.1)
+----------------------------------------------
 
 Release 2.0 is the speed grade ``aeq_1200``: release 1.1's function at 1.2 GHz on the
 same die. It takes release 1.1's place on the chip for lines of up to 1.2 GBaud per
@@ -526,6 +526,7 @@ grade's budgets and also reads ``EVENTS`` through the APB pins of the netlist vi
 As for release 1.1, the signed-off SRAM power is the kit's Liberty power of each macro
 (13.4 mW in all at 1.2 GHz, 3.4 mW each) with the specification's 3.8 mW added on top.
 With the specification's macro figures alone the grade draws 35.0 mW. The drop of 0.95%
-(6.7 mV) leaves the chip's grid 1.05% of the 2% per rail. The grade is not signed off: its
-release run fails only on four runs of release 1.1's testbench that cannot judge a design
-at 0.833 ns, and on what depends on them (run record R11).
+(6.7 mV) leaves the chip's grid 1.05% of the 2% per rail. Release 2.0 was not signed off,
+because four runs of release 1.1's testbench could not judge a design at 0.833 ns (run
+record R11). Release 2.0.1 is the same layout and views, byte for byte, signed off under
+the corrected testbench (run record R12).

@@ -5,7 +5,7 @@ One row per run that reached a stage. ``runs/signoff.csv`` holds the main figure
 last recorded sign-off run of each configuration, written by ``signoff run
 signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
 signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff run
-signoff/aeq_1200.toml --record`` (release 2.0, the 1.2 GHz grade, rows ``aeq_1200``). The ECO's incremental
+signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
@@ -231,6 +231,39 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0292bfe, build of d9921ab
      - 5
      - release run of ``aeq_1200``, failed on the four bench runs
+     - +24.9
+     - 0
+     - +10.1
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265
+     - 9,222
+   * - R12a clean rebuild of releases 1.0, 1.1 and 2.0, ``make signoff`` with the corrected testbench
+     - 705a1af
+     - 5
+     - sign-off, three levels, all three SIGNOFF PASS; own checks pass but the grade's listed floorplan miss
+     - +24.9 (2.0.1)
+     - 0
+     - +10.1 (2.0.1)
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265 (2.0.1)
+     - 9,222 (2.0.1)
+   * - R12b release 2.0.1, recorded
+     - 705a1af, build of 705a1af (record unchanged)
+     - 5
+     - sign-off of ``aeq_1200`` with ``--record``, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265
+     - 9,222
+   * - R12c release 2.0.1 run
+     - 26d2200, build of 705a1af
+     - 5
+     - release run of ``aeq_1200``, SIGNOFF PASS
      - +24.9
      - 0
      - +10.1

@@ -1,28 +1,41 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in release 2.0) it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 and 2.0.1) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of aeq_1200, release 2.0 (run R11)](doc/aeq_1200_layout.png)
+![Routed layout of aeq_1200, releases 2.0 and 2.0.1 (run R11)](doc/aeq_1200_layout.png)
 
-This is **release 2.0** of the block, the speed grade `aeq_1200`: release 1.1's function,
-cycle for cycle, closed at 1.2 GHz (`clk` at 833 ps) on the same die, pins and pin order,
-for lines above 1 GBaud. The grade was laid out anew from release 1.1's sources,
-synthesized for 833 ps, with SLVT cells only where setup repair needed them. No RTL
-change was needed (`doc/plan.rst`, Speed grade aeq_1200; `runs/r10_aeq_1200.rst`,
-`runs/r11_release20.rst`). Release 2.0 was built from commit `d9921ab`, its record is
-commit `0292bfe`, and the release commit is the one that adds run record R11 (tag `v2.0`).
+This is **release 2.0.1** of the block, the speed grade `aeq_1200`: release 1.1's
+function, cycle for cycle, closed at 1.2 GHz (`clk` at 833 ps) on the same die, pins and
+pin order, for lines above 1 GBaud. Release 2.0.1 is release 2.0's layout and views byte
+for byte, signed off under the corrected testbench (`runs/r12_release201.rst`). The grade
+was laid out anew from release 1.1's sources, synthesized for 833 ps, with SLVT cells only
+where setup repair needed them; no RTL change was needed (`doc/plan.rst`, Speed grade
+aeq_1200; `runs/r10_aeq_1200.rst`, `runs/r11_release20.rst`).
 
-**Release 2.0 is not signed off.** Its release run (R11c) passed every check but four
-runs of the locked release 1.1 testbench, which cannot judge any design at 0.833 ns
-because the testbench derives `pclk` from the core period and places its APB transfers by
-the latency at 1 ns, and with them gatesim, coverage and mutants. The project's floorplan
-check also misses its own bound on the starting utilization (54.77% against 54.5%). Both
-are listed in `signoff/pending` with their causes and stand-ins (Open points below).
+**Release 2.0.1 is signed off.** On a clean clone of `705a1af`, `make signoff` gave
+SIGNOFF PASS for releases 1.0, 1.1 and the grade (run R12a); the grade's recorded run
+(R12b, `--record`, which rewrote `runs/signoff.csv` with the same values) and its release
+run (R12c, `--release`, at `26d2200`) gave SIGNOFF PASS. The final netlist (d851e0a6...)
+and GDS (0c2f73d9...) are release 2.0's, and so are the LEF, both Liberty files, both
+SPEF files, both SDC files and the netlist view. The release commit is the one that adds
+run record R12 (tag `v2.0.1`). Still open and listed: the floorplan check's own bound on
+the grade's starting utilization, and three points of the released design that the
+corrected testbench brought out (Open points below).
+
+Release 2.0 (built from `d9921ab`, record `0292bfe`, release commit tagged `v2.0`, run
+R11) was not signed off: four runs of release 1.1's testbench could not judge any design
+at 0.833 ns, because the testbench made `pclk` from the core period but placed its APB
+transfers by the latency at 10 `clk` periods to a `pclk` period. The testbench now takes
+every such count from the ratio that it generates (commit `2883d14`), prints the same
+lines at 1.0 ns as before, and passes on release 1.1's RTL at 0.833 ns and at 0.556 ns;
+at 0.625, 0.714 and 1.25 ns five runs fail on two faults of the released RTL (listed
+below). The floorplan check's miss on the grade's starting utilization (54.77% against
+54.5%) stays listed: it needs a new layout, not this release.
 
 Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
 `7c96ef3`, tag `v1.0`, run R8) is the block at 1.0 GHz. Release 1.1 (commit `62dbc23`, tag
@@ -39,10 +52,13 @@ of release 1.1 from run R9b (`signoff run signoff/aeq_eco1.toml --record` on the
 build of `d59571d`), and those of release 2.0 from run R11b (`signoff run
 signoff/aeq_1200.toml --record` on the clean build of `d9921ab`, record in `0292bfe`)
 with the project's own scripts on that build (R11a), unless the row names another run.
-Release 2.0 is timed at 1.2 GHz against the same limits with the period at 0.833 ns.
+Release 2.0.1 is release 2.0's layout and views byte for byte; its column changes only
+where a figure changed, from run R12 (`make signoff` on a clean clone of `705a1af`, R12a,
+then `--record`, R12b, and `--release`, R12c). The grade is timed at 1.2 GHz against the
+same limits with the period at 0.833 ns.
 Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Release 2.0, aeq_1200 (R11b) |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) |
 |---|---|---|---|---|
 | Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) |
 | Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF |
@@ -63,8 +79,8 @@ Runs are described in `runs/`.
 | Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized |
 | ECO targets (own) | added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | |
 | DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 7 of 11 runs pass at 0.833 ns; 4 cannot judge at that period (listed), so coverage and mutants cannot run there; the same RTL at 1 ns: 100%, 100% and 90% (R11a) |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 43 s at 0.833 ns (R11c, a note of the command, not a failure) |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim |
 | RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) |
 | Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass |
 | Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed |
@@ -78,6 +94,32 @@ window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
 because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
+
+## Closed for release 2.0.1
+
+- The top-level testbench takes every count of `clk` edges that places a transfer, a
+  reset or an event against `pclk` edges from the ratio that it generates (`pclk_half`),
+  in `tb/aeq_tb.sv` and in the `events` run of `eco/eco1/tb.patch`. Nothing was removed
+  or eased, and every `hazard_require` keeps its offsets. At 1.0 ns every run prints the
+  same lines as before, traces included, on release 1.0's RTL (10 runs) and release
+  1.1's (11 runs). On release 1.1's RTL all eleven runs pass at 0.556, 0.833 and 1.0 ns,
+  with the same hazard offsets met at every period tried (`runs/r12_release201.rst`).
+- A review of the change by a reader who wrote none of it found one high, four medium
+  and five low points in the bench; all are fixed or listed (`doc/design_review.rst`, T4
+  to T14). The lock-window run now checks that its read falls inside the restore, which
+  it did not at 0.714 ns.
+- `make bench-periods` runs the testbench on release 1.1's RTL at 0.556, 0.625, 0.714,
+  0.833, 1.0 and 1.25 ns and counts its listed misses as open; it runs with release
+  1.1's own checks in `make signoff`. With release 1.0's RTL under release 1.1's
+  testbench it fails the `events` run (a fault case of `signoff/aeq_eco1.toml`).
+- The stand-in `make aeq_1200-apb-runs` (four runs at 1 ns on the grade's netlist) is
+  gone: the grade's own configuration now runs the bench, gatesim, coverage and mutants
+  at 0.833 ns.
+- The grade's `design.json` names its own SDC under `flow.sdc`.
+- The X on `pready` and `pslverr` in four-state netlist runs of the testbench comes from
+  the block's start-up, not from the testbench: see T1 under the open points.
+- CI's sign-off steps fail when a check that ran is left open, so the grade's bench step
+  passes only on a passing bench.
 
 ## Closed for release 2.0
 
@@ -119,17 +161,31 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
 
 ## Open points and known limits
 
-For release 2.0:
+For releases 2.0 and 2.0.1 (and, for T1 to T3, every release):
 
-- Four runs of the locked release 1.1 testbench fail at 0.833 ns (`resets`,
-  `restore_apb_reset`, `contention`, `events`), on the RTL and both netlists, and so
-  coverage and mutants cannot run in the grade's configuration. The testbench makes
-  `pclk` 12 `clk` periods at 0.833 ns and places its APB transfers and hazard offsets by
-  the crossing latency at 10 (a transfer at c + 8 + r), so these runs cannot judge any
-  design at that period. The grade's RTL is release 1.1's, and these runs pass on it at
-  1 ns, in CI and in release 1.1's configuration, with coverage 100% and mutants
-  100%/90% there. `make aeq_1200-apb-runs` runs the four on the grade's final netlist at
-  1 ns, and all pass. Listed in `signoff/pending`.
+- T1, start-up: the specification gives no order for the two resets at power-up. If the
+  core leaves reset before the APB front end has been in reset, the core decides on the
+  front end's undefined request level; in silicon that can perform one access with
+  undefined address and data. Four-state netlist runs of the testbench show it as X on
+  `pready` and `pslverr` at 1.0 ns; the sign-off command starts netlists from random
+  states, where it passes. The integration notes now ask that `rst_n` be held low until
+  `presetn` has been low at five `pclk` rising edges. Design point, open, no RTL change in
+  this release (`doc/design_review.rst`, T1).
+- T2: the core's reset state reaches the front end one `clk` edge early, so a transfer
+  can end with `pslverr` = 1 although it was performed. The testbench shows it at 0.714 ns
+  (`resets`) and 1.25 ns (`resets`, `reset_during_write`). Fault of the released RTL,
+  listed in `signoff/pending`, no RTL change in this release.
+- T3: a write that lowers `SNAP_INTERVAL` in lock below the running timer gives no
+  automatic snapshot until the timer wraps. The testbench shows it at 0.625 and 0.714 ns
+  (`contention`). Fault of the released RTL, listed, no RTL change in this release.
+- The resets run releases its core resets at nine of the ten `pclk` phases at 1.0 ns
+  (T8); changing the sweep would change release 1.1's runs at 1.0 ns, so it stays.
+- The model ends a transfer with an error as soon as it sees a core reset at the setup
+  edge, where the block looks again at the next `pclk` edge; no run reaches that case
+  (T14). The events run's fixed leads hold up to 12 `clk` periods in half a `pclk`
+  period, beyond which its placement fails loudly (T12).
+- The grade's eleven runs took 42 s at 0.833 ns in R12a, beside the command's other checks,
+  over its 40 s aim (a note, not a failure), and 33.0 s in R12c.
 - The floorplan check fails on the grade's starting utilization, 54.77% against its own
   bound of 54.5% for a netlist in the frozen outline, because synthesis for 833 ps adds
   1.5% of area. Die, core, macros, pins and keep-outs pass, and the grade places and
@@ -198,9 +254,10 @@ proof of the placed netlist, the early sign-off of the placed design, and the pr
 own simulations (four-state reset check, scan shift), then the bench of release 1.1
 (`make eco1-sources`, then `signoff run signoff/aeq_eco1.toml --only lock,design,bench`)
 and the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
-`signoff run signoff/aeq_1200.toml --only lock,design,bench`), which ends open on the four
-listed runs. A failing own check that is listed in `signoff/pending` is reported as open.
-The last line is `N passed, N failed`.
+`signoff run signoff/aeq_1200.toml --only lock,design,bench`). A sign-off step passes
+only when every check that ran passed. A failing own check that is listed in
+`signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a
+fresh clone of `705a1af` with an empty `HOME` took 16 min 36 s: 13 passed, 0 failed.
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
@@ -213,8 +270,8 @@ GDS and views with the release's own scripts. `make signoff` rebuilds all three 
 and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml` and
 `signoff/aeq_1200.toml` with the project's own scripts on each (placed and routed checks,
 equivalence, scan shift on the final netlist, four-state check, view read-back, for
-releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 2.0 the
-four APB runs at 1 ns). `make signoff-release`, `make signoff-eco1` and `make
+releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 1.1
+the testbench at six clock periods, `make bench-periods`). `make signoff-release`, `make signoff-eco1` and `make
 signoff-aeq_1200` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
 to the command, which takes them only in runs of their own.
 
@@ -226,6 +283,11 @@ for 833 ps and runs the release's flow with the grade's settings
 833 ps, and `make aeq_1200-timing` the grade's own, by unit and stage. `make
 signoff-aeq_1200` signs off the grade with its own scripts, and `make signoff` now
 rebuilds and signs off all three releases.
+`make bench-periods` runs every run of release 1.1's testbench on its patched RTL at
+0.556, 0.625, 0.714, 0.833, 1.0 and 1.25 ns (9 to 4 `clk` periods in half a `pclk`
+period, `pclk` at 10 ns each time), one simulation at a time, and prints a line per run;
+a failing run whose `bench_periods:period=P/test=T` row stands in `signoff/pending` counts
+as open, any other fails the target. `BENCH_PERIODS_DESIGN` names another design.json.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
 plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views.
@@ -253,7 +315,7 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make check-views` | `check_views_corner_swap.py` | the SS Liberty written over the FF one |
 | `make eco1-events-view` | (in `signoff/aeq_eco1.toml`) | the netlist view of release 1.0, which has no `EVENTS`, in place of release 1.1's |
 | `make aeq_1200-events-view` | (in `signoff/aeq_1200.toml`) | the netlist view of release 1.0 in place of the grade's |
-| `make aeq_1200-apb-runs` | (by hand, run R11) | `GRADE_APB_NETLIST=build/flow/final.v`, release 1.0's netlist, which has no `EVENTS` |
+| `make bench-periods` | `bench_periods_release_rtl` (in `signoff/aeq_eco1.toml`) | release 1.0's RTL, which has no `EVENTS`, under release 1.1's testbench at 0.833 ns |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
