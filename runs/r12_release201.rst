@@ -165,7 +165,8 @@ Release runs
 * CI: ``.ci/run`` in a fresh clone of ``705a1af`` with an empty ``HOME``, with nothing
   else running on the machine: 13 passed, 0 failed in 16 min 36 s. The grade's step
   (``aeq_1200_function``, lock, design and bench at 0.833 ns) passed in 81 s, with every
-  check that ran passed.
+  check that ran passed. Once more in a fresh clone of the release commit, also idle:
+  13 passed, 0 failed in 10 min 47 s.
 * R12a: ``make signoff`` in a fresh clone of ``705a1af`` with an empty build folder (132.1
   minutes). It rebuilt the three releases and signed off the three configurations with
   the project's own scripts on each.

@@ -257,7 +257,9 @@ and the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, 
 `signoff run signoff/aeq_1200.toml --only lock,design,bench`). A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
 `signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a
-fresh clone of `705a1af` with an empty `HOME` took 16 min 36 s: 13 passed, 0 failed.
+fresh clone of `705a1af` with an empty `HOME` took 16 min 36 s: 13 passed, 0 failed. The
+same in a fresh clone of the release commit, also idle, took 10 min 47 s (13 passed, 0
+failed); every step ran faster there, and the cause was not looked into.
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
