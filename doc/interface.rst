@@ -331,11 +331,13 @@ Snapshots
 
 A snapshot copies the taps into the next slot of the current path (slot 0 when the path
 has no valid set, else the latest plus one, modulo 12). It starts on a write of 1 to
-``CTRL.SNAPSHOT``, or automatically when the lock detector has reported lock for
-``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off). A request raised at edge P
-(the edge at which the core performs the write, or at which the timer reaches its count)
-is taken at edge S = P + 1, unless a switch sequence or a snapshot is running at P, in
-which case it is dropped.
+``CTRL.SNAPSHOT``, or automatically at the first edge at which the lock detector has
+reported lock for at least ``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off).
+The count is a bound, so a write that lowers ``SNAP_INTERVAL`` to or below the cycles
+already counted requests a snapshot at the first edge that uses the new value. A request
+raised at edge P (the edge at which the core performs the write, or at which the count is
+reached) is taken at edge S = P + 1, unless a switch sequence or a snapshot is running at
+P, in which case it is dropped.
 
 A snapshot taken at edge S freezes the taps: no update is applied at edges S+1 to C,
 where C = S + 1 + W. Word *w* of V is written to the SRAM at edge S + 2 + w. At C the
@@ -590,6 +592,14 @@ Both resets are asynchronous at the pins and are synchronised in their own domai
 flip-flops and a register tree two stages deep, so each takes effect four edges of its
 own clock after the pin changes.
 
+Power-up
+   Both resets must be low when power comes up, with both clocks running. ``rst_n`` must
+   be low at one ``clk`` rising edge at least, and ``presetn`` at the first five ``pclk``
+   rising edges at least (50 ns at 100 MHz), because the front end's request is undefined
+   until its first edge in reset. Beyond that the two resets may be released in any order
+   and after any time. The core takes no request before it has seen ``presetn`` high
+   (Core reset alone below), so a core that leaves reset first waits for the front end.
+
 Core reset alone (``rst_n``)
    The core is in reset at every edge E such that ``rst_n`` was 0 at edge E - 4. Then the
    taps take the centre-spike default, the valid flags are cleared (the SRAM contents
@@ -599,9 +609,14 @@ Core reset alone (``rst_n``)
    that edge the current path is loaded from ``switch_path`` and the schedule restarts,
    so, as after a switch, only symbols captured after E are selected.
    While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1,
-   ``prdata`` = 0 and no effect. The core's reset state reaches the front end through
-   two ``pclk`` flip-flops, so a transfer whose setup phase is sampled at the second
-   ``pclk`` edge after the core leaves reset, or later, is performed. A transfer whose
+   ``prdata`` = 0 and no effect. The core's reset state is a register that holds, after
+   each ``clk`` edge, whether the core was in reset at that edge, and it reaches the front
+   end through two ``pclk`` flip-flops. A transfer whose setup phase is sampled at the
+   second ``pclk`` edge after the core leaves reset, or later, is performed.
+   After the core reset the core also watches ``presetn``, through two ``clk``
+   flip-flops of its own. With E0 the first edge out of reset, the core sees a request at
+   edge E only if ``presetn`` was 1 at some edge from E0 - 2 to E - 2. While ``presetn``
+   has been high throughout, as in normal operation, this changes nothing. A transfer whose
    request was raised before the core reset and is still unanswered when it ends gets
    ``pslverr`` = 1 and is not performed again. If the core sees that request at its first
    edge out of reset, it raises an error acknowledge there. If the front end has already
@@ -623,6 +638,40 @@ APB reset alone (``presetn``)
    three ``clk`` cycles. The front end's acknowledge synchroniser resets to 1, so the
    first transfer after the APB reset waits until the acknowledge is seen low. A transfer
    whose setup phase is at the first ``pclk`` edge out of reset is accepted.
+
+Errata of earlier releases
+--------------------------
+
+Releases 1.0, 1.1, 2.0 and 2.0.1 differ from this page in three points, which release
+2.1 fixes. Everything else on this page holds for them as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Point
+     - Releases 1.0 to 2.0.1
+     - Release 2.1
+   * - T1, start-up
+     - The core takes the request whatever ``presetn`` has done. A core that leaves reset
+       before the front end's first edge in reset decides on its undefined request, and
+       can answer a transfer that APB did not make or perform it with undefined address
+       and data. ``rst_n`` must be held low until ``presetn`` has been low at five
+       ``pclk`` rising edges.
+     - The core takes a request only once it has seen ``presetn`` high after its reset
+       (Resets). The resets may be released in any order.
+   * - T2, core reset state
+     - The state that crosses to the front end rises one ``clk`` edge before the core's
+       first edge in reset and falls one edge before its first edge out of reset. A
+       ``pclk`` edge in either half period sees a state that the core does not have yet,
+       so a transfer can end with ``pslverr`` = 1 although it was performed, or be handed
+       over one edge early and end with ``pslverr`` = 1.
+     - The state is 1 after exactly the edges at which the core is in reset.
+   * - T3, snapshot interval
+     - The timer requests only on equality with ``SNAP_INTERVAL`` x 1024 - 1, so a write
+       that lowers ``SNAP_INTERVAL`` below the running count gives no automatic snapshot
+       until the 18-bit timer wraps, about 262,000 cycles in lock later.
+     - The count is a bound (Snapshots).
 
 Scan
 ----
