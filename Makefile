@@ -323,8 +323,10 @@ BENCH_PERIODS_OUT ?= build/bench_periods
 
 .PHONY: bench-periods bench-periods-built
 
+BENCH_PERIODS_KEY ?= bench_periods
+
 define run_bench_periods
-BENCH_SIM="$(call SIM_CHECK,aeq_tb)" bash scripts/bench_periods.sh $(BENCH_PERIODS_DESIGN) $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS)" $(CELL_MODELS)
+BENCH_SIM="$(call SIM_CHECK,aeq_tb)" bash scripts/bench_periods.sh $(BENCH_PERIODS_DESIGN) $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS)" $(CELL_MODELS) $(BENCH_PERIODS_KEY)
 endef
 
 bench-periods: $(ECO1_DESIGN) $(CELL_MODELS)
@@ -474,19 +476,138 @@ aeq_1200-check-views: $(GRADE_VIEW_FILES) aeq_1200-events-view
 aeq_1200-events-view: $(CELL_MODELS)
 	$(MAKE) eco1-events-view EVENTS_VIEW=$(GRADE_VIEWS)/aeq.v EVENTS_OUT=$(GRADE)/events_view
 
+# ECO 2
+# Release 2.1 fixes the start-up request, the core's reset state and the snapshot interval compare by an ECO on the routed
+# grade of release 2.0.1. Its sources are the grade's with the patches in eco/eco2 on top, and the ECO runs in a folder whose
+# constraints are the grade's and whose build/flow and build/views are the ECO's.
+ECO2 := build/eco2
+ECO2_FLOW := $(ECO2)/flow
+ECO2_VIEWS := $(ECO2)/views
+ECO2_WORK := $(ECO2)/work
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN := $(ECO2)/src/design.json
+ECO2_FILLED := $(ECO2_FLOW)/final.odb $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO2_FLOW)/final.sdc $(ECO2_FLOW)/final_ss.spef $(ECO2_FLOW)/final_ff.spef
+ECO2_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO2_VIEWS)/%,$(VIEW_FILES))
+ECO2_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))
+ECO2_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(ECO2_DESIGN) $(CURDIR))
+ECO2_LAYOUT := cd $(ECO2_WORK) && FLOW_GRADE=aeq_1200 $(LAYOUT)
+
+.PHONY: eco2 eco2-sources eco2-synth eco2-views
+
+eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES)
+eco2-sources: $(ECO2_DESIGN)
+eco2-synth: $(ECO2_FLOW)/synth.v
+eco2-views: $(ECO2_VIEW_FILES)
+
+$(ECO2_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(ECO2)/src
+	mkdir -p $(ECO2)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(ECO2)/src/
+	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES); do patch -d $(ECO2)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(ECO2)/src
+
+$(ECO2_WORK):
+	mkdir -p $(ECO2_WORK)/build $(ECO2_FLOW) $(ECO2_VIEWS)
+	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(ECO2_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/constraints/aeq_1200 $(ECO2_WORK)/constraints
+	ln -sfn $(CURDIR)/$(ECO2_FLOW) $(ECO2_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(ECO2_VIEWS) $(ECO2_WORK)/build/views
+	ln -sfn $(CURDIR)/$(FLOW) $(ECO2_WORK)/build/release
+
+# The patched sources are synthesized by the grade's script and constraints. This netlist is the reference of the
+# equivalence checks on the ECO, so it takes the register copies of the grade, which the ECO's netlist keeps.
+$(ECO2_FLOW)/release_copies.txt: $(GRADE_FLOW)/synth.v scripts/register_copies.py | $(ECO2_WORK)
+	python3 scripts/register_copies.py $< $@
+
+$(ECO2_FLOW)/synth.v: $(ECO2_DESIGN) $(ECO2_FLOW)/release_copies.txt tools/synth.tcl $(GRADE_SDC) | $(ECO2_WORK)
+	rm -rf $(ECO2_FLOW)/synth_stages $(ECO2_FLOW)/synth_hints
+	cd $(ECO2_WORK) && SYNTH_COPIES=$(CURDIR)/$(ECO2_FLOW)/release_copies.txt $(SYNTH) build/flow $(ECO2_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(ECO2_FLOW)/synth.log
+
+# The ECO script edits a copy of release 2.0.1's routed database.
+$(ECO2_FLOW)/start.odb: $(GRADE_FLOW)/final.odb | $(ECO2_WORK)
+	cp $< $@
+
+$(ECO2_FLOW)/eco.odb: $(ECO2_FLOW)/start.odb $(ECO2_FLOW)/synth.v eco/eco2/eco.tcl $(GRADE_LIBRARY)
+	$(ECO2_LAYOUT) eco/eco2/eco.tcl 2>&1 | tee $(CURDIR)/$(ECO2_FLOW)/eco.log
+
+# The final database and the views of the ECO come from the grade's own scripts, run in the ECO's folder.
+$(ECO2_FILLED) &: $(ECO2_FLOW)/eco.odb flow/final.tcl $(GRADE_LIBRARY) | $(ECO2_WORK)
+	$(ECO2_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(ECO2_FLOW)/final.log
+
+$(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO2_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(ECO2_FLOW)/gds.log
+
+$(ECO2_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(ECO2_WORK)
+	mkdir -p $(ECO2_VIEWS)/sdc
+	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(ECO2_VIEWS)/sdc/$$(basename $$file); done
+
+$(ECO2_VIEWS)/aeq_%.lib: $(ECO2_FILLED) $(ECO2_VIEWS)/sdc/func.sdc flow/views.tcl $(GRADE_LIBRARY)
+	cd $(ECO2_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200 $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(ECO2_VIEWS)/views_$*.log
+
+$(ECO2_VIEWS)/aeq.lef: $(ECO2_VIEWS)/aeq_ss.lib
+
+$(ECO2_VIEWS)/aeq.gds: $(ECO2_FLOW)/final.gds
+	cp $< $@
+
+$(ECO2_VIEWS)/aeq.v: $(ECO2_FLOW)/final.v
+	cp $< $@
+
+$(ECO2_VIEWS)/aeq_%.spef: $(ECO2_FLOW)/final_%.spef
+	cp $< $@
+
+$(ECO2_VIEWS)/aeq_%.sdc: $(ECO2_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(GRADE_LIBRARY) | $(ECO2_WORK)
+	cd $(ECO2_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200 $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(ECO2_VIEWS)/views_sdc_$*.log
+
+# The cells that the ECO added, drawn over the routed block.
+ECO2_ADDED := ^(eco2_|u_regs\.(apb_active_sync|apb_started))
+
+.PHONY: eco2-image
+
+eco2-image: $(ECO2_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_image.py -rd gds_file=$(ECO2_FLOW)/final.gds -rd def_file=$(ECO2_FLOW)/final.def -rd png_file=doc/eco2_cells.png -rd added='$(ECO2_ADDED)'
+
+# CHECKS ON ECO 2
+# The project's checks of the placed and routed grade run on the ECO's final database in the ECO's folder, the
+# simulations on the patched sources and the ECO's netlists.
+.PHONY: eco2-checks eco2-equiv eco2-scan-sim eco2-xcheck eco2-check-views eco2-events-view eco2-bench-periods
+
+eco2-checks: $(ECO2_FILLED)
+	status=0; for check in $(ECO1_CHECKS); do (cd $(ECO2_WORK) && CHECK=$$check FLOW_GRADE=aeq_1200 $(LAYOUT) eco/eco2/checks.tcl) || status=1; done; exit $$status
+
+# The ECO's netlist keeps the register copies of release 2.0.1, so the proof takes the copy hints of the grade's synthesis.
+eco2-equiv: $(ECO2_FILLED) $(ECO2_DESIGN)
+	EQUIV_ALIKE=$(GRADE_FLOW)/synth_hints/copies/alike $(EQUIV) $(ECO2_FLOW)/final.v $(ECO2_RTL_FILES) 2>&1 | tee $(ECO2_FLOW)/equiv.log
+
+eco2-scan-sim: $(ECO2_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(ECO2_FLOW)/final.v SCAN_OUT=$(ECO2)/scan
+
+eco2-xcheck: $(ECO2_FLOW)/synth.v $(ECO2_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(ECO2_DESIGN) XCHECK_NETLIST=$(ECO2_FLOW)/synth.v XCHECK_OUT=$(ECO2)/xcheck XCHECK_BENCH=$(ECO2)/src/tb/aeq_xcheck_tb.sv
+
+eco2-check-views: $(ECO2_VIEW_FILES) eco2-events-view
+	$(MAKE) check-views-built CHECK_VIEWS=$(ECO2_VIEWS) CHECK_VIEWS_OUT=build/check_views/eco2 CHECK_VIEWS_CONFIG=aeq_1200
+
+eco2-events-view: $(CELL_MODELS)
+	$(MAKE) eco1-events-view EVENTS_VIEW=$(ECO2_VIEWS)/aeq.v EVENTS_OUT=$(ECO2)/events_view
+
+# The testbench at the six periods on the fixed sources, where no run may fail.
+eco2-bench-periods: $(ECO2_DESIGN) $(CELL_MODELS)
+	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(ECO2_DESIGN) BENCH_PERIODS_OUT=$(ECO2)/bench_periods BENCH_PERIODS_KEY=eco2_bench_periods
+
 # SIGN-OFF
-# The sign-off command and the project's own checks run on release 1.0, on the ECO and on the grade, and the target fails if any
+# The sign-off command and the project's own checks run on release 1.0, on both ECOs and on the grade, and the target fails if any
 # of them fails. The testbench at other clock ratios counts its listed misses as open.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco1 signoff-aeq_1200
+.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES)
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES)
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-aeq_1200 || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
@@ -518,6 +639,17 @@ signoff-aeq_1200: $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) aeq_1200-scan-sim || status=1; \
 	$(MAKE) aeq_1200-xcheck || status=1; \
 	$(MAKE) aeq_1200-check-views || status=1; \
+	exit $$status
+
+signoff-eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_1200_eco2.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	$(MAKE) eco2-equiv || status=1; \
+	$(MAKE) eco2-scan-sim || status=1; \
+	$(MAKE) eco2-xcheck || status=1; \
+	$(MAKE) eco2-check-views || status=1; \
+	$(MAKE) eco2-bench-periods || status=1; \
 	exit $$status
 
 # CI

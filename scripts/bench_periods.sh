@@ -1,13 +1,14 @@
 #!/bin/bash
 # Runs every run of the testbench at several clk periods, pclk staying near 100 MHz, on the sources of one design.json.
-# Usage: bench_periods.sh DESIGN_JSON OUT "PERIODS" CELL_MODELS, with the simulation command in BENCH_SIM.
-# A failing run whose row "bench_periods:period=P/test=T" stands in signoff/pending is reported as open; any other
-# failure fails the script.
+# Usage: bench_periods.sh DESIGN_JSON OUT "PERIODS" CELL_MODELS [KEY], with the simulation command in BENCH_SIM.
+# A failing run whose row "KEY:period=P/test=T" stands in signoff/pending is reported as open; any other failure fails
+# the script. KEY is bench_periods unless given.
 set -u
 design=$1
 out=$2
 periods=$3
 cells=$4
+key=${5:-bench_periods}
 mkdir -p "$out"
 
 read -r -a files < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
@@ -26,7 +27,7 @@ for period in $periods; do
         if [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
             passed=$((passed + 1))
             echo "PASS  $period ns  $test"
-        elif grep -q "^bench_periods:period=$period/test=$test " signoff/pending; then
+        elif grep -q "^$key:period=$period/test=$test " signoff/pending; then
             open_runs=$((open_runs + 1))
             echo "OPEN  $period ns  $test, listed in signoff/pending: $(grep -m 1 -E 'MISMATCH|CHECK FAILED|WATCHDOG' "$log")"
         else
