@@ -585,10 +585,43 @@ eco2-xcheck: $(ECO2_FLOW)/synth.v $(ECO2_DESIGN) $(CELL_MODELS)
 	$(MAKE) xcheck-built DESIGN_JSON=$(ECO2_DESIGN) XCHECK_NETLIST=$(ECO2_FLOW)/synth.v XCHECK_OUT=$(ECO2)/xcheck XCHECK_BENCH=$(ECO2)/src/tb/aeq_xcheck_tb.sv
 
 eco2-check-views: $(ECO2_VIEW_FILES) eco2-events-view
-	$(MAKE) check-views-built CHECK_VIEWS=$(ECO2_VIEWS) CHECK_VIEWS_OUT=build/check_views/eco2 CHECK_VIEWS_CONFIG=aeq_1200
+	VIEWS_PRESETN_CORE=1 $(MAKE) check-views-built CHECK_VIEWS=$(ECO2_VIEWS) CHECK_VIEWS_OUT=build/check_views/eco2 CHECK_VIEWS_CONFIG=aeq_1200
 
 eco2-events-view: $(CELL_MODELS)
 	$(MAKE) eco1-events-view EVENTS_VIEW=$(ECO2_VIEWS)/aeq.v EVENTS_OUT=$(ECO2)/events_view
+
+# Start-up in every order of the two resets, four-state, on the fixed RTL and on the ECO's synthesized and final
+# netlists, the bench's three start-up runs (clk periods in half a pclk period, and which power-up comes first).
+# ECO2_START_NETLISTS names other netlists, such as release 2.0.1's.
+ECO2_BENCH := eco/eco2/aeq_eco2_tb.sv
+ECO2_START_RUNS := 5:0 6:1 4:2
+ECO2_START_NETLISTS ?= $(ECO2_FLOW)/synth.v $(ECO2_FLOW)/final.v
+ECO2_START_OUT ?= $(ECO2)/startup
+
+.PHONY: eco2-startup eco2-startup-built
+
+define run_eco2_startup
+mkdir -p $(ECO2_START_OUT)
+status=0; \
+for run in $(ECO2_START_RUNS); do \
+	ratio=$${run%:*}; rotate=$${run#*:}; \
+	$(call SIM_CHECK,aeq_eco2_tb) $(CELL_MODELS) $(MACRO_MODELS) $(ECO2_RTL_FILES) $(ECO2)/src/model/aeq_model.sv $(ECO2)/src/tb/aeq_tb_pkg.sv $(ECO2_BENCH) +test=startup +pclk_half=$$ratio +rotate=$$rotate +period_ns=0.833 > $(ECO2_START_OUT)/rtl_$$ratio.log 2>&1; \
+	if [ "$$(tail -n 1 $(ECO2_START_OUT)/rtl_$$ratio.log)" = "BENCH PASS" ]; then echo "PASS  rtl  pclk_half $$ratio"; else echo "FAIL  rtl  pclk_half $$ratio: $$(grep -m 1 -E 'MISMATCH|CHECK FAILED|WATCHDOG' $(ECO2_START_OUT)/rtl_$$ratio.log)"; status=1; fi; \
+	for netlist in $(ECO2_START_NETLISTS); do \
+		name=$$(basename $$netlist .v); \
+		cp $$netlist $(ECO2_START_OUT)/$$name.v; \
+		$(call SIM_CHECK,aeq_eco2_tb) $(CELL_MODELS) $(MACRO_MODELS) $(ECO2_START_OUT)/$$name.v $(ECO2)/src/model/aeq_model.sv $(ECO2)/src/tb/aeq_tb_pkg.sv $(ECO2_BENCH) +test=startup +pclk_half=$$ratio +rotate=$$rotate +period_ns=0.833 > $(ECO2_START_OUT)/$${name}_$$ratio.log 2>&1; \
+		if [ "$$(tail -n 1 $(ECO2_START_OUT)/$${name}_$$ratio.log)" = "BENCH PASS" ]; then echo "PASS  $$name  pclk_half $$ratio"; else echo "FAIL  $$name  pclk_half $$ratio: $$(grep -m 1 -E 'MISMATCH|CHECK FAILED|WATCHDOG' $(ECO2_START_OUT)/$${name}_$$ratio.log)"; status=1; fi; \
+	done; \
+done; \
+exit $$status
+endef
+
+eco2-startup: $(ECO2_FILLED) $(ECO2_DESIGN) $(CELL_MODELS)
+	$(run_eco2_startup)
+
+eco2-startup-built:
+	$(run_eco2_startup)
 
 # The testbench at the six periods on the fixed sources, where no run may fail.
 eco2-bench-periods: $(ECO2_DESIGN) $(CELL_MODELS)
@@ -649,6 +682,7 @@ signoff-eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco2-scan-sim || status=1; \
 	$(MAKE) eco2-xcheck || status=1; \
 	$(MAKE) eco2-check-views || status=1; \
+	$(MAKE) eco2-startup || status=1; \
 	$(MAKE) eco2-bench-periods || status=1; \
 	exit $$status
 

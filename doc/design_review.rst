@@ -467,8 +467,9 @@ specification, T4 to T14 points of the bench.
        1.0 ns. With the same 12-cycle gap at 0.833 ns the core's first idle edges see the
        undefined request, and the events run reads X from ``EVENTS``.
      - moderate
-     - The order is one the specification allows, so the point is the design's and the
-       specification's, and it stays open in this release (no RTL change). The
+     - Fixed in release 2.1 (F1 below). In release 2.0.1: the order is one the
+       specification allows, so the point is the design's and the specification's, and it
+       stays open in this release (no RTL change). The
        integration notes now ask that ``rst_n`` be held low until ``presetn`` has been
        low at five ``pclk`` rising edges. The bench keeps release 1.1's relation at every
        ratio (``rst_n`` 3 ``pclk_half`` - 3 periods after ``presetn``). Four-state on the
@@ -489,8 +490,9 @@ specification, T4 to T14 points of the bench.
        a template write met by a reset two edges later ended with ``pslverr`` 1
        (reset_during_write). A write so reported has taken effect.
      - moderate
-     - Not fixed in this release (no RTL change). One flip-flop, taken from the control
-       group's replica, puts it on the specification's edge; with that change all runs
+     - Fixed in release 2.1 (F2 below). In release 2.0.1 not fixed (no RTL change). One
+       flip-flop, taken from the control group's replica, puts it on the specification's
+       edge; with that change all runs
        pass at every period tried. Listed in ``signoff/pending`` under
        ``bench_periods``.
      - ``make bench-periods``: 0.714 ns resets, 1.25 ns resets and reset_during_write
@@ -505,8 +507,9 @@ specification, T4 to T14 points of the bench.
        contention run at 0.714 ns the interval went from 2 to 1 with the timer at 1,113,
        and the taps went on updating where the model froze them.
      - moderate
-     - Not fixed in this release (no RTL change). A compare of at least the count in
-       place of the equality clears it. The integration notes state it.
+     - Fixed in release 2.1 (F3 below). In release 2.0.1 not fixed (no RTL change). A
+       compare of at least the count in place of the equality clears it. The integration
+       notes state it.
      - ``make bench-periods``: 0.625 and 0.714 ns contention fail.
    * - T4
      - lock_switch set up its ``STATUS`` read at the next ``pclk`` falling edge after the

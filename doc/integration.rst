@@ -273,12 +273,12 @@ given in :doc:`interface` (section Resets).
 Start-up
 --------
 
-1. Hold ``rst_n`` low until ``presetn`` has been low at five ``pclk`` rising edges, so
-   that the front end has been in reset before the core leaves it. Then release both,
-   and write the pilot templates, ``PILOT_AMP``, ``PILOT_FRAME``, ``CM_RADIUS``, the lock
-   thresholds and the schedule. The front end's request has no reset before its first
-   edge in reset, and a core that leaves reset earlier decides on that undefined level;
-   the specification gives no start-up order (:doc:`design_review`, T1).
+1. Assert both resets at power-up, with both clocks running. Hold ``presetn`` low for at
+   least five ``pclk`` rising edges and ``rst_n`` for at least two ``clk`` rising edges,
+   then release them in any order (release 2.1; :doc:`interface`, Resets). Releases 1.0
+   to 2.0.1 need ``rst_n`` held low until ``presetn`` has been low at five ``pclk`` rising
+   edges (:doc:`interface`, Errata of earlier releases). Then write the pilot templates,
+   ``PILOT_AMP``, ``PILOT_FRAME``, ``CM_RADIUS``, the lock thresholds and the schedule.
 2. Write 1 to ``CTRL.RESTART`` to start the schedule from entry 0 with the new settings.
 3. Poll ``STATUS`` for lock. Set ``SNAP_INTERVAL`` to keep snapshots of the current path,
    or write ``CTRL.SNAPSHOT``.
@@ -420,14 +420,13 @@ Known limits
 * Where ``check_views`` reads no figure, it checks only that the view is there: the GDS,
   the SDC and the contents of the SPEF files.
 * No scan capture patterns (ATPG) exist, so stuck-at coverage is unknown.
-* The core's reset state reaches the front end one ``clk`` edge early. A transfer whose
-  setup phase falls in the half period before the core's first edge in reset, or whose
-  request rises just after a short core reset, can end with ``pslverr`` = 1 although it
-  was performed, and a write so reported has taken effect (:doc:`design_review`, T2).
-* A write that lowers ``SNAP_INTERVAL`` in lock while the snapshot timer already stands at
-  or past the new count gives no automatic snapshot until the 18-bit timer wraps (about
-  262,000 cycles in lock). Writing 0 first and then the new value restarts the count; this
-  was not run (:doc:`design_review`, T3).
+* Releases 1.0 to 2.0.1 have three errata that release 2.1 fixes: the start-up order, the
+  core's reset state one ``clk`` edge early at the crossing, and the snapshot interval
+  compared as an equality (:doc:`interface`, Errata of earlier releases). A chip that
+  keeps an earlier release holds ``rst_n`` low until ``presetn`` has been low at five
+  ``pclk`` rising edges. Writing 0 to ``SNAP_INTERVAL`` before a lower value restarts the
+  count there, by the specification, but this was not run. The early reset state has no
+  workaround.
 * The sign-off DRC deck checks a draw of 46 of the die's 228 windows. Nine draws on the
   release GDS covered 170 of them with no judged marker (R8); 58 were never checked.
 

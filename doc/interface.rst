@@ -594,11 +594,14 @@ own clock after the pin changes.
 
 Power-up
    Both resets must be low when power comes up, with both clocks running. ``rst_n`` must
-   be low at one ``clk`` rising edge at least, and ``presetn`` at the first five ``pclk``
-   rising edges at least (50 ns at 100 MHz), because the front end's request is undefined
-   until its first edge in reset. Beyond that the two resets may be released in any order
-   and after any time. The core takes no request before it has seen ``presetn`` high
-   (Core reset alone below), so a core that leaves reset first waits for the front end.
+   be low at the first two ``clk`` rising edges at least, because the taps take their
+   default from the reset tree's first stage, one edge ahead of the rest of the core, and
+   a single edge would load them from registers that the reset has not reached yet.
+   ``presetn`` must be low at the first five ``pclk`` rising edges at least (50 ns at 100
+   MHz), because the front end's request is undefined until its first edge in reset.
+   Beyond that the two resets may be released in any order and after any time. The core
+   takes no request before it has seen ``presetn`` high (Core reset alone below), so a
+   core that leaves reset first waits for the front end.
 
 Core reset alone (``rst_n``)
    The core is in reset at every edge E such that ``rst_n`` was 0 at edge E - 4. Then the

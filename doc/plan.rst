@@ -100,7 +100,10 @@ two flip-flops (``aeq_sync``), with the address, data and direction held in regi
 without reset. The crossing paths are bounded by a maximum delay of one ``clk`` period
 with the clock latencies ignored. Each reset pin passes through ``aeq_sync`` and a
 two-stage register tree in its own domain, so every leaf sees it four edges after the
-pin. Clock gates (``aeq_clock_gate``) gate the taps and the gradient pipeline with the
+pin. From release 2.1 the core also takes ``presetn`` through an ``aeq_sync`` of its own
+and performs no APB request after a core reset until it has seen ``presetn`` high, because
+the front end's request is undefined until its own reset has acted. The two resets can
+then be released in any order. Clock gates (``aeq_clock_gate``) gate the taps and the gradient pipeline with the
 one-in-four enables, and pass the clock while ``scan_en`` is 1.
 
 Fan-out

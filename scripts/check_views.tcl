@@ -134,6 +134,15 @@ proc port_clock {port} {
     return clk
 }
 
+# Release 2.1's core also takes presetn through a synchronizer of its own, so VIEWS_PRESETN_CORE asks for its setup arcs
+# to clk as well.
+proc port_clocks {port} {
+    if {$port eq "presetn" && [info exists ::env(VIEWS_PRESETN_CORE)]} {
+        return {clk pclk}
+    }
+    return [list [port_clock $port]]
+}
+
 proc port_kind {port direction} {
     global unread
     if {$port in {clk pclk}} {
@@ -472,21 +481,29 @@ foreach corner $corners {
             continue
         }
         set lib_direction [get_property $lib_pin direction]
-        set clock [port_clock $port]
+        set clock [port_clocks $port]
         set kind [port_kind $port $direction]
         set found [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
         set roles [lsort -unique [lmap arc $found {lindex $arc 1}]]
         set strangers {}
+        set missing {}
         foreach arc $found {
-            if {[lindex $arc 0] ne $clock} {
+            if {[lindex $arc 0] ni $clock} {
                 lappend strangers [lindex $arc 0]
+            }
+        }
+        if {[llength $found]} {
+            foreach wanted_clock $clock {
+                if {$wanted_clock ni [lmap arc $found {lindex $arc 0}]} {
+                    lappend missing $wanted_clock
+                }
             }
         }
         set strangers [lsort -unique $strangers]
         set wanted [lsort [dict get $expected_roles $kind]]
-        if {$lib_direction ne $direction || $roles ne $wanted || [llength $strangers]} {
+        if {$lib_direction ne $direction || $roles ne $wanted || [llength $strangers] || [llength $missing]} {
             result "$corner liberty pin $port" 0 \
-                "direction $lib_direction, arcs to $clock '[join $roles ,]', expected '[join $wanted ,]'[expr {[llength $strangers] ? ", arcs to $strangers" : ""}]"
+                "direction $lib_direction, arcs to [join $clock { and }] '[join $roles ,]', expected '[join $wanted ,]'[expr {[llength $strangers] ? ", arcs to $strangers" : ""}][expr {[llength $missing] ? ", no arc to $missing" : ""}]"
             incr bad
         }
     }

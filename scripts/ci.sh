@@ -69,6 +69,11 @@ step eco1_function signoff_step signoff/aeq_eco1.toml build/ci/eco1_function --o
 step aeq_1200_sources make aeq_1200-sources
 step aeq_1200_function signoff_step signoff/aeq_1200.toml build/ci/aeq_1200_function --only lock,design,bench
 
+# ECO 2
+# The locked testbench of release 1.1 and release 2.1's own bench on the fixed sources, at the grade's period.
+step eco2_sources make eco2-sources
+step eco2_function signoff_step signoff/aeq_1200_eco2.toml build/ci/eco2_function --only lock,design,bench
+
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_shift make scan-sim SCAN_NETLIST=build/flow/place.v
