@@ -467,7 +467,7 @@ specification, T4 to T14 points of the bench.
        1.0 ns. With the same 12-cycle gap at 0.833 ns the core's first idle edges see the
        undefined request, and the events run reads X from ``EVENTS``.
      - moderate
-     - Fixed in release 2.1 (F1 below). In release 2.0.1: the order is one the
+     - Fixed in release 2.1 (Release 2.1 fixes below). In release 2.0.1: the order is one the
        specification allows, so the point is the design's and the specification's, and it
        stays open in this release (no RTL change). The
        integration notes now ask that ``rst_n`` be held low until ``presetn`` has been
@@ -490,7 +490,7 @@ specification, T4 to T14 points of the bench.
        a template write met by a reset two edges later ended with ``pslverr`` 1
        (reset_during_write). A write so reported has taken effect.
      - moderate
-     - Fixed in release 2.1 (F2 below). In release 2.0.1 not fixed (no RTL change). One
+     - Fixed in release 2.1 (Release 2.1 fixes below). In release 2.0.1 not fixed (no RTL change). One
        flip-flop, taken from the control group's replica, puts it on the specification's
        edge; with that change all runs
        pass at every period tried. Listed in ``signoff/pending`` under
@@ -507,7 +507,7 @@ specification, T4 to T14 points of the bench.
        contention run at 0.714 ns the interval went from 2 to 1 with the timer at 1,113,
        and the taps went on updating where the model froze them.
      - moderate
-     - Fixed in release 2.1 (F3 below). In release 2.0.1 not fixed (no RTL change). A
+     - Fixed in release 2.1 (Release 2.1 fixes below). In release 2.0.1 not fixed (no RTL change). A
        compare of at least the count in place of the equality clears it. The integration
        notes state it.
      - ``make bench-periods``: 0.625 and 0.714 ns contention fail.
@@ -600,3 +600,97 @@ Nothing was removed or eased: the lines with ``hazard_require``, ``hazard_hit``,
 run prints the same lines at 1.0 ns as before, traces included. The reviewer did not read
 the scan, four-state and survivors' benches, sizes other than the default, or other
 seeds.
+
+Release 2.1 fixes
+-----------------
+
+Release 2.1 fixes T1 to T3 by an RTL patch (``eco/eco2/rtl.patch``) and an ECO on the
+routed release 2.0.1. The core synchronizes ``presetn`` into ``clk`` by an ``aeq_sync`` of
+its own, sets a flag once it has seen ``presetn`` high after its reset, and masks the
+request until then (T1). The core's reset state is taken one stage after the reset
+replicas (T2). The snapshot timer compares its count as a bound (T3). A reviewer who wrote
+none of the patch read it against the specification and the model, worked the reset orders
+and the crossing cycle by cycle with a directed bench of their own next to the model, and
+read the ECO's netlist, paths and proof. The testbench of release 2.1
+(``eco/eco2/aeq_eco2_tb.sv``) found P6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A write is pending (performed at edge 128, acknowledge raised) when a one-edge core
+       reset puts the core in reset at 131. No ``pclk`` edge sees the reset state, so the
+       front end keeps its request high. ``presetn`` is low around 130, so at the first edge
+       out of reset (132) the core has not seen it high, and the first version of the
+       patch left its start-up state for idle without the error acknowledge. Once
+       ``presetn`` was seen high (133) the core performed the write again at 135. The
+       transfer ended with ``pslverr`` = 0 and a read returned the written value, where the
+       specification and the model give ``pslverr`` = 1 and the reset value. The same with
+       ``presetn`` low at one ``pclk`` edge, which the front end acts on only four edges
+       later.
+     - medium
+     - The start-up state now waits until ``presetn`` has been seen high and then decides
+       on the request as before, so the transfer ends with the error and is not performed
+       again. The specification states the edge of that decision.
+     - ``reset_overlap`` run of the release 2.1 bench, both pulse kinds; fails on the first
+       version of the patch.
+   * - P2
+     - With ``presetn`` low at the first five ``pclk`` rising edges only, it may rise just
+       after the front end's first edge in reset (R). The path from the pin to the core's
+       new first stage took 28.5 ps, and the request's crossing is bounded by one core
+       period, so one ``clk`` edge can see ``presetn`` high and the request from before R.
+       A zero-delay simulation cannot show it.
+     - medium
+     - The Power-up paragraph asks for six edges (a full ``pclk`` period after R), or for
+       ``rst_n`` held low until R.
+     - Start-up runs of the release 2.1 bench at the minimum of each rule.
+   * - P3
+     - The locked testbench holds ``presetn`` low at three ``pclk`` edges and releases
+       ``rst_n`` 12 ``clk`` periods later, so the core's first decision samples the request
+       half a ``clk`` period before R, with ``presetn`` already seen high. Four-state, the
+       RTL takes the else arm. In silicon a phantom error acknowledge could be raised,
+       which the front end, still in reset, never sees.
+     - low
+     - The Power-up paragraph states the real condition (the first sample at least one
+       ``clk`` period after R) and two rules that meet it. The locked testbench's start-up
+       meets neither by one ``clk`` edge, and it cannot be changed here; listed.
+     - none (locked bench)
+   * - P4
+     - The Snapshots text compared ``SNAP_INTERVAL`` with a number of cycles.
+     - low
+     - Reworded (``SNAP_INTERVAL`` x 1024).
+     - none
+   * - P5
+     - The constraints' comment on the resets says each pin gets a zero delay on its own
+       clock, while ``presetn`` now also feeds the core's synchronizer. The new path is
+       bounded by the same ``-from`` maximum delay (364.5 ps of slack) and has no hold
+       check.
+     - low
+     - Not changed, because the constraints are release 2.0.1's and the comment still
+       holds for both first stages.
+     - ECO timing (``eco_paths.txt``) and the sign-off ``constrained`` check.
+   * - P6
+     - A power-up with ``rst_n`` low at one ``clk`` edge left the taps unknown on both
+       netlists (four-state). The taps take their default through ``default_request`` from
+       the reset tree's first stage, one edge ahead of the replicas, so the select
+       registers sample it once in reset and once from registers not yet reset.
+     - moderate
+     - The Power-up paragraph asks for two ``clk`` edges. No RTL change: in operation the
+       registers hold defined values and one edge suffices.
+     - Start-up runs at the two-edge minimum, four-state on both netlists.
+
+Checked and found right: the reset state at the specification's edge (high after exactly
+the edges in reset), the E0 - 2 to E - 2 window, the snapshot compare at ``SNAP_INTERVAL``
+= 0 and 255 and when it is raised, the ECO's compare term (the old term with
+``timer[17:10]`` below ``SNAP_INTERVAL``), both new synchronizer stages on one clock leaf
+next to each other, and a largest reset-replica load of 17. With ``presetn`` high
+throughout, no transfer that release 2.0.1 performed is delayed or dropped. Not read: the
+RTL outside the register file, the front end, the synchronizer and the snapshot timer; the
+ECO's configuration and make targets; the scan chains. The snapshot compare was reasoned,
+not simulated, by the reviewer; the release 2.1 bench runs it.

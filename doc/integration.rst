@@ -273,12 +273,14 @@ given in :doc:`interface` (section Resets).
 Start-up
 --------
 
-1. Assert both resets at power-up, with both clocks running. Hold ``presetn`` low for at
-   least five ``pclk`` rising edges and ``rst_n`` for at least two ``clk`` rising edges,
-   then release them in any order (release 2.1; :doc:`interface`, Resets). Releases 1.0
-   to 2.0.1 need ``rst_n`` held low until ``presetn`` has been low at five ``pclk`` rising
-   edges (:doc:`interface`, Errata of earlier releases). Then write the pilot templates,
-   ``PILOT_AMP``, ``PILOT_FRAME``, ``CM_RADIUS``, the lock thresholds and the schedule.
+1. Assert both resets at power-up, with both clocks running, and hold ``rst_n`` low for at
+   least two ``clk`` rising edges. Then either hold ``presetn`` low for at least six
+   ``pclk`` rising edges, or hold ``rst_n`` low until the front end's first edge in reset
+   (the fifth ``pclk`` rising edge counted from the first at which ``presetn`` is low).
+   Beyond that the resets may be released in any order (release 2.1; :doc:`interface`,
+   Resets). Releases 1.0 to 2.0.1 need the second rule (:doc:`interface`, Errata of
+   earlier releases). Then write the pilot templates, ``PILOT_AMP``, ``PILOT_FRAME``,
+   ``CM_RADIUS``, the lock thresholds and the schedule.
 2. Write 1 to ``CTRL.RESTART`` to start the schedule from entry 0 with the new settings.
 3. Poll ``STATUS`` for lock. Set ``SNAP_INTERVAL`` to keep snapshots of the current path,
    or write ``CTRL.SNAPSHOT``.
@@ -423,8 +425,8 @@ Known limits
 * Releases 1.0 to 2.0.1 have three errata that release 2.1 fixes: the start-up order, the
   core's reset state one ``clk`` edge early at the crossing, and the snapshot interval
   compared as an equality (:doc:`interface`, Errata of earlier releases). A chip that
-  keeps an earlier release holds ``rst_n`` low until ``presetn`` has been low at five
-  ``pclk`` rising edges. Writing 0 to ``SNAP_INTERVAL`` before a lower value restarts the
+  keeps an earlier release holds ``rst_n`` low until the front end's first edge in reset
+  (Start-up above). Writing 0 to ``SNAP_INTERVAL`` before a lower value restarts the
   count there, by the specification, but this was not run. The early reset state has no
   workaround.
 * The sign-off DRC deck checks a draw of 46 of the die's 228 windows. Nine draws on the
@@ -444,6 +446,23 @@ names and by the same scripts as the views of release 1.0. The LEF has the same 
 outline. The netlist, GDS, SPEF and Liberty files are new, since 43 cells were added
 inside the block. ``make eco1-check-views`` reads them back like those of release 1.0 and
 also reads ``EVENTS`` through the APB pins of the netlist view.
+
+Release 2.1
+-----------
+
+Release 2.1 is the speed grade ``aeq_1200`` of release 2.0.1 with three errata fixed (see
+:doc:`interface`, Errata of earlier releases) by an ECO on its routed database. For the
+chip, the start-up rule is the only change: the resets may be released in any order under
+the rules of Start-up above. The ports, pins, pin order, outline, clocks, port budgets,
+register map and latencies are release 2.0.1's, and every cell of release 2.0.1 stands
+where it stood (run record R13). The Liberty views gain a setup arc from ``presetn`` to
+``clk``, because the core now samples that pin through a synchronizer of its own. Like
+the arc to ``pclk`` it comes from the asynchronous pin's bound, not from a budget.
+
+``make eco2`` writes the views of release 2.1 into ``build/eco2/views``, with the same
+names and by the same scripts as the grade's. ``make eco2-check-views`` reads them back
+against the grade's budgets, with the new ``presetn`` arc, and reads ``EVENTS`` through the
+APB pins of the netlist view.
 
 Later changes
 -------------
@@ -465,7 +484,8 @@ for byte (run record R7). A later change is made as an ECO on that database:
   where the change is meant to leave them.
 * The ECO is signed off on its own configuration like the release, and its final
   database, GDS and views are written by the release's own scripts from the ECO's
-  database. ``eco/eco1`` is the first such change.
+  database. ``eco/eco1`` is the first such change, and ``eco/eco2`` (release 2.1) the
+  second.
 
 Speed grade aeq_1200 (releases 2.0 and 2.0.1)
 ----------------------------------------------

@@ -333,8 +333,8 @@ A snapshot copies the taps into the next slot of the current path (slot 0 when t
 has no valid set, else the latest plus one, modulo 12). It starts on a write of 1 to
 ``CTRL.SNAPSHOT``, or automatically at the first edge at which the lock detector has
 reported lock for at least ``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off).
-The count is a bound, so a write that lowers ``SNAP_INTERVAL`` to or below the cycles
-already counted requests a snapshot at the first edge that uses the new value. A request
+The count is a bound, so a write that lowers ``SNAP_INTERVAL`` x 1024 to or below the
+cycles already counted requests a snapshot at the first edge that uses the new value. A request
 raised at edge P (the edge at which the core performs the write, or at which the count is
 reached) is taken at edge S = P + 1, unless a switch sequence or a snapshot is running at
 P, in which case it is dropped.
@@ -597,11 +597,18 @@ Power-up
    be low at the first two ``clk`` rising edges at least, because the taps take their
    default from the reset tree's first stage, one edge ahead of the rest of the core, and
    a single edge would load them from registers that the reset has not reached yet.
-   ``presetn`` must be low at the first five ``pclk`` rising edges at least (50 ns at 100
-   MHz), because the front end's request is undefined until its first edge in reset.
-   Beyond that the two resets may be released in any order and after any time. The core
-   takes no request before it has seen ``presetn`` high (Core reset alone below), so a
-   core that leaves reset first waits for the front end.
+   The front end's request is undefined until its first edge in reset (R, the fourth
+   ``pclk`` rising edge after the first one at which ``presetn`` is low). The core samples
+   the request only once it is out of reset and has seen ``presetn`` high (Core reset
+   alone below), and that first sample must come at least one ``clk`` period after R, so
+   that the defined request has crossed. Either of two rules meets this, and beyond them
+   the resets may be released in any order and after any time:
+
+   * ``presetn`` low at the first six ``pclk`` rising edges (60 ns at 100 MHz), whatever
+     the length of ``rst_n``, since the core then sees ``presetn`` high a full ``pclk``
+     period after R;
+   * ``rst_n`` held low until R, whatever the length of ``presetn``, since the core then
+     leaves reset at least four ``clk`` edges after R.
 
 Core reset alone (``rst_n``)
    The core is in reset at every edge E such that ``rst_n`` was 0 at edge E - 4. Then the
@@ -621,8 +628,10 @@ Core reset alone (``rst_n``)
    edge E only if ``presetn`` was 1 at some edge from E0 - 2 to E - 2. While ``presetn``
    has been high throughout, as in normal operation, this changes nothing. A transfer whose
    request was raised before the core reset and is still unanswered when it ends gets
-   ``pslverr`` = 1 and is not performed again. If the core sees that request at its first
-   edge out of reset, it raises an error acknowledge there. If the front end has already
+   ``pslverr`` = 1 and is not performed again. The core decides on that request at the
+   first edge from E0 on at which it sees a request by the rule above (E0 itself while
+   ``presetn`` has been high), and if the request is high there, it raises an error
+   acknowledge at that edge. If the front end has already
    raised ``pready`` with ``pslverr`` for that transfer at ``pclk`` edge F and the
    acknowledge is high at F, the request of the next transfer rises at F + 3 at the
    earliest, one ``pclk`` period after a setup phase sampled at F + 2. A write that meets
@@ -659,10 +668,11 @@ Releases 1.0, 1.1, 2.0 and 2.0.1 differ from this page in three points, which re
      - The core takes the request whatever ``presetn`` has done. A core that leaves reset
        before the front end's first edge in reset decides on its undefined request, and
        can answer a transfer that APB did not make or perform it with undefined address
-       and data. ``rst_n`` must be held low until ``presetn`` has been low at five
-       ``pclk`` rising edges.
-     - The core takes a request only once it has seen ``presetn`` high after its reset
-       (Resets). The resets may be released in any order.
+       and data. ``rst_n`` must be held low until the front end's first edge in reset,
+       the fifth ``pclk`` rising edge counted from the first at which ``presetn`` is low.
+     - The core takes a request only once it has seen ``presetn`` high after its reset,
+       and its start-up decision waits for that too (Resets). The resets may be released
+       in any order under either rule of the Power-up paragraph.
    * - T2, core reset state
      - The state that crosses to the front end rises one ``clk`` edge before the core's
        first edge in reset and falls one edge before its first edge out of reset. A

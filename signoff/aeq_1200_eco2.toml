@@ -33,14 +33,14 @@ files = ["sim/fakeram7_256x32.v", "sim/fakeram_256x64.v", "build/eco2/src/model/
 plusargs = ["+test=lock_threshold", "+test=pending_reset", "+test=snapshot_after_abort"]
 
 # RESETS, CROSSING AND SNAPSHOT INTERVAL
-# A third bench of the same top for release 2.1's fixes: start-up in every order of the two resets, a core reset released at every pclk phase, and SNAP_INTERVAL lowered below the running count in lock, at several clock ratios.
+# A third bench of the same top for release 2.1's fixes: start-up in every order of the two resets, a core reset released at every pclk phase, a short core reset that ends while presetn is low, and SNAP_INTERVAL lowered below the running count in lock, at several clock ratios.
 [[extra_bench]]
 top = "aeq_eco2_tb"
 files = ["sim/fakeram7_256x32.v", "sim/fakeram_256x64.v", "build/eco2/src/model/aeq_model.sv", "build/eco2/src/tb/aeq_tb_pkg.sv", "eco/eco2/aeq_eco2_tb.sv"]
 plusargs = ["+test=startup +pclk_half=5", "+test=startup +pclk_half=6 +rotate=1", "+test=startup +pclk_half=4 +rotate=2",
     "+test=release_phases +pclk_half=5", "+test=release_phases +pclk_half=9", "+test=release_phases +pclk_half=8",
     "+test=release_phases +pclk_half=7", "+test=release_phases +pclk_half=6", "+test=release_phases +pclk_half=4",
-    "+test=snap_interval +pclk_half=5", "+test=snap_interval +pclk_half=6"]
+    "+test=snap_interval +pclk_half=5", "+test=snap_interval +pclk_half=6", "+test=reset_overlap +pclk_half=5"]
 
 # SCAN
 [[inserted]]
@@ -181,10 +181,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 2.1 fixes the start-up request, the core's reset state and the snapshot interval compare by an ECO on the placed and routed release 2.0.1"
 
 # ECO TARGETS
-# Synthesis of the patched sources, with the register copies of release 2.0.1, gives 54,407 cells against 53,670 of release 2.0.1, 737 more, and the ECO may add at most twice that. The router may take up again at most the 49 nets at the new cells with a quarter over for repair.
+# Synthesis of the patched sources, with the register copies of release 2.0.1, gives 54,730 cells against 53,670 of release 2.0.1, 1,060 more, and the ECO may add at most twice that. The router may take up again at most the 57 nets at the new cells with a quarter over for repair.
 [[goal]]
 figure = "cells_added"
-max = 1474
+max = 2120
 
 [[goal]]
 figure = "cells_moved"
@@ -192,7 +192,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 61
+max = 71
 
 # FAULT CASES OF THE OWN CHECKS
 # With three builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy of the build only when the fault names them.

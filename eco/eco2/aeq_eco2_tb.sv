@@ -429,18 +429,20 @@ module aeq_eco2_tb;
     endtask
 
     // POWER-UP
-    // Both resets go low together. A core reset of two clk edges then ends long before the front end's first edge in
-    // reset, whose request is still undefined: in four-state simulation the bus is driven unknown until that edge.
+    // Both resets go low together. Each case keeps to one of the two start-up rules: presetn low at six pclk edges, or
+    // rst_n low until the front end's first edge in reset (R). Until R the request is undefined, and in four-state
+    // simulation the bus is driven unknown until then.
     typedef enum int {
-        CORE_FIRST_SHORT,     // rst_n low at two clk edges, presetn at five pclk edges
-        CORE_AT_FRONT_RESET,  // the core leaves reset one edge before the front end's first edge in reset
-        TOGETHER,             // both released at one instant
-        APB_FIRST,            // presetn shortest, the core three pclk periods later
+        CORE_FIRST_SHORT,     // rst_n low at two clk edges, presetn at six pclk edges
+        CORE_AT_FRONT_RESET,  // presetn at six pclk edges, the core out of reset one edge before R
+        APB_SHORT,            // presetn low at one pclk edge, rst_n released at R
+        TOGETHER,             // both released at one instant, after R
+        APB_FIRST,            // presetn at five pclk edges, the core three pclk periods later
         CORE_FIRST_LONG,      // rst_n 25 pclk periods, presetn 30 pclk edges
         APB_FIRST_LONG        // presetn 30 pclk edges, rst_n 200 clk periods later
     } power_up_t;
 
-    localparam int POWER_UPS = 6;
+    localparam int POWER_UPS = 7;
 
     longint core_out_edge;    // core's first clk edge out of reset
     longint front_out_pedge;  // front end's first pclk edge out of reset
@@ -455,7 +457,7 @@ module aeq_eco2_tb;
         front_out_pedge = pcycle + 5;
     endtask
 
-    // Both pins are low at entry, at a falling pclk edge. presetn is then low at the next five rising pclk edges.
+    // Both pins are low at entry, at a falling pclk edge.
     task automatic run_power_up(power_up_t order);
         longint first_pedge;
         longint front_reset_cycle;
@@ -473,6 +475,8 @@ module aeq_eco2_tb;
             // presetn
             begin
                 case (order)
+                    CORE_FIRST_SHORT, CORE_AT_FRONT_RESET: while (pcycle < first_pedge + 5) @(negedge pclk);
+                    APB_SHORT: while (pcycle < first_pedge) @(negedge pclk);
                     CORE_FIRST_LONG, APB_FIRST_LONG: while (pcycle < first_pedge + 29) @(negedge pclk);
                     default: while (pcycle < first_pedge + 4) @(negedge pclk);
                 endcase
@@ -487,6 +491,11 @@ module aeq_eco2_tb;
                     CORE_AT_FRONT_RESET: begin
                         while (cycle < front_reset_cycle - 5)
                             @(negedge clk);
+                    end
+                    // Released in the time step of R itself, half a clk period before the core samples it.
+                    APB_SHORT: begin
+                        while (pcycle < first_pedge + 4)
+                            @(posedge pclk);
                     end
                     TOGETHER: begin
                         while (pcycle < first_pedge + 4)
@@ -620,6 +629,152 @@ module aeq_eco2_tb;
                                    data, lead));
             end
         $display("%0d core resets, released at each of %0d phases", iteration, pclk_period);
+    endtask
+
+    // CORE RESET WITH PRESETN LOW AT ITS END
+    // A PILOT_AMP transfer is set up for pclk edge S, whose clk count is base, so the core would perform it at
+    // base + 3. A short core reset covers that edge, and no pclk edge sees the core's reset state. With E0 the core's
+    // first edge out of reset, presetn is low at edge E0 - 2 in a pulse between pclk edges, or in one that pclk edge
+    // S or S + 1 samples. The transfer must end with pslverr and not be performed again. Once a pclk edge samples
+    // presetn low, the front end is in reset four edges later, before the error acknowledge can reach it, so the
+    // master then gives the transfer up as one reset by presetn would.
+    typedef enum int {
+        PULSE_BETWEEN,  // no pclk edge sees presetn low
+        PULSE_AT_SETUP, // pclk edge S sees it low
+        PULSE_AFTER     // pclk edge S + 1 sees it low
+    } pulse_t;
+
+    task automatic overlap_transfer(bit write, logic [31:0] data, longint cut_pedge, output bit ended,
+                                    output logic error, output logic [31:0] read_data);
+        int waited;
+        psel    = 1'b1;
+        penable = 1'b0;
+        pwrite  = write;
+        paddr   = ADDR_PILOT_AMP;
+        pwdata  = data;
+        @(negedge pclk);
+        penable = 1'b1;
+        waited  = 0;
+        ended   = 1'b0;
+        while (!ended && pcycle < cut_pedge && waited < apb_wait_limit) begin
+            @(negedge pclk);
+            waited++;
+            ended = pready === 1'b1;
+        end
+        error     = pslverr;
+        read_data = prdata;
+        if (ended && !model.apb_result_free) begin
+            transfers_compared++;
+            if (pslverr !== model_pslverr)
+                note_mismatch($sformatf("pslverr of the %s of %h: block %b, model %b", write ? "write" : "read",
+                                        ADDR_PILOT_AMP, pslverr, model_pslverr));
+        end
+        if (ended || pcycle >= cut_pedge)
+            @(negedge pclk);
+        bus_idle();
+
+        // The next setup must come after the front end's reset, which would drop it.
+        while (pcycle < cut_pedge && cut_pedge < longint'(1) << 62)
+            @(negedge pclk);
+        apb_free_time = $realtime;
+    endtask
+
+    task automatic test_reset_overlap();
+        int          reset_starts  [5] = '{3, 2, 1, 3, 2};   // first clk edge in reset, after base
+        int          reset_lengths [5] = '{1, 2, 3, 3, 5};
+        longint      base;
+        longint      setup_edge;
+        longint      in_reset_edge;
+        longint      out_edge;
+        longint      low_from;
+        longint      low_to;
+        longint      cut_pedge;
+        logic [31:0] value;
+        logic [31:0] data;
+        logic        error;
+        bit          ended;
+        pulse_t      pulse;
+        int          iteration;
+        string       what;
+
+        cycle_limit = 200000;
+        if (pclk_half < 5) begin
+            fail($sformatf("reset_overlap needs pclk_half 5 or more, got %0d", pclk_half));
+            return;
+        end
+        start_plain();
+        iteration = 0;
+        for (int kind = 0; kind < 3; kind++)
+            for (int wide = 0; wide < 2; wide++)
+                foreach (reset_starts[n])
+                    for (int write = 0; write < 2; write++) begin
+                        iteration++;
+                        pulse = pulse_t'(kind);
+                        value = 32'd64 + 32'(iteration % 190);
+                        apb_write(ADDR_PILOT_AMP, value ^ 32'h80);
+                        wait_cycles(pclk_period);
+                        @(negedge pclk);
+
+                        // the clk edges of the case
+                        setup_edge    = pcycle + 2;
+                        base          = cycle + pclk_period + pclk_half;
+                        in_reset_edge = base + reset_starts[n];
+                        out_edge      = in_reset_edge + reset_lengths[n];
+                        case (pulse)
+                            PULSE_BETWEEN: begin
+                                low_from = wide ? base + 2 : out_edge - 2;
+                                low_to   = wide ? base + pclk_period - 1 : out_edge - 2;
+                            end
+                            PULSE_AT_SETUP: begin
+                                low_from = base;
+                                low_to   = wide ? base + pclk_period - 1 : out_edge - 2;
+                            end
+                            default: begin
+                                low_from = wide ? base + 2 : out_edge - 2;
+                                low_to   = wide ? base + 2 * pclk_period - 1 : base + pclk_period + 1;
+                            end
+                        endcase
+                        cut_pedge = pulse == PULSE_BETWEEN ? longint'(1) << 62
+                                                           : setup_edge + (pulse == PULSE_AFTER) + 4;
+                        what = $sformatf("%s%s, core in reset at base + %0d for %0d edges, %s", pulse.name(),
+                                         wide ? " wide" : "", reset_starts[n], reset_lengths[n],
+                                         write ? "write" : "read");
+                        note($sformatf("%s: setup at pclk edge %0d, E0 %0d, presetn low at edges %0d to %0d", what,
+                                       setup_edge, out_edge, low_from, low_to));
+
+                        place_setup(setup_edge);
+                        fork
+                            overlap_transfer(write[0], write ? value : apb_random(), cut_pedge, ended, error, data);
+                            begin
+                                while (cycle < in_reset_edge - 5)
+                                    @(negedge clk);
+                                rst_n = 1'b0;
+                                while (cycle < out_edge - 5)
+                                    @(negedge clk);
+                                rst_n = 1'b1;
+                            end
+                            begin
+                                while (cycle < low_from - 1)
+                                    @(negedge clk);
+                                presetn = 1'b0;
+                                while (cycle < low_to)
+                                    @(negedge clk);
+                                presetn = 1'b1;
+                            end
+                        join
+
+                        // outcome
+                        note($sformatf("%s: %s", what, ended ? $sformatf("ended with pslverr %b", error)
+                                                              : "given up at the front end's reset"));
+                        if (pulse == PULSE_BETWEEN && !ended)
+                            fail($sformatf("%s: no pready", what));
+                        if (ended && error !== 1'b1)
+                            fail($sformatf("%s: ended with pslverr %b", what, error));
+                        if (ended && !write && data !== 32'd0)
+                            fail($sformatf("%s: prdata %h", what, data));
+                        expect_read(ADDR_PILOT_AMP, 32'd32, what);
+                    end
+        $display("%0d core resets with presetn low at their end", iteration);
     endtask
 
     // SNAPSHOT INTERVAL LOWERED IN LOCK
@@ -789,6 +944,7 @@ module aeq_eco2_tb;
             "startup":        test_startup();
             "release_phases": test_release_phases();
             "snap_interval":  test_snap_interval();
+            "reset_overlap":  test_reset_overlap();
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

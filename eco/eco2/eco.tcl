@@ -97,6 +97,15 @@ proc add_register {name d} {
     return $inst
 }
 
+# Puts a gate in front of a register's D pin: the old D net goes to the gate's pin named last.
+proc insert_before {register master name inputs old_pin} {
+    set d [[instance $register] findITerm D]
+    set old [$d getNet]
+    $d disconnect
+    set net [add_cell $master $name [concat $inputs [list $old_pin $old]] Y]
+    $d connect $net
+}
+
 # Moves every load of a net but scan inputs, and those of the cells named, to another net.
 proc move_loads {from to keep} {
     foreach iterm [$from getITerms] {
@@ -136,6 +145,13 @@ set started_next [add_cell AOI21x1 eco2_apb_started_next [list A1 $apb_active_n 
 set request_synced_n [inverted {u_regs.request_sync.second_stage$_DFF_P_}]
 set request_seen_n [add_cell AO21x1 eco2_request_seen [list A1 $apb_active_n A2 $apb_started_n B $request_synced_n] Y]
 move_loads $request_synced_n $request_seen_n {eco2_request_seen}
+
+# The start-up state holds until presetn has been seen high, so that its decision never rests on an undefined request.
+set apb_unseen [add_cell AND2x2 eco2_apb_unseen [list A $apb_active_n B $apb_started_n] Y]
+set leave_startup [add_cell NAND3x1 eco2_leave_startup [list A [inverted {u_regs.state[0]$_DFFE_PP_}] B [inverted {u_regs.state[1]$_DFFE_PP_}] C $apb_unseen] Y]
+foreach bit {0 1} {
+    insert_before "u_regs.state\[$bit\]\$_DFFE_PP_" AND2x2 eco2_state_$bit [list A $leave_startup] B
+}
 
 # T3, SNAPSHOT INTERVAL COMPARE
 # The timer request and the timer's hold share one term that is 1 while the timer differs from SNAP_INTERVAL x 1024 - 1.

@@ -18,7 +18,7 @@
  
      // SRAM accesses
      output logic        mem_request,
-@@ -89,7 +90,10 @@
+@@ -89,7 +90,11 @@
  
      state_t      state;
      logic        reset_replica [REPLICAS];
@@ -26,10 +26,11 @@
      logic        request_seen;
 +    logic        apb_active;
 +    logic        apb_started;
++    logic        apb_seen;
      logic        perform;
      logic [8:0]  index;
      logic        register_space;
-@@ -111,7 +115,12 @@
+@@ -111,7 +116,12 @@
          for (int r = 0; r < REPLICAS; r++) begin
              reset_replica[r] <= reset;
          end
@@ -43,7 +44,7 @@
      end
  
      // REQUEST SYNCHRONISER
-@@ -120,9 +129,28 @@
+@@ -120,9 +130,29 @@
          .clk(clk),
          .reset(1'b0),
          .d(request),
@@ -68,11 +69,28 @@
 +        end
 +    end
 +
-+    assign request_seen = request_synced && (apb_active || apb_started);
++    assign apb_seen = apb_active || apb_started;
++    assign request_seen = request_synced && apb_seen;
 +
      // ADDRESS DECODE
      assign perform = (state == IDLE) && request_seen;
      assign index = held_address[8:0];
+@@ -191,13 +221,13 @@
+             mem_request <= 1'b0;
+         end else begin
+             case (state)
+-                // A request still high here was raised before the reset ended, so it is answered with an error and not performed.
++                // A request still high here was raised before the reset ended, so it is answered with an error and not performed. The decision waits until presetn has been seen high, since until then the request may be undefined.
+                 STARTUP: begin
+                     if (request_seen) begin
+                         acknowledge <= 1'b1;
+                         acknowledge_error <= 1'b1;
+                         state <= ANSWER;
+-                    end else begin
++                    end else if (apb_seen) begin
+                         state <= IDLE;
+                     end
+                 end
 --- a/rtl/aeq_tap_ctrl.sv
 +++ b/rtl/aeq_tap_ctrl.sv
 @@ -352,9 +352,9 @@
