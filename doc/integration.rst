@@ -455,9 +455,11 @@ Release 2.1 is the speed grade ``aeq_1200`` of release 2.0.1 with three errata f
 chip, the start-up rule is the only change: the resets may be released in any order under
 the rules of Start-up above. The ports, pins, pin order, outline, clocks, port budgets,
 register map and latencies are release 2.0.1's, and every cell of release 2.0.1 stands
-where it stood (run record R13). The Liberty views gain a setup arc from ``presetn`` to
-``clk``, because the core now samples that pin through a synchronizer of its own. Like
-the arc to ``pclk`` it comes from the asynchronous pin's bound, not from a budget.
+where it stood (run record R13). The LEF abstract is release 2.0.1's, byte for byte. The
+netlist, GDS, SPEF and Liberty files are new, and the Liberty views gain a setup arc from
+``presetn`` to ``clk``, because the core now samples that pin through a synchronizer of
+its own. Like the arc to ``pclk`` it comes from the asynchronous pin's bound, not from a
+budget.
 
 ``make eco2`` writes the views of release 2.1 into ``build/eco2/views``, with the same
 names and by the same scripts as the grade's. ``make eco2-check-views`` reads them back

@@ -629,12 +629,12 @@ Core reset alone (``rst_n``)
    has been high throughout, as in normal operation, this changes nothing. A transfer whose
    request was raised before the core reset and is still unanswered when it ends gets
    ``pslverr`` = 1 and is not performed again. The core decides on that request at the
-   first edge from E0 on at which it sees a request by the rule above (E0 itself while
-   ``presetn`` has been high), and if the request is high there, it raises an error
-   acknowledge at that edge. If the front end has already
-   raised ``pready`` with ``pslverr`` for that transfer at ``pclk`` edge F and the
-   acknowledge is high at F, the request of the next transfer rises at F + 3 at the
-   earliest, one ``pclk`` period after a setup phase sampled at F + 2. A write that meets
+   first edge E from E0 on for which the rule above holds (E0 itself while ``presetn``
+   has been high), and if the request is high there, it raises an error acknowledge at E.
+   If the front end has already raised ``pready`` with ``pslverr`` for that transfer at
+   ``pclk`` edge F and the acknowledge is high at F, the request of the next transfer
+   rises at F + 3 at the earliest, one ``pclk`` period after a setup phase sampled at
+   F + 2. A write that meets
    a core reset may already have taken effect. A read whose acknowledge is not yet
    raised at the first edge in reset ends with ``pslverr`` = 1 and ``prdata`` = 0, also
    when its SRAM was already read. Once the acknowledge is raised, the front end may or

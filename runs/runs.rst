@@ -5,7 +5,8 @@ One row per run that reached a stage. ``runs/signoff.csv`` holds the main figure
 last recorded sign-off run of each configuration, written by ``signoff run
 signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
 signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff run
-signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b). The ECO's incremental
+signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b) and ``signoff run
+signoff/aeq_1200_eco2.toml --record`` (release 2.1, rows ``aeq_1200_eco2``, R13b). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.

@@ -35,6 +35,24 @@ aeq_1200,setup_slack_ns,0.024885
 aeq_1200,synth_cells,53666
 aeq_1200,timed_endpoints,40670
 aeq_1200,wire_length_um,394246
+aeq_1200_eco2,bench_filter_latency_cycles,5
+aeq_1200_eco2,bench_sustained_end_ns,9201
+aeq_1200_eco2,bench_sustained_start_ns,6699
+aeq_1200_eco2,bench_symbols_per_cycle,1
+aeq_1200_eco2,bench_update_latency_cycles,13
+aeq_1200_eco2,cell_area_um2,9225.42
+aeq_1200_eco2,core_area_um2,19654.8
+aeq_1200_eco2,die_area_um2,20282.4
+aeq_1200_eco2,excepted_endpoints,1560
+aeq_1200_eco2,exceptions,8
+aeq_1200_eco2,hold_slack_ns,0.010088
+aeq_1200_eco2,max_delays_ns,1.2495
+aeq_1200_eco2,period_ns,0.833
+aeq_1200_eco2,power_mw,48.4378
+aeq_1200_eco2,setup_slack_ns,0.024885
+aeq_1200_eco2,synth_cells,51469
+aeq_1200_eco2,timed_endpoints,40682
+aeq_1200_eco2,wire_length_um,394431
 aeq_eco1,bench_filter_latency_cycles,5
 aeq_eco1,bench_sustained_end_ns,10094
 aeq_eco1,bench_sustained_start_ns,7094
