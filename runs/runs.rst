@@ -272,3 +272,36 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 59,265
      - 9,222
+   * - R13a clean rebuild of releases 1.0, 1.1 and 2.0.1, three ``make signoff-*`` targets
+     - da0c7d0
+     - 5
+     - sign-off, three levels, all three SIGNOFF PASS; own checks pass but the grade's listed floorplan miss
+     - +24.9 (2.0.1)
+     - 0
+     - +10.1 (2.0.1)
+     - 6 edges, 6 tracks (0)
+     - 0
+     - 59,265 (2.0.1)
+     - 9,222 (2.0.1)
+   * - R13b release 2.1, ECO 2 on the clean build, ``make signoff-eco2`` with ``--record``
+     - 88b8cdb, build of da0c7d0
+     - 5
+     - ECO and sign-off of ``aeq_1200_eco2``, SIGNOFF PASS; own checks pass but the listed floorplan miss
+     - +24.9
+     - 0
+     - +10.1
+     -
+     - 0
+     - 59,292
+     - 9,225
+   * - R13c release 2.1 run
+     - 5f67d3a, build of R13b
+     - 5
+     - release run of ``aeq_1200_eco2``, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.1
+     -
+     - 0
+     - 59,292
+     - 9,225

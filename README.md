@@ -1,31 +1,41 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 and 2.0.1) it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0, 2.0.1 and 2.1) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of aeq_1200, releases 2.0 and 2.0.1 (run R11)](doc/aeq_1200_layout.png)
+![Routed layout of aeq_1200, releases 2.0 to 2.1 (run R11; release 2.1 adds 27 cells, doc/eco2_cells.png)](doc/aeq_1200_layout.png)
 
-This is **release 2.0.1** of the block, the speed grade `aeq_1200`: release 1.1's
-function, cycle for cycle, closed at 1.2 GHz (`clk` at 833 ps) on the same die, pins and
-pin order, for lines above 1 GBaud. Release 2.0.1 is release 2.0's layout and views byte
-for byte, signed off under the corrected testbench (`runs/r12_release201.rst`). The grade
-was laid out anew from release 1.1's sources, synthesized for 833 ps, with SLVT cells only
-where setup repair needed them; no RTL change was needed (`doc/plan.rst`, Speed grade
-aeq_1200; `runs/r10_aeq_1200.rst`, `runs/r11_release20.rst`).
+This is **release 2.1** of the block, the speed grade `aeq_1200` of release 2.0.1 with
+three errata fixed by an ECO on its routed database (`eco/eco2`, `doc/eco2_cells.png`,
+`runs/r13_release21.rst`). The resets may now be released in any order under the
+specification's two power-up rules (T1), the core's reset state reaches the front end at
+the specification's edge (T2), and an automatic snapshot follows a `SNAP_INTERVAL` lowered
+below the running count (T3). T1 to T3 are errata of releases 1.0 to 2.0.1
+(`doc/interface.rst`, Errata of earlier releases). Ports, pins, pin order, outline, clocks,
+port budgets, register map and latencies are release 2.0.1's, and every cell of release
+2.0.1 stands where it stood: the ECO adds 27 cells and routes 57 nets again.
 
-**Release 2.0.1 is signed off.** On a clean clone of `705a1af`, `make signoff` gave
-SIGNOFF PASS for releases 1.0, 1.1 and the grade (run R12a); the grade's recorded run
-(R12b, `--record`, which rewrote `runs/signoff.csv` with the same values) and its release
-run (R12c, `--release`, at `26d2200`) gave SIGNOFF PASS. The final netlist (d851e0a6...)
-and GDS (0c2f73d9...) are release 2.0's, and so are the LEF, both Liberty files, both
-SPEF files, both SDC files and the netlist view. The release commit is the one that adds
-run record R12 (tag `v2.0.1`). Still open and listed: the floorplan check's own bound on
-the grade's starting utilization, and three points of the released design that the
-corrected testbench brought out (Open points below).
+**Release 2.1 is signed off.** In a clean clone, `make signoff-release`, `make
+signoff-eco1` and `make signoff-aeq_1200` rebuilt releases 1.0, 1.1 and 2.0.1 to their
+recorded bytes and gave SIGNOFF PASS for each (run R13a, at `da0c7d0`); the same clone,
+pulled to `88b8cdb`, built release 2.1 and gave SIGNOFF PASS with `--record` (R13b), and
+the release run (R13c, `signoff run signoff/aeq_1200_eco2.toml --release` at `5f67d3a`)
+gave SIGNOFF PASS with 31 checks passed. Release 2.1's final netlist is d1aac90b... and
+its GDS 160deb97...; its LEF is release 2.0.1's byte for byte. The release commit is the
+one that adds run record R13 (tag `v2.1`). Still open and listed: the floorplan check on
+the starting utilization (55.04%, release 2.0.1 54.77%, against the check's own 54.5%) and
+on one released cell in an SRAM channel of the final database (Open points below).
+
+Release 2.0.1 (release commit `5137b77`, tag `v2.0.1`, run R12) is the grade at 1.2 GHz
+(`clk` at 833 ps), release 1.1's function cycle for cycle on the same die, pins and pin
+order, laid out anew from release 1.1's sources with SLVT cells only where setup repair
+needed them (`doc/plan.rst`, Speed grade aeq_1200; `runs/r10_aeq_1200.rst`,
+`runs/r11_release20.rst`). It was signed off on a clean clone of `705a1af` (R12a to R12c),
+with its final netlist d851e0a6... and GDS 0c2f73d9..., which R13 rebuilt byte for byte.
 
 Release 2.0 (built from `d9921ab`, record `0292bfe`, release commit tagged `v2.0`, run
 R11) was not signed off: four runs of release 1.1's testbench could not judge any design
@@ -33,15 +43,16 @@ at 0.833 ns, because the testbench made `pclk` from the core period but placed i
 transfers by the latency at 10 `clk` periods to a `pclk` period. The testbench now takes
 every such count from the ratio that it generates (commit `2883d14`), prints the same
 lines at 1.0 ns as before, and passes on release 1.1's RTL at 0.833 ns and at 0.556 ns;
-at 0.625, 0.714 and 1.25 ns five runs fail on two faults of the released RTL (listed
-below). The floorplan check's miss on the grade's starting utilization (54.77% against
+at 0.625, 0.714 and 1.25 ns five runs fail on two faults of the released RTL (T2 and T3,
+fixed in release 2.1). The floorplan check's miss on the grade's starting utilization (54.77% against
 54.5%) stays listed: it needs a new layout, not this release.
 
 Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
 `7c96ef3`, tag `v1.0`, run R8) is the block at 1.0 GHz. Release 1.1 (commit `62dbc23`, tag
 `v1.1`, run R9) adds the `EVENTS` register at 0x024 by an ECO on the routed release 1.0
 (`eco/eco1`, `doc/eco1_cells.png`). A plain `make` still builds release 1.0 and `make
-eco1` release 1.1 to their recorded bytes, and `make aeq_1200` builds the grade. The
+eco1` release 1.1 to their recorded bytes, `make aeq_1200` builds the grade (release
+2.0.1) and `make eco2` release 2.1. The
 outline is fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x
 110.430 um.
 
@@ -54,37 +65,40 @@ signoff/aeq_1200.toml --record` on the clean build of `d9921ab`, record in `0292
 with the project's own scripts on that build (R11a), unless the row names another run.
 Release 2.0.1 is release 2.0's layout and views byte for byte; its column changes only
 where a figure changed, from run R12 (`make signoff` on a clean clone of `705a1af`, R12a,
-then `--record`, R12b, and `--release`, R12c). The grade is timed at 1.2 GHz against the
-same limits with the period at 0.833 ns.
+then `--record`, R12b, and `--release`, R12c). Release 2.1's column comes from run R13c
+(`signoff run signoff/aeq_1200_eco2.toml --release` on the clean build of R13) and the
+project's own scripts on that build (R13b), with the mutants of `--seed 2` from a run of
+their own on the same sources. The grade is timed at 1.2 GHz against the same limits with
+the period at 0.833 ns.
 Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) |
-|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) |
-| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 |
-| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 |
-| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) |
-| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) |
-| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) |
-| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) |
-| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized |
-| ECO targets (own) | added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | |
-| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) |
-| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed |
-| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) |
+|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 |
+| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) |
 
 The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro at
 1.0 GHz and 3.4 mW at 1.2 GHz, with the specification's 1.2 and 0.7 mW added on top for
@@ -94,6 +108,35 @@ window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
 because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
+
+## Closed for release 2.1
+
+- T1, start-up: the core synchronizes `presetn` into `clk` by an `aeq_sync` of its own and
+  takes no request, and makes no start-up decision, until it has seen `presetn` high after
+  its reset. The specification's Power-up paragraph states what remains: `rst_n` low at two
+  `clk` edges at least, and either `presetn` low at six `pclk` edges or `rst_n` held low
+  until the front end's first edge in reset; the resets may then be released in any order.
+  The integration notes' earlier request (hold `rst_n` until `presetn` has been low at five
+  `pclk` edges) is gone for release 2.1 and kept for releases 1.0 to 2.0.1.
+- T2: the core's reset state is taken one stage after the reset replicas, so it is 1 after
+  exactly the edges at which the core is in reset.
+- T3: the snapshot timer compares its count as a bound.
+- A new bench file (`eco/eco2/aeq_eco2_tb.sv`, 12 runs, an extra bench of
+  `signoff/aeq_1200_eco2.toml`) tests start-up in every allowed order at three ratios,
+  four-state on the RTL and both netlists (`make eco2-startup`), a core reset released at
+  every `pclk` phase at the six ratios of `make bench-periods` (which also covers the phase
+  that the resets run misses, T8), `SNAP_INTERVAL` lowered below the running count at 10:1
+  and 12:1, and a short core reset that meets a pending transfer during an APB reset. Each
+  of the first three fails on release 2.0.1; the fourth fails on the first version of the
+  patch.
+- `make eco2-bench-periods`: the locked testbench passes all eleven runs at all six periods
+  on the fixed RTL, with no listed miss. The rows of release 1.1's RTL stay listed.
+- A review of the patch by a reader who wrote none of it found one medium fault in its
+  first version (P1, fixed), one medium and one low point in the power-up figures (P2, P3,
+  stated), two wording points (P4 fixed, P5 kept) and, from the new bench, the two-edge
+  minimum of `rst_n` (P6, stated) (`doc/design_review.rst`, Release 2.1 fixes).
+- The ECO on release 2.0.1's routed database adds 27 cells by query at named registers,
+  moves and removes none, routes 57 nets again, and gives away no margin of release 2.0.1.
 
 ## Closed for release 2.0.1
 
@@ -161,23 +204,45 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
 
 ## Open points and known limits
 
-For releases 2.0 and 2.0.1 (and, for T1 to T3, every release):
+For release 2.1:
 
-- T1, start-up: the specification gives no order for the two resets at power-up. If the
-  core leaves reset before the APB front end has been in reset, the core decides on the
-  front end's undefined request level; in silicon that can perform one access with
-  undefined address and data. Four-state netlist runs of the testbench show it as X on
-  `pready` and `pslverr` at 1.0 ns; the sign-off command starts netlists from random
-  states, where it passes. The integration notes now ask that `rst_n` be held low until
-  `presetn` has been low at five `pclk` rising edges. Design point, open, no RTL change in
-  this release (`doc/design_review.rst`, T1).
-- T2: the core's reset state reaches the front end one `clk` edge early, so a transfer
-  can end with `pslverr` = 1 although it was performed. The testbench shows it at 0.714 ns
-  (`resets`) and 1.25 ns (`resets`, `reset_during_write`). Fault of the released RTL,
-  listed in `signoff/pending`, no RTL change in this release.
-- T3: a write that lowers `SNAP_INTERVAL` in lock below the running timer gives no
-  automatic snapshot until the timer wraps. The testbench shows it at 0.625 and 0.714 ns
-  (`contention`). Fault of the released RTL, listed, no RTL change in this release.
+- The floorplan check fails twice on release 2.1's final database: the patched netlist
+  starts at 55.04% of the frozen core against the check's own bound of 54.5% (release
+  2.0.1: 54.77%), and one cell of release 2.0.1 (`_062225_`, an OR5x1) stands in the
+  keep-out channel of the south-east template SRAM. The 2.0.1 flow put it there after its
+  placement, where the grade's own check ran, and release 2.0.1's final database shows it
+  too; the ECO may not move it. The block routes clean with it. Listed in
+  `signoff/pending`.
+- The locked testbench's own start-up (`presetn` low at three `pclk` edges, `rst_n`
+  released 12 `clk` periods later) lies one `clk` edge outside the Power-up rules: the
+  core's first decision samples the request half a `clk` period before the front end's
+  first edge in reset. Four-state the RTL takes the else arm; in silicon an error
+  acknowledge could be raised that the front end, still in reset, never sees (P3). The
+  bench is locked and stays as it is.
+- T1 shows only in four-state simulation; the sign-off command's bench and netlist runs are
+  two-state, where the start-up runs pass on release 2.0.1 too. `make eco2-startup` (RTL,
+  synthesized and final netlists, four-state) is the check that tells the releases apart.
+- In `reset_overlap`, a `presetn` pulse that a `pclk` edge samples puts the front end in
+  reset before the core's error acknowledge can reach it, so `pready` never rises and only
+  "not performed again" is checked there. The model has no cycle-exact answer for these
+  cases, so the bench compares outcomes.
+- Neither mutant draw put a mutant into the changed lines; the changed logic is held by the
+  new bench and by the equivalence proof.
+- The constraints' comment on the reset pins (P5) is release 2.0.1's and was left as it is.
+
+For releases 1.0 to 2.0.1 (errata T1 to T3, fixed in release 2.1; `doc/interface.rst`,
+Errata of earlier releases):
+
+- T1, start-up: a core that leaves reset before the front end's first edge in reset
+  decides on its undefined request. Hold `rst_n` low until that edge.
+- T2: the core's reset state reaches the front end one `clk` edge early at both ends, so a
+  transfer can end with `pslverr` = 1 although it was performed. `make bench-periods`
+  shows it at 0.714 and 1.25 ns on release 1.1's RTL (listed in `signoff/pending`).
+- T3: a write that lowers `SNAP_INTERVAL` in lock below the running count gives no
+  automatic snapshot until the timer wraps; shown at 0.625 and 0.714 ns (listed).
+
+For releases 2.0 to 2.1:
+
 - The resets run releases its core resets at nine of the ten `pclk` phases at 1.0 ns
   (T8); changing the sweep would change release 1.1's runs at 1.0 ns, so it stays.
 - The model ends a transfer with an error as soon as it sees a core reset at the setup
@@ -188,8 +253,8 @@ For releases 2.0 and 2.0.1 (and, for T1 to T3, every release):
   over its 40 s aim (a note, not a failure), and 33.0 s in R12c.
 - The floorplan check fails on the grade's starting utilization, 54.77% against its own
   bound of 54.5% for a netlist in the frozen outline, because synthesis for 833 ps adds
-  1.5% of area. Die, core, macros, pins and keep-outs pass, and the grade places and
-  routes clean. Listed in `signoff/pending`.
+  1.5% of area. Die, core, macros, pins and keep-outs pass on the grade's placed database,
+  and the grade places and routes clean. Listed in `signoff/pending`.
 - Mutants 5 (`--seed 2`, a switch's clear of the upper snapshot word select) and 17
   (`--seed 2`, the schedule's reset replica stuck at 0) survive; no input sequence makes
   them visible at a port (`runs/r11_release20.rst`). The default draw's survivors 98 and
@@ -253,13 +318,13 @@ mutants), the flow through placement with the placed-design checks, the equivale
 proof of the placed netlist, the early sign-off of the placed design, and the project's
 own simulations (four-state reset check, scan shift), then the bench of release 1.1
 (`make eco1-sources`, then `signoff run signoff/aeq_eco1.toml --only lock,design,bench`)
-and the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
-`signoff run signoff/aeq_1200.toml --only lock,design,bench`). A sign-off step passes
+the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
+`signoff run signoff/aeq_1200.toml --only lock,design,bench`) and on release 2.1's fixed
+sources (`make eco2-sources`, then `signoff run signoff/aeq_1200_eco2.toml --only
+lock,design,bench`). A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
-`signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a
-fresh clone of `705a1af` with an empty `HOME` took 16 min 36 s: 13 passed, 0 failed. The
-same in a fresh clone of the release commit, also idle, took 10 min 47 s (13 passed, 0
-failed); every step ran faster there, and the cause was not looked into.
+`signoff/pending` is reported as open. The last line is `N passed, N failed`. In a fresh clone of `3e9f970` with an empty
+`HOME`, beside other runs, `.ci/run` passed all 15 steps (800 s of steps).
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
@@ -268,13 +333,13 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 `make eco1` builds release 1.1 in `build/eco1`: it applies the patches of `eco/eco1` to a
 copy of the sources (`make eco1-sources`), synthesizes the copy with the project's script,
 runs `eco/eco1/eco.tcl` on a copy of the released database and writes the final database,
-GDS and views with the release's own scripts. `make signoff` rebuilds all three releases
-and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml` and
-`signoff/aeq_1200.toml` with the project's own scripts on each (placed and routed checks,
+GDS and views with the release's own scripts. `make signoff` rebuilds all four releases
+and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml`,
+`signoff/aeq_1200.toml` and `signoff/aeq_1200_eco2.toml` with the project's own scripts on each (placed and routed checks,
 equivalence, scan shift on the final netlist, four-state check, view read-back, for
 releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 1.1
-the testbench at six clock periods, `make bench-periods`). `make signoff-release`, `make signoff-eco1` and `make
-signoff-aeq_1200` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
+the testbench at six clock periods, `make bench-periods`). `make signoff-release`, `make signoff-eco1`, `make
+signoff-aeq_1200` and `make signoff-eco2` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
 to the command, which takes them only in runs of their own.
 
 `make aeq_1200` builds release 2.0, the speed grade, in `build/aeq_1200`: it applies
@@ -283,8 +348,19 @@ for 833 ps and runs the release's flow with the grade's settings
 (`flow/grade_aeq_1200.tcl`) and constraints (`constraints/aeq_1200`) in
 `build/aeq_1200/work`. `make aeq_1200-start` times release 1.1's routed database at
 833 ps, and `make aeq_1200-timing` the grade's own, by unit and stage. `make
-signoff-aeq_1200` signs off the grade with its own scripts, and `make signoff` now
-rebuilds and signs off all three releases.
+signoff-aeq_1200` signs off the grade with its own scripts.
+`make eco2` builds release 2.1 in `build/eco2`: it applies the patches of `eco/eco1`,
+`grade/aeq_1200` and `eco/eco2` to a copy of the sources (`make eco2-sources`),
+synthesizes it for 833 ps with the grade's register copies (`make eco2-synth`), runs
+`eco/eco2/eco.tcl` on a copy of the grade's final database and writes the final database,
+GDS and views with the grade's own scripts in `build/eco2/work`. `make eco2-image` draws
+the ECO's cells (`doc/eco2_cells.png`). `make signoff-eco2` signs it off with
+`signoff/aeq_1200_eco2.toml` and the ECO's own checks: the placed and routed checks on the
+final database (`make eco2-checks`), the equivalence proof, scan shift, four-state reset
+check, view read-back with the new `presetn` arc, the four-state start-up runs on the RTL
+and both netlists (`make eco2-startup`) and the testbench at six periods on the fixed RTL
+(`make eco2-bench-periods`), where no run may fail. `make signoff` rebuilds and signs off
+all four releases.
 `make bench-periods` runs every run of release 1.1's testbench on its patched RTL at
 0.556, 0.625, 0.714, 0.833, 1.0 and 1.25 ns (9 to 4 `clk` periods in half a `pclk`
 period, `pclk` at 10 ns each time), one simulation at a time, and prints a line per run;
@@ -303,7 +379,7 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 `check-views-built` targets, which judge the files already built and never rebuild them.
 
 | Check | Case | Damage |
-|---|---|---|
+|---|---|---|---|
 | `scripts/check_floorplan.tcl` | `check_floorplan_die.tcl` | die 6.4 um wider and 4 um taller, still 1.6:1 |
 | `scripts/check_fanout.tcl` | `check_fanout_copy.tcl` | the loads of every synthesis copy of one register moved back to it |
 | `scripts/check_placed.tcl` | `check_placed_supply.tcl` | the VDD pin of one scan flip-flop left unconnected |
@@ -318,12 +394,17 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make eco1-events-view` | (in `signoff/aeq_eco1.toml`) | the netlist view of release 1.0, which has no `EVENTS`, in place of release 1.1's |
 | `make aeq_1200-events-view` | (in `signoff/aeq_1200.toml`) | the netlist view of release 1.0 in place of the grade's |
 | `make bench-periods` | `bench_periods_release_rtl` (in `signoff/aeq_eco1.toml`) | release 1.0's RTL, which has no `EVENTS`, under release 1.1's testbench at 0.833 ns |
+| `make eco2-events-view` | (in `signoff/aeq_1200_eco2.toml`) | the netlist view of release 1.0 in place of release 2.1's |
+| `make eco2-startup` | `startup_release_netlist` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's synthesized netlist in place of release 2.1's, four-state |
+| `make bench-periods` on release 2.1 | `bench_periods_release_rtl` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's RTL at 0.714 ns, with no listed miss allowed |
+| `make eco2-check-views` | `views_presetn_core` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's Liberty views, which have no `presetn` arc to `clk` |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
-`signoff/aeq.toml`, `signoff/aeq_eco1.toml` and `signoff/aeq_1200.toml` with the locked
+`signoff/aeq.toml`, `signoff/aeq_eco1.toml`, `signoff/aeq_1200.toml` and
+`signoff/aeq_1200_eco2.toml` with the locked
 limits in `signoff/aeq.limits.toml` and `signoff/aeq_1200.limits.toml`), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator,
 OpenROAD and KLayout, and the ASAP7 platform of the OpenROAD flow. `build/` holds every
