@@ -311,6 +311,11 @@ What failed on the way
 - R13c's output folder is R13b's, so R13b's report was replaced; its figures stand in
   ``runs/signoff.csv`` and in its log.
 
+CI: ``.ci/run`` in a fresh clone of the release commit ``f7b692e``, with an empty ``HOME``
+on an otherwise idle machine, took 13 min 37 s with 15 passed and 0 failed; the new step
+``eco2_function`` (``signoff run signoff/aeq_1200_eco2.toml --only lock,design,bench``)
+took 73 s.
+
 Not run: capture patterns (ATPG) as before; the DRC deck on more than its default 46
 windows; the model has no cycle-exact answer for ``reset_overlap`` and the crossing
 transfers at the first ``pclk`` edges after a core reset, where the bench checks the

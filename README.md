@@ -323,8 +323,9 @@ the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
 sources (`make eco2-sources`, then `signoff run signoff/aeq_1200_eco2.toml --only
 lock,design,bench`). A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
-`signoff/pending` is reported as open. The last line is `N passed, N failed`. In a fresh clone of `3e9f970` with an empty
-`HOME`, beside other runs, `.ci/run` passed all 15 steps (800 s of steps).
+`signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a fresh
+clone of the release commit `f7b692e` with an empty `HOME` took 13 min 37 s: 15 passed, 0
+failed (release 2.1's function step 73 s).
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
