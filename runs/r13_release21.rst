@@ -306,7 +306,7 @@ What failed on the way
   release 2.0.1's final database has too (its own check ran on the placed database). Both
   are listed; the ECO may not move a released cell.
 - During the review, two scratch simulations without a watchdog wrote logs of 73 GB and
-  50 GB and filled the disk; a helper run and a trial sign-off stopped. Both were run again
+  50 GB and filled the disk; a bench run and a trial sign-off stopped. Both were run again
   with their output cut.
 - R13c's output folder is R13b's, so R13b's report was replaced; its figures stand in
   ``runs/signoff.csv`` and in its log.
