@@ -32,7 +32,8 @@ The patch
      - ``timer_hit`` compares ``timer >= {SNAP_INTERVAL - 1, 0x3ff}``
      - ``aeq_tap_ctrl``
 
-With ``presetn`` high throughout, the block does what release 2.0.1 does, cycle for cycle.
+The T1 change alters nothing while ``presetn`` has been high throughout; T2 and T3 change
+the block only where release 2.0.1 departed from the specification.
 The locked model and testbench were not changed: they state the fixed behaviour already.
 
 Synthesized with the grade's script and the register copies of release 2.0.1, the patched
@@ -56,7 +57,7 @@ cells since every released cell is locked, and fill is placed again.
    * - Cells
      - Where (um)
    * - ``apb_active_sync`` first and second stage with the inverter between them
-     - x 127.3 to 128.0, y 5.9 to 6.2, beside the ``presetn`` input buffer at the south edge
+     - x 127.3 to 128.0, y 5.9 to 6.2, at the south edge, near the APB and reset pins
    * - ``apb_started``, its next state, the request mask and ``eco2_apb_unseen``
      - x 132.1 to 140.0, y 10.0 to 16.5, at the request synchronizer
    * - the start-up hold (NAND3 and two AND2 in front of ``state[1:0]``)
