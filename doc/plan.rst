@@ -353,3 +353,222 @@ Steps 1 and 2 closed every group on the first layout (run R10b), so the grade ne
 RTL change and its sources are release 1.1's. With SLVT on failing paths alone (R10c) the
 routed block keeps +18.0 ps at SS in the flow's own timing, with 41 SLVT cells, insertion
 253.3 ps and skew 25.8 ps. The sign-off figures are in the run records.
+
+Revision B of the grade
+-----------------------
+
+Revision B (level ``aeq_1200b``, release 2.2) is release 2.1's function laid out anew on
+the grade's die, core, pins and pin order, so that the chip takes it in place of release
+2.1. It recovers the power and area that the grade's first layout left behind, keeps
+every macro channel empty through all stages, and carries spare cells for fixes in metal
+alone. The targets are the grade's, with two goals of its own: at most 46.0 mW in the
+sustained window and at most 9,200 um2 of placed standard cells, spare cells included.
+
+Where release 2.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We took release 2.1's sign-off report (run R13c) apart by instance. Registers, clock
+gates and macros are named, and every other cell goes to the unit whose registers its
+output reaches first (``scripts/power_area_breakdown.py``, run R14a). All 59,296 cells
+were attributed.
+
+.. list-table:: Release 2.1 in the sustained window, by group
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Internal
+     - Switching
+     - Leakage
+   * - SRAM macros, Liberty
+     - 13.44
+     - 12.91
+     - 0.02
+     - 0.52
+   * - SRAM macros, the specification's figures
+     - 3.80
+     -
+     -
+     -
+   * - Flip-flops
+     - 13.13
+     - 10.77
+     - 2.33
+     - 0.03
+   * - Logic
+     - 12.64
+     - 5.29
+     - 7.31
+     - 0.04
+   * - Clock tree and gates
+     - 5.43
+     - 2.12
+     - 3.30
+     - 0.00
+   * - Total
+     - 48.44
+     - 31.09
+     - 12.97
+     - 0.59
+
+.. list-table:: Release 2.1 by unit (mW, logic by the registers that it feeds)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - mW
+   * - Filter
+     - 14,288
+     - 1,567
+     - 10.90
+   * - Delay line
+     - 3,396
+     - 1,029
+     - 4.63
+   * - Gradient
+     - 20,596
+     - 2,386
+     - 4.43
+   * - Tap bank
+     - 6,827
+     - 1,475
+     - 1.43
+   * - Error units, lock detector, queues
+     - 8,866
+     - 2,470
+     - 3.68
+   * - Pilot reader, tap-reset controller, registers, APB, resets
+     - 5,490
+     - 1,336
+     - 2.04
+   * - Clock tree, clk and pclk
+     - 447
+     - 0
+     - 4.57
+   * - SRAM macros
+     - 4
+     - 0
+     - 17.24
+
+The four macros draw 13.4 mW of Liberty power, and the kit's views charge it almost all
+at the clock pin: 1.345 pJ on each edge, whatever ``ce_in`` holds. The macros are clocked
+every cycle, but in the sustained window the snapshot macros are never enabled and the
+template macros are enabled in 10.9% of the cycles. The 9,575 SDFHx1 flip-flops draw
+12.8 mW, 1.33 uW each, most of it at the clock pin, and 2,354 of the registers are copies
+made for the fan-out limit.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Release 2.1's placed standard cells by kind (um2)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - um2
+   * - Flip-flops (scan twins)
+     - 9,896
+     - 3,618.6
+   * - of which register copies
+     - 2,366
+     - 863.1
+   * - of which the scan premium over plain flip-flops
+     -
+     - 722.8
+   * - Logic from synthesis
+     - 43,444
+     - 4,997.3
+   * - Hold buffers
+     - 3,474
+     - 277.2
+   * - Setup and electrical repair, port buffers
+     - 1,762
+     - 125.1
+   * - Clock tree and clock gates
+     - 689
+     - 205.1
+   * - Total (tap, fill and decap cells apart)
+     - 59,292
+     - 9,225.4
+
+By unit the copies sit in the delay line (725, 264 um2), the tap bank (575, 210 um2), the
+gradient (346), the error units (410) and the lock detector (66). Synthesis copies every
+register over 14 readers and the tap registers over 12, counted before its last mapping,
+so that no register passes 24 loads after placement (run R2, run R5). Most copies serve
+registers that would stay under 24 with fewer of them: in the mapped netlist, 2,336
+instances at 23 readers each would serve the 3,679 that the copied registers take.
+
+Synthesis for 833 ps gave release 2.0.1 1,424 cells (166 um2) more than release 1.0's at
+1 ns, mostly in the tap bank (+673 cells), the gradient (+462) and the error units (+223),
+with 655 more cells of x2 drive. Release 2.1's patch adds 1,060 cells (54 um2).
+
+Recoveries
+~~~~~~~~~~
+
+Each recovery removes one cause above. We judge each at synthesis or placement on its
+figures and keep what pays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery
+     - Cause removed
+     - Expected gain
+     - Slack cost
+   * - Clock gates at the SRAM clock pins (RTL patch, ``grade/aeq_1200b``)
+     - The macros are clocked in idle cycles, and the views charge each edge
+     - About 12 mW (6.5 mW of the idle snapshot macros, 5.8 of the template macros), 1 um2 added
+     - None expected: the enables are registers with 460 ps to spare, and each gate hangs one level up the tree so that its delay replaces a buffer's
+   * - Register copies by plan for the delay line's samples and the tap registers
+     - The bound of 14 readers before the last mapping copies registers that stay under the limit
+     - About 700 flip-flops, so about 260 um2 and 0.9 mW with their clock loads
+     - A register drives up to 21 readers in place of about 10, which repair buffers where a path needs it
+   * - Channels kept hard after placement
+     - The tree stage turned the blockages soft, so the legalizer could put any cell there
+     - No cell in a keep-out
+     - Hold buffers at the SRAM pins stand 5 um further out
+   * - Spare cells
+     - No layout had any
+     - 85 um2 and about 0.05 mW added
+     - None: fixed before placement, inputs tied
+   * - Not taken: clock gates inferred by synthesis for the remaining enables
+     - Registers with an enable keep a multiplexer and a free clock
+     - 903 bits gated, but gated registers can't be copied, so the delay line's samples pass the fan-out limit, and the symbol outputs missed 833 ps by 19 ps at synthesis
+     - Judged at synthesis and not taken
+
+The copy plan needs no RTL change. A probe synthesis with one bound of 22 readers gives
+each register's readers in the mapped netlist, and ``scripts/copy_plan.py`` gives each
+register of the delay line's samples and the tap bank as many copies as bring it to 21
+readers, which leaves one for scan stitching. Synthesis does not share the readers out
+evenly (one instance in ten gets a third more than the mean), so a first synthesis with
+the plan is counted again and the registers still over the bound get more copies, aimed
+at 15. Other registers keep the bound of 14, since their readers move between copies and
+equal replicas from one mapping to the next.
+
+Keep-outs
+~~~~~~~~~
+
+The cell ``_062225_`` (OR5x1) in the south-east template SRAM's channel of releases 2.0.1
+and 2.1 was put there by the tree stage. That stage turned the channel blockages soft, so
+that hold buffers could stand at the SRAM pins, and its legalization then moved this
+logic cell 0.3 um east into the channel. Revision B keeps the blockages hard through every
+stage (``soft_channels`` off in its settings), so hold buffers stand outside, and the
+floorplan check runs on the final database as well, where it allows taps, fill and decap
+cells only.
+
+Spare cells
+~~~~~~~~~~~
+
+A group of spare gates stands at each point of a grid of about 18 by 18 um over the rows,
+where the rows have room, so that every point of the core is within about 13 um of a
+group. A group holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, an
+AO22 (the kit has no two-input multiplexer, so an AO22 with the spare inverter on the
+select serves as one), XOR2 and a scan flip-flop, in two rows with a tie cell each. All
+inputs are tied low by the group's tie cells, outputs are left open, and the cells are
+placed before global placement and fixed, with the gates held from repair. The spare
+flip-flops take ``clk`` and are balanced by the tree, so that a fix that uses one gets a
+clock like its neighbours'. They stay out of the scan chains with SI, SE and D tied low,
+so a fix that uses one must stitch it into a chain in metal or leave it unscanned.
+Names are ``spare_COLUMN_LINE_KIND_INDEX``, and ``make aeq_1200b-spares SPARE_AT=...``
+lists the nearest spare of each kind to a point or a cell.
