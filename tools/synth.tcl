@@ -36,6 +36,22 @@ set_register_copies -count 1 {u_pilot.fetch_return_* u_tap_ctrl.restore_return[*
 # each part had 23 to 25 loads after placement at the bound of 14), so they get the tighter bound of 12.
 set_register_copies -max_fanout 12 {u_adapt.u_tap_bank.g_part*.tap*}
 
+# A probe for a copy plan gives every register the one bound SYNTH_COPY_BOUND, so that the plan can count each register's readers in the mapped netlist.
+if {[info exists ::env(SYNTH_COPY_BOUND)]} {
+    set_register_copies -max_fanout $::env(SYNTH_COPY_BOUND)
+}
+
+# A copy plan lists registers of the planned units and their numbers of copies, counted in a mapped netlist, so the bound of 14 is lifted for those units. SYNTH_COPY_UNITS holds their name patterns and SYNTH_COPY_PLAN the plan.
+if {[info exists ::env(SYNTH_COPY_PLAN)]} {
+    set_register_copies -max_fanout 1000 $::env(SYNTH_COPY_UNITS)
+    set listing [open $::env(SYNTH_COPY_PLAN)]
+    foreach line [split [read -nonewline $listing] "\n"] {
+        lassign $line register count
+        set_register_copies -count $count [list $register]
+    }
+    close $listing
+}
+
 # An ECO's reference netlist takes the register copies of the release that the ECO changes, so that the equivalence checks can pair every copy of the ECO's netlist. SYNTH_COPIES names a list of source registers and their numbers of copies.
 if {[info exists ::env(SYNTH_COPIES)]} {
     set_register_copies -off
