@@ -627,6 +627,194 @@ eco2-startup-built:
 eco2-bench-periods: $(ECO2_DESIGN) $(CELL_MODELS)
 	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(ECO2_DESIGN) BENCH_PERIODS_OUT=$(ECO2)/bench_periods BENCH_PERIODS_KEY=eco2_bench_periods
 
+# REVISION B OF THE GRADE
+# Release 2.2 (level aeq_1200b) lays release 2.1's function out anew on the grade's die, pins and pin order. Its sources
+# are release 2.1's with the patches in grade/aeq_1200b on top, and its settings are flow/grade_aeq_1200b.tcl. Synthesis
+# takes its register copies from a plan, which a probe synthesis of the same sources gives by counting each register's
+# readers in the mapped netlist.
+REVB := build/aeq_1200b
+REVB_FLOW := $(REVB)/flow
+REVB_PROBE := $(REVB)/probe
+REVB_FIRST := $(REVB)/first
+REVB_SECOND := $(REVB)/second
+REVB_THIRD := $(REVB)/third
+REVB_VIEWS := $(REVB)/views
+REVB_WORK := $(REVB)/work
+REVB_PATCHES := $(sort $(wildcard grade/aeq_1200b/*.patch))
+REVB_DESIGN := $(REVB)/src/design.json
+REVB_LIBRARY := flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/grade_aeq_1200b.tcl $(GRADE_SDC) $(LAYOUT_OPTIONS)
+REVB_FILLED := $(REVB_FLOW)/final.odb $(REVB_FLOW)/final.def $(REVB_FLOW)/final.v $(REVB_FLOW)/final.sdc $(REVB_FLOW)/final_ss.spef $(REVB_FLOW)/final_ff.spef
+REVB_VIEW_FILES := $(patsubst $(VIEWS)/%,$(REVB_VIEWS)/%,$(VIEW_FILES))
+REVB_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_DESIGN))
+REVB_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(REVB_DESIGN) $(CURDIR))
+REVB_LAYOUT := cd $(REVB_WORK) && FLOW_GRADE=aeq_1200b $(LAYOUT)
+
+# The plan covers the delay line's samples and the tap registers, which hold most of release 2.1's copies. Other
+# registers keep the bound of synthesis. The probe copies every register above 22 readers, and the plan then allows 21
+# readers a copy, because scan stitching adds one and the limit is 24.
+REVB_COPY_UNITS := u_delay_line.g_copy*.sample* u_adapt.u_tap_bank.g_part*.tap*
+REVB_PROBE_BOUND := 22
+REVB_COPY_READERS := 21
+
+.PHONY: aeq_1200b aeq_1200b-sources aeq_1200b-synth aeq_1200b-floorplan aeq_1200b-place aeq_1200b-clock aeq_1200b-global-route aeq_1200b-views
+
+aeq_1200b: $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES)
+aeq_1200b-sources: $(REVB_DESIGN)
+aeq_1200b-synth: $(REVB_FLOW)/synth.v
+aeq_1200b-floorplan: $(REVB_FLOW)/floorplan.odb
+aeq_1200b-place: $(REVB_FLOW)/place.odb
+aeq_1200b-clock: $(REVB_FLOW)/clock.odb
+aeq_1200b-global-route: $(REVB_FLOW)/global_route.odb
+aeq_1200b-views: $(REVB_VIEW_FILES)
+
+$(REVB_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(REVB)/src
+	mkdir -p $(REVB)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(REVB)/src/
+	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES); do patch -d $(REVB)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(REVB)/src
+
+$(REVB_WORK):
+	mkdir -p $(REVB_WORK)/build $(REVB_FLOW) $(REVB_PROBE) $(REVB_FIRST) $(REVB_SECOND) $(REVB_THIRD) $(REVB_VIEWS)
+	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(REVB_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/constraints/aeq_1200 $(REVB_WORK)/constraints
+	ln -sfn $(CURDIR)/$(REVB_FLOW) $(REVB_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(REVB_PROBE) $(REVB_WORK)/build/probe
+	ln -sfn $(CURDIR)/$(REVB_FIRST) $(REVB_WORK)/build/first
+	ln -sfn $(CURDIR)/$(REVB_SECOND) $(REVB_WORK)/build/second
+	ln -sfn $(CURDIR)/$(REVB_THIRD) $(REVB_WORK)/build/third
+	ln -sfn $(CURDIR)/$(REVB_VIEWS) $(REVB_WORK)/build/views
+	ln -sfn $(CURDIR)/$(FLOW) $(REVB_WORK)/build/release
+
+# COPY PLAN
+# The probe synthesis counts the readers, a first synthesis takes the plan, and the plan is raised three times for the
+# registers that the synthesis before left over the bound.
+$(REVB_PROBE)/synth.v: $(REVB_DESIGN) tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	rm -rf $(REVB_PROBE)/synth_stages $(REVB_PROBE)/synth_hints
+	cd $(REVB_WORK) && SYNTH_COPY_BOUND=$(REVB_PROBE_BOUND) $(SYNTH) build/probe $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_PROBE)/synth.log
+
+$(REVB_FIRST)/copies.txt: $(REVB_PROBE)/synth.v scripts/copy_plan.py
+	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@
+
+$(REVB_FIRST)/synth.v: $(REVB_DESIGN) $(REVB_FIRST)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	rm -rf $(REVB_FIRST)/synth_stages $(REVB_FIRST)/synth_hints
+	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_FIRST)/copies.txt $(SYNTH) build/first $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_FIRST)/synth.log
+
+$(REVB_SECOND)/copies.txt: $(REVB_FIRST)/synth.v $(REVB_FIRST)/copies.txt scripts/copy_plan.py
+	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_FIRST)/copies.txt
+
+$(REVB_SECOND)/synth.v: $(REVB_DESIGN) $(REVB_SECOND)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	rm -rf $(REVB_SECOND)/synth_stages $(REVB_SECOND)/synth_hints
+	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_SECOND)/copies.txt $(SYNTH) build/second $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_SECOND)/synth.log
+
+$(REVB_THIRD)/copies.txt: $(REVB_SECOND)/synth.v $(REVB_SECOND)/copies.txt scripts/copy_plan.py
+	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_SECOND)/copies.txt
+
+$(REVB_THIRD)/synth.v: $(REVB_DESIGN) $(REVB_THIRD)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	rm -rf $(REVB_THIRD)/synth_stages $(REVB_THIRD)/synth_hints
+	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_THIRD)/copies.txt $(SYNTH) build/third $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_THIRD)/synth.log
+
+$(REVB_FLOW)/copies.txt: $(REVB_THIRD)/synth.v $(REVB_THIRD)/copies.txt scripts/copy_plan.py
+	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_THIRD)/copies.txt
+
+$(REVB_FLOW)/synth.v: $(REVB_DESIGN) $(REVB_FLOW)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	rm -rf $(REVB_FLOW)/synth_stages $(REVB_FLOW)/synth_hints
+	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_FLOW)/copies.txt $(SYNTH) build/flow $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/synth.log
+
+# LAYOUT
+$(REVB_FLOW)/floorplan.odb: $(REVB_FLOW)/synth.v $(FLOW)/final.def flow/floorplan.tcl flow/pdn.tcl $(REVB_LIBRARY) | $(REVB_WORK)
+	$(REVB_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/floorplan.log
+
+$(REVB_FLOW)/place.odb: $(REVB_FLOW)/floorplan.odb flow/place.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/place.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/place.log
+
+$(REVB_FLOW)/clock.odb: $(REVB_FLOW)/place.odb flow/clock.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/clock.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/clock.log
+
+$(REVB_FLOW)/global_route.odb: $(REVB_FLOW)/clock.odb flow/global_route.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/global_route.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/global_route.log
+
+$(REVB_FLOW)/route.odb: $(REVB_FLOW)/global_route.odb flow/route.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/route.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/route.log
+
+$(REVB_FLOW)/eco.odb: $(REVB_FLOW)/route.odb flow/eco.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/eco.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/eco.log
+
+$(REVB_FILLED) &: $(REVB_FLOW)/eco.odb flow/final.tcl $(REVB_LIBRARY)
+	$(REVB_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/final.log
+
+$(REVB_FLOW)/final.gds: $(REVB_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(REVB_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(REVB_FLOW)/gds.log
+
+# VIEWS
+$(REVB_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(REVB_WORK)
+	mkdir -p $(REVB_VIEWS)/sdc
+	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(REVB_VIEWS)/sdc/$$(basename $$file); done
+
+$(REVB_VIEWS)/aeq_%.lib: $(REVB_FILLED) $(REVB_VIEWS)/sdc/func.sdc flow/views.tcl $(REVB_LIBRARY)
+	cd $(REVB_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(REVB_VIEWS)/views_$*.log
+
+$(REVB_VIEWS)/aeq.lef: $(REVB_VIEWS)/aeq_ss.lib
+
+$(REVB_VIEWS)/aeq.gds: $(REVB_FLOW)/final.gds
+	cp $< $@
+
+$(REVB_VIEWS)/aeq.v: $(REVB_FLOW)/final.v
+	cp $< $@
+
+$(REVB_VIEWS)/aeq_%.spef: $(REVB_FLOW)/final_%.spef
+	cp $< $@
+
+$(REVB_VIEWS)/aeq_%.sdc: $(REVB_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(REVB_LIBRARY) | $(REVB_WORK)
+	cd $(REVB_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(REVB_VIEWS)/views_sdc_$*.log
+
+# The routed block with the macros and the spare cells marked.
+.PHONY: aeq_1200b-image
+
+aeq_1200b-image: $(REVB_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$(REVB_FLOW)/final.gds -rd def_file=$(REVB_FLOW)/final.def -rd png_file=doc/aeq_1200b_layout.png
+
+# CHECKS ON REVISION B
+# The floorplan check runs on the placed and on the final database. The simulations run on the patched sources and on
+# revision B's netlists.
+.PHONY: aeq_1200b-checks aeq_1200b-check-final-floorplan aeq_1200b-equiv aeq_1200b-scan-sim aeq_1200b-xcheck aeq_1200b-check-views aeq_1200b-events-view aeq_1200b-startup aeq_1200b-bench-periods aeq_1200b-spares
+
+aeq_1200b-checks: $(REVB_FILLED)
+	status=0; \
+	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do ($(REVB_LAYOUT) $$check) || status=1; done; \
+	$(MAKE) aeq_1200b-check-final-floorplan || status=1; \
+	exit $$status
+
+aeq_1200b-check-final-floorplan:
+	cd $(REVB_WORK) && FLOORPLAN_DB=build/flow/final.odb FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
+
+aeq_1200b-equiv: $(REVB_FILLED) $(REVB_DESIGN)
+	$(EQUIV) $(REVB_FLOW)/final.v $(REVB_RTL_FILES) 2>&1 | tee $(REVB_FLOW)/equiv.log
+
+aeq_1200b-scan-sim: $(REVB_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(REVB_FLOW)/final.v SCAN_OUT=$(REVB)/scan
+
+aeq_1200b-xcheck: $(REVB_FLOW)/synth.v $(REVB_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(REVB_DESIGN) XCHECK_NETLIST=$(REVB_FLOW)/synth.v XCHECK_OUT=$(REVB)/xcheck XCHECK_BENCH=$(REVB)/src/tb/aeq_xcheck_tb.sv
+
+aeq_1200b-check-views: $(REVB_VIEW_FILES) aeq_1200b-events-view
+	VIEWS_PRESETN_CORE=1 $(MAKE) check-views-built CHECK_VIEWS=$(REVB_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200b CHECK_VIEWS_CONFIG=aeq_1200
+
+aeq_1200b-events-view: $(CELL_MODELS)
+	$(MAKE) eco1-events-view EVENTS_VIEW=$(REVB_VIEWS)/aeq.v EVENTS_OUT=$(REVB)/events_view
+
+# Release 2.1's start-up runs, four-state, on the patched sources and revision B's netlists.
+aeq_1200b-startup: $(REVB_FILLED) $(REVB_DESIGN) $(CELL_MODELS)
+	$(MAKE) eco2-startup-built ECO2=$(REVB) ECO2_DESIGN=$(REVB_DESIGN) ECO2_START_NETLISTS="$(REVB_FLOW)/synth.v $(REVB_FLOW)/final.v" ECO2_START_OUT=$(REVB)/startup
+
+aeq_1200b-bench-periods: $(REVB_DESIGN) $(CELL_MODELS)
+	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(REVB_DESIGN) BENCH_PERIODS_OUT=$(REVB)/bench_periods BENCH_PERIODS_KEY=aeq_1200b_bench_periods
+
+# The nearest spare of each kind to a point (SPARE_AT="x y" in um) or a cell (SPARE_AT=name) of the final database.
+SPARE_AT ?= 90 56
+aeq_1200b-spares: $(REVB_FILLED)
+	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" $(LAYOUT) scripts/nearest_spares.tcl
+
 # SIGN-OFF
 # The sign-off command and the project's own checks run on release 1.0, on both ECOs and on the grade, and the target fails if any
 # of them fails. The testbench at other clock ratios counts its listed misses as open.

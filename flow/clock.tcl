@@ -5,17 +5,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CHANNELS
-# The blockages along the macro pin edges turn soft, so that hold buffers can stand next to the SRAM pins.
-foreach blockage [$block getBlockages] {
-    $blockage setSoft
+# The blockages along the macro pin edges turn soft, so that hold buffers can stand next to the SRAM pins. A soft
+# blockage lets the legalizer put any cell there too, so a grade with soft_channels off keeps them hard.
+if {$soft_channels} {
+    foreach blockage [$block getBlockages] {
+        $blockage setSoft
+    }
 }
 
 # SRAM CLOCK PINS
 # The builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their clock pins leave the clock net while the tree is built and join a leaf of the register tree after it.
+# Where a clock gate drives the SRAM, the gate's clock pin does so instead, and it joins the net above a leaf buffer, so that the gate's delay takes the place of that buffer's.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set pin [[$iterm getInst] findITerm CLK]
+            }
+        }
         lappend sram_pins $pin
         $pin disconnect
     }
@@ -98,11 +107,17 @@ foreach pin $sram_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "Clock: %s hangs on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
+    if {[[[$pin getInst] getMaster] isBlock]} {
+        $pin connect $best
+        puts [format "Clock: %s hangs on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
 
-    # An SRAM clock pin loads as much as twenty flops, so the leaf driver takes the strongest tree buffer to keep the slew at its other sinks.
-    [driver_of $best] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        # An SRAM clock pin loads as much as twenty flops, so the leaf driver takes the strongest tree buffer to keep the slew at its other sinks.
+        [driver_of $best] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    } else {
+        set above [[[driver_of $best] findITerm A] getNet]
+        $pin connect $above
+        puts [format "Clock: gate %s hangs on %s, above the leaf %s %.1f um away" [[$pin getInst] getName] [$above getName] [$best getName] [expr {$best_distance / $dbu}]]
+    }
 }
 
 # WIRE RULE

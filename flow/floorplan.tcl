@@ -195,6 +195,12 @@ if {[info exists pins_from]} {
 # POWER
 source flow/pdn.tcl
 
+# SPARE CELLS
+if {$spare_pitch > 0} {
+    source flow/spares.tcl
+    insert_spare_cells $spare_pitch
+}
+
 # SCAN FLIP-FLOPS
 swap_scan_flops
 

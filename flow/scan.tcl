@@ -150,7 +150,7 @@ proc stitch_scan_chains {} {
         set flops {}
         foreach cell [all_registers -clock $clock -cells] {
             set inst [$block findInst [get_full_name $cell]]
-            if {[string match SDFH* [[$inst getMaster] getName]]} {
+            if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
                 lappend flops $inst
             }
         }

@@ -59,6 +59,8 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 # A grade's own settings, named by FLOW_GRADE, follow the release's defaults here.
 set setup_repair_slvt 0
 set fill_flavours {L}
+set soft_channels 1
+set spare_pitch 0
 
 # SLVT for setup repair. The flavour's bar is lifted, but the sizes and flip-flops that every flavour avoids stay barred.
 proc allow_slvt {} {

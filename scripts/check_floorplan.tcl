@@ -1,5 +1,17 @@
+if {[info exists ::env(FLOORPLAN_DB)]} {
+    set db $::env(FLOORPLAN_DB)
+}
 if {![info exists db]} {
     set db build/flow/place.odb
+}
+
+# A grade whose channels stay hard through every stage allows no repeater in them either.
+set repeaters_in_channels 1
+if {[info exists ::env(FLOW_GRADE)]} {
+    source flow/grade_$::env(FLOW_GRADE).tcl
+    if {[info exists soft_channels] && !$soft_channels} {
+        set repeaters_in_channels 0
+    }
 }
 if {![info exists netlist]} {
     set netlist build/flow/synth.v
@@ -128,7 +140,7 @@ proc cut_spans {spans low high} {
 }
 
 # KEEP-OUTS
-# Blockages cover the 5 um channel along each pin edge, and only repeaters and taps stand in it. Fill and decap cells of a routed database are not logic.
+# Blockages cover the 5 um channel along each pin edge, and only taps stand in it, and repeaters where the blockages turn soft after placement. Fill and decap cells of a routed database are not logic.
 set channel 5.0
 dict for {name entry} $macro_boxes {
     lassign $entry side box
@@ -180,7 +192,7 @@ dict for {name entry} $macro_boxes {
     set intruders {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [is_repeater $inst] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        if {[$master isBlock] || ($repeaters_in_channels && [is_repeater $inst]) || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
         set area [$inst getBBox]
