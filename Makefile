@@ -635,9 +635,6 @@ eco2-bench-periods: $(ECO2_DESIGN) $(CELL_MODELS)
 REVB := build/aeq_1200b
 REVB_FLOW := $(REVB)/flow
 REVB_PROBE := $(REVB)/probe
-REVB_FIRST := $(REVB)/first
-REVB_SECOND := $(REVB)/second
-REVB_THIRD := $(REVB)/third
 REVB_VIEWS := $(REVB)/views
 REVB_WORK := $(REVB)/work
 REVB_PATCHES := $(sort $(wildcard grade/aeq_1200b/*.patch))
@@ -675,51 +672,39 @@ $(REVB_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES)
 	python3 scripts/relocate_sources.py $@ $(REVB)/src
 
 $(REVB_WORK):
-	mkdir -p $(REVB_WORK)/build $(REVB_FLOW) $(REVB_PROBE) $(REVB_FIRST) $(REVB_SECOND) $(REVB_THIRD) $(REVB_VIEWS)
+	mkdir -p $(REVB_WORK)/build $(REVB_FLOW) $(REVB_PROBE) $(REVB_VIEWS)
 	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(REVB_WORK)/$$folder; done
 	ln -sfn $(CURDIR)/constraints/aeq_1200 $(REVB_WORK)/constraints
 	ln -sfn $(CURDIR)/$(REVB_FLOW) $(REVB_WORK)/build/flow
 	ln -sfn $(CURDIR)/$(REVB_PROBE) $(REVB_WORK)/build/probe
-	ln -sfn $(CURDIR)/$(REVB_FIRST) $(REVB_WORK)/build/first
-	ln -sfn $(CURDIR)/$(REVB_SECOND) $(REVB_WORK)/build/second
-	ln -sfn $(CURDIR)/$(REVB_THIRD) $(REVB_WORK)/build/third
 	ln -sfn $(CURDIR)/$(REVB_VIEWS) $(REVB_WORK)/build/views
 	ln -sfn $(CURDIR)/$(FLOW) $(REVB_WORK)/build/release
 
 # COPY PLAN
-# The probe synthesis counts the readers, a first synthesis takes the plan, and the plan is raised three times for the
-# registers that the synthesis before left over the bound.
+# The probe synthesis counts the readers. Synthesis then takes the plan, and the plan is raised for the registers that
+# it left over the bound, one synthesis at a time, until a synthesis leaves none. The round logs stay beside the netlist.
+REVB_PLAN_ROUNDS := 10
+
 $(REVB_PROBE)/synth.v: $(REVB_DESIGN) tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
 	rm -rf $(REVB_PROBE)/synth_stages $(REVB_PROBE)/synth_hints
 	cd $(REVB_WORK) && SYNTH_COPY_BOUND=$(REVB_PROBE_BOUND) $(SYNTH) build/probe $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_PROBE)/synth.log
 
-$(REVB_FIRST)/copies.txt: $(REVB_PROBE)/synth.v scripts/copy_plan.py
-	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@
-
-$(REVB_FIRST)/synth.v: $(REVB_DESIGN) $(REVB_FIRST)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
-	rm -rf $(REVB_FIRST)/synth_stages $(REVB_FIRST)/synth_hints
-	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_FIRST)/copies.txt $(SYNTH) build/first $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_FIRST)/synth.log
-
-$(REVB_SECOND)/copies.txt: $(REVB_FIRST)/synth.v $(REVB_FIRST)/copies.txt scripts/copy_plan.py
-	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_FIRST)/copies.txt
-
-$(REVB_SECOND)/synth.v: $(REVB_DESIGN) $(REVB_SECOND)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
-	rm -rf $(REVB_SECOND)/synth_stages $(REVB_SECOND)/synth_hints
-	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_SECOND)/copies.txt $(SYNTH) build/second $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_SECOND)/synth.log
-
-$(REVB_THIRD)/copies.txt: $(REVB_SECOND)/synth.v $(REVB_SECOND)/copies.txt scripts/copy_plan.py
-	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_SECOND)/copies.txt
-
-$(REVB_THIRD)/synth.v: $(REVB_DESIGN) $(REVB_THIRD)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
-	rm -rf $(REVB_THIRD)/synth_stages $(REVB_THIRD)/synth_hints
-	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_THIRD)/copies.txt $(SYNTH) build/third $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_THIRD)/synth.log
-
-$(REVB_FLOW)/copies.txt: $(REVB_THIRD)/synth.v $(REVB_THIRD)/copies.txt scripts/copy_plan.py
-	python3 scripts/copy_plan.py $< $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $@ $(REVB_THIRD)/copies.txt
-
-$(REVB_FLOW)/synth.v: $(REVB_DESIGN) $(REVB_FLOW)/copies.txt tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
-	rm -rf $(REVB_FLOW)/synth_stages $(REVB_FLOW)/synth_hints
-	cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_FLOW)/copies.txt $(SYNTH) build/flow $(REVB_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVB_FLOW)/synth.log
+$(REVB_FLOW)/synth.v: $(REVB_DESIGN) $(REVB_PROBE)/synth.v scripts/copy_plan.py tools/synth.tcl $(GRADE_SDC) | $(REVB_WORK)
+	python3 scripts/copy_plan.py $(REVB_PROBE)/synth.v $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVB_FLOW)/copies.txt
+	for round in $$(seq $(REVB_PLAN_ROUNDS)); do \
+		rm -rf $(REVB_FLOW)/synth_stages $(REVB_FLOW)/synth_hints; \
+		(cd $(REVB_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVB_FLOW)/copies.txt $(SYNTH) build/flow $(REVB_RTL_PATHS)) > $(REVB_FLOW)/synth_round$$round.log 2>&1 || { rm -f $@; exit 1; }; \
+		python3 scripts/copy_plan.py $@ $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVB_FLOW)/copies_next.txt $(REVB_FLOW)/copies.txt; \
+		if cmp -s $(REVB_FLOW)/copies_next.txt $(REVB_FLOW)/copies.txt; then \
+			cp $(REVB_FLOW)/synth_round$$round.log $(REVB_FLOW)/synth.log; \
+			echo "copy plan: settled in round $$round"; \
+			exit 0; \
+		fi; \
+		mv $(REVB_FLOW)/copies_next.txt $(REVB_FLOW)/copies.txt; \
+	done; \
+	rm -f $@; \
+	echo "copy plan: not settled in $(REVB_PLAN_ROUNDS) rounds"; \
+	exit 1
 
 # LAYOUT
 $(REVB_FLOW)/floorplan.odb: $(REVB_FLOW)/synth.v $(FLOW)/final.def flow/floorplan.tcl flow/pdn.tcl $(REVB_LIBRARY) | $(REVB_WORK)
@@ -816,19 +801,20 @@ aeq_1200b-spares: $(REVB_FILLED)
 	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" $(LAYOUT) scripts/nearest_spares.tcl
 
 # SIGN-OFF
-# The sign-off command and the project's own checks run on release 1.0, on both ECOs and on the grade, and the target fails if any
-# of them fails. The testbench at other clock ratios counts its listed misses as open.
+# The sign-off command and the project's own checks run on release 1.0, on both ECOs, on the grade and on its revision B, and
+# the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2
+.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2 signoff-aeq_1200b
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES)
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES)
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-aeq_1200 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) signoff-aeq_1200b || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
@@ -872,6 +858,18 @@ signoff-eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco2-check-views || status=1; \
 	$(MAKE) eco2-startup || status=1; \
 	$(MAKE) eco2-bench-periods || status=1; \
+	exit $$status
+
+signoff-aeq_1200b: $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_1200b.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) aeq_1200b-checks || status=1; \
+	$(MAKE) aeq_1200b-equiv || status=1; \
+	$(MAKE) aeq_1200b-scan-sim || status=1; \
+	$(MAKE) aeq_1200b-xcheck || status=1; \
+	$(MAKE) aeq_1200b-check-views || status=1; \
+	$(MAKE) aeq_1200b-startup || status=1; \
+	$(MAKE) aeq_1200b-bench-periods || status=1; \
 	exit $$status
 
 # CI

@@ -15,7 +15,7 @@ if {$soft_channels} {
 
 # SRAM CLOCK PINS
 # The builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their clock pins leave the clock net while the tree is built and join a leaf of the register tree after it.
-# Where a clock gate drives the SRAM, the gate's clock pin does so instead, and it joins the net above a leaf buffer, so that the gate's delay takes the place of that buffer's.
+# Where a clock gate drives the SRAM, the gate's clock pin does so instead, and it joins the tree above a leaf buffer, so that the gate's delay takes the place of the buffers'.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -95,6 +95,7 @@ if {[llength $leaves] == 0} {
     error "no ungated leaf of the clock tree found"
 }
 
+set sram_gates {}
 foreach pin $sram_pins {
     set box [$pin getBBox]
     set best ""
@@ -114,14 +115,25 @@ foreach pin $sram_pins {
         # An SRAM clock pin loads as much as twenty flops, so the leaf driver takes the strongest tree buffer to keep the slew at its other sinks.
         [driver_of $best] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     } else {
-        set above [[[driver_of $best] findITerm A] getNet]
+        # An ICGx1 takes about 140 ps at SS into an SRAM clock pin, so the gate becomes an ICGx4 (about 60 ps), and it
+        # hangs two buffers above the leaf, whose delay it takes the place of.
+        set above $best
+        for {set level 0} {$level < 2} {incr level} {
+            set driver [driver_of $above]
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+                break
+            }
+            set above [[$driver findITerm A] getNet]
+        }
+        [$pin getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
         $pin connect $above
-        puts [format "Clock: gate %s hangs on %s, above the leaf %s %.1f um away" [[$pin getInst] getName] [$above getName] [$best getName] [expr {$best_distance / $dbu}]]
+        lappend sram_gates [$pin getInst]
+        puts [format "Clock: gate %s hangs on %s, %d levels above the leaf %s %.1f um away" [[$pin getInst] getName] [$above getName] $level [$best getName] [expr {$best_distance / $dbu}]]
     }
 }
 
 # WIRE RULE
-# Nets above the leaves get double width and spacing on the clock layers. The leaf nets keep the default rule, because they reach into the rows.
+# Nets above the leaves get double width and spacing on the clock layers. The leaf nets keep the default rule, because they reach into the rows. A net above the leaves keeps the rule where an SRAM clock gate hangs on it.
 create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
 set upper 0
 foreach net [$block getNets] {
@@ -132,7 +144,7 @@ foreach net [$block getNets] {
     set tree_net 0
     set leaf 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [$iterm getInst] in $sram_gates} {
             continue
         }
         set master [[[$iterm getInst] getMaster] getName]

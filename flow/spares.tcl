@@ -76,19 +76,26 @@ proc insert_spare_cells {pitch} {
             set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
             set y [expr {round([$core yMin] + ($line + 0.5) * $step_y)}]
 
-            # The two rows nearest the grid point take the group, half in each.
+            # The two rows nearest the grid point take the group, half in each. Where the point lies beyond the rows' ends,
+            # as beside the macros, the group moves along its row to the first place clear of the channel.
             set candidates {}
             foreach row [$block getRows] {
                 set box [$row getBBox]
-                if {$x >= [$box xMin] && $x < [$box xMax]} {
-                    lappend candidates [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
+                set low [expr {[$box xMin] + round(6.0 * $dbu)}]
+                set high [expr {[$box xMax] - round(11.0 * $dbu)}]
+                if {$low > $high} {
+                    continue
                 }
+                set at [expr {min(max($x, $low), $high)}]
+                set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + abs($at - $x)}]
+                lappend candidates [list $distance $row $at]
             }
             set candidates [lsort -integer -index 0 $candidates]
-            if {[llength $candidates] < 2 || [lindex $candidates 0 0] > 3 * $dbu} {
+            if {[llength $candidates] < 2 || [lindex $candidates 0 0] > 12 * $dbu} {
                 continue
             }
             set rows [list [lindex $candidates 0 1] [lindex $candidates 1 1]]
+            set starts [list [lindex $candidates 0 2] [lindex $candidates 1 2]]
 
             # Each group has two tie cells, one for each row.
             set members {}
@@ -99,8 +106,8 @@ proc insert_spare_cells {pitch} {
             set placed_members {}
             set ok 1
             set index 0
-            foreach row $rows part [list [lrange $members 0 [expr {2 * $half - 1}]] [lrange $members [expr {2 * $half}] end]] {
-                set cursor [expr {$x - round(2.5 * $dbu)}]
+            foreach row $rows start $starts part [list [lrange $members 0 [expr {2 * $half - 1}]] [lrange $members [expr {2 * $half}] end]] {
+                set cursor [expr {$start - round(2.5 * $dbu)}]
                 set row_members [concat [list tie TIELOx1_ASAP7_75t_L] $part]
                 foreach {kind master_name} $row_members {
                     set master [[ord::get_db] findMaster $master_name]

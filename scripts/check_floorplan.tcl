@@ -365,11 +365,18 @@ for {set index 0} {$index < 8} {incr index} {
         }
     }
 }
+# Spare flip-flops stay off the chains while their output is open.
 set left_out {}
+set spares_off 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && ![dict exists $on_chain $inst]} {
-        lappend left_out [$inst getName]
+        set output [[$inst findITerm QN] getNet]
+        if {[string match spare_* [$inst getName]] && ($output eq "NULL" || [llength [$output getITerms]] <= 1)} {
+            incr spares_off
+        } else {
+            lappend left_out [$inst getName]
+        }
     } elseif {[regexp {^DFF} $master]} {
         lappend left_out "[$inst getName] (no scan)"
     }
@@ -379,7 +386,7 @@ set longest [tcl::mathfunc::max {*}$core_lengths]
 set shortest [tcl::mathfunc::min {*}$core_lengths]
 set balanced [expr {$longest > 0 && ($longest - $shortest) <= 0.1 * $longest}]
 result "scan chains" [expr {[llength $chain_faults] == 0 && [llength $left_out] == 0 && $balanced && [lindex $lengths 7] > 0}] \
-    "lengths $lengths, [llength $left_out] flops off the chains, [lrange $chain_faults 0 2]"
+    "lengths $lengths, [llength $left_out] flops off the chains, $spares_off unused spares off them, [lrange $chain_faults 0 2]"
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate, so it must arrive through buffers, with no net of the tree over 64 loads.
@@ -508,6 +515,115 @@ foreach net [$block getNets] {
 result "routing layers" [expr {$lowest >= 1 && $highest == 7 && $high_signal == 0 && [dict keys $supply_layers] eq {M9} \
     && [dict exists $mesh M8] && [dict exists $mesh M9]}] \
     "signals on routing levels $lowest to $highest, $high_signal signal shapes above M7, supply pins on [dict keys $supply_layers]"
+
+# SPARE CELLS
+# Where the grade asks for spare cells: every group complete and fixed, its inputs on its own tie cells, and every
+# point of the rows outside the macros and channels within 15 um (straight line) of a group.
+if {[info exists spare_pitch] && $spare_pitch > 0} {
+    set groups {}
+    set faults {}
+    set used 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> column line kind]} {
+            continue
+        }
+        dict lappend groups $column/$line $inst
+        if {![$inst isFixed]} {
+            lappend faults "[$inst getName] not fixed"
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                if {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    incr used
+                }
+                continue
+            }
+            if {[$mterm getName] eq "CLK"} {
+                if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && [$block findBTerm clk] ni [$net getBTerms])} {
+                    lappend faults "[$inst getName]/CLK off the clock"
+                }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match "spare_${column}_${line}_tie_*" [[$other getInst] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                lappend faults "[$inst getName]/[$mterm getName] not tied"
+            }
+        }
+    }
+    set centres {}
+    dict for {group members} $groups {
+        if {[llength $members] != 14} {
+            lappend faults "group $group has [llength $members] cells"
+        }
+        set xs {}
+        set ys {}
+        foreach member $members {
+            set box [$member getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        lappend centres [list [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+            [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+    }
+
+    # Coverage on a 1 um lattice over the rows, with the macros and the blockages of their channels left out.
+    set keep_out {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_out [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keep_out [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+    set worst 0.0
+    set worst_at {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {int(round($y / 0.27)) % 4 != 0} {
+            continue
+        }
+        for {set x [expr {ceil([microns [$box xMin]])}]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 1.0}]} {
+            set outside 1
+            foreach area $keep_out {
+                lassign $area left bottom right top
+                if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                    set outside 0
+                    break
+                }
+            }
+            if {!$outside} {
+                continue
+            }
+            set nearest 1e9
+            foreach centre $centres {
+                set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_at [format "%.1f %.1f" $x $y]
+            }
+        }
+    }
+    result "spare cells" [expr {[dict size $groups] > 0 && [llength $faults] == 0 && $worst <= 15.0}] \
+        [format "%d groups, %d used, farthest point %.1f um from a group at %s, %d faults %s" [dict size $groups] $used $worst $worst_at \
+        [llength $faults] [lrange $faults 0 2]]
+}
 
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"

@@ -74,6 +74,11 @@ step aeq_1200_function signoff_step signoff/aeq_1200.toml build/ci/aeq_1200_func
 step eco2_sources make eco2-sources
 step eco2_function signoff_step signoff/aeq_1200_eco2.toml build/ci/eco2_function --only lock,design,bench
 
+# REVISION B OF THE GRADE
+# The locked testbench of release 1.1 and release 2.1's bench on release 2.2's sources, with the SRAM clock gates.
+step aeq_1200b_sources make aeq_1200b-sources
+step aeq_1200b_function signoff_step signoff/aeq_1200b.toml build/ci/aeq_1200b_function --only lock,design,bench
+
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_shift make scan-sim SCAN_NETLIST=build/flow/place.v

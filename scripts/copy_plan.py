@@ -65,14 +65,14 @@ if not previous:
 # CORRECTION
 # Synthesis does not always share the readers out evenly, and the last mapping can move readers between registers. On
 # the netlist of a previous plan, a register with an instance over the bound gets copies in proportion, aimed six
-# readers lower.
+# readers lower. A plan that raises nothing is settled.
 else:
     for line in open(previous):
         source, copies = line.split()
         plan[source] = int(copies)
     raised = 0
     for source, loads in instances.items():
-        if max(loads) > loads_per_copy + 1:
+        if max(loads) > loads_per_copy:
             wanted = math.ceil(len(loads) * max(loads) / (loads_per_copy - 6)) - 1
             if wanted > plan.get(source, 0):
                 plan[source] = wanted

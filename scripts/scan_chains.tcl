@@ -144,12 +144,21 @@ for {set index 0} {$index < $chains} {incr index} {
     puts "Scan chains: chain $index has [llength $chain] flip-flops, [expr {$inverting ? "inverting" : "not inverting"}]"
 }
 
-# Every flip-flop of the netlist must be on a chain.
+# Every flip-flop of the netlist must be on a chain, but for spare flip-flops whose output is open.
 set off_chain {}
+set spares 0
 dict for {inst cell} $cells {
     if {[is_flop $cell] && ![dict exists $on_chain $inst]} {
-        lappend off_chain $inst
+        set output [expr {[dict exists $pins $inst QN] ? [canonical [dict get $pins $inst QN]] : ""}]
+        if {[string match {spare_*} [string trimleft $inst \\]] && ($output eq "" || [llength [dict get $loads $output]] <= 1)} {
+            incr spares
+        } else {
+            lappend off_chain $inst
+        }
     }
+}
+if {$spares} {
+    puts "Scan chains: $spares spare flip-flops with open outputs stay off the chains"
 }
 if {[llength $off_chain]} {
     fail "[llength $off_chain] flip-flops are on no chain, such as [lrange $off_chain 0 2]"
