@@ -770,8 +770,9 @@ aeq_1200b-checks: $(REVB_FILLED)
 	$(MAKE) aeq_1200b-check-final-floorplan || status=1; \
 	exit $$status
 
+# It names its files from the project's folder, so that a copy of the build, as the sign-off command's fault cases make, runs it too.
 aeq_1200b-check-final-floorplan:
-	cd $(REVB_WORK) && FLOORPLAN_DB=build/flow/final.odb FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(REVB_FLOW)/final.odb FLOORPLAN_NETLIST=$(REVB_FLOW)/synth.v FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
 
 aeq_1200b-equiv: $(REVB_FILLED) $(REVB_DESIGN)
 	$(EQUIV) $(REVB_FLOW)/final.v $(REVB_RTL_FILES) 2>&1 | tee $(REVB_FLOW)/equiv.log

@@ -13,6 +13,9 @@ if {[info exists ::env(FLOW_GRADE)]} {
         set repeaters_in_channels 0
     }
 }
+if {[info exists ::env(FLOORPLAN_NETLIST)]} {
+    set netlist $::env(FLOORPLAN_NETLIST)
+}
 if {![info exists netlist]} {
     set netlist build/flow/synth.v
 }

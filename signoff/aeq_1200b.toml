@@ -213,10 +213,10 @@ command = "VIEWS_PRESETN_CORE=1 make check-views-built CHECK_VIEWS=build/aeq_120
 says = "liberty pin presetn FAIL"
 release = true
 
-# Release 2.1's final database in place of revision B's: the floorplan check on the final database finds the cell in the south-east channel, the starting utilization over 54.5% and no spare cells.
+# Release 2.1's final database in place of revision B's: the floorplan check on the final database finds logic in every channel (the cell _062225_ and repair buffers), the starting utilization over 54.5% and no spare cells.
 [[fault]]
 name = "floorplan_release21_final"
 needs = ["build/eco2/flow/final.odb", "build/aeq_1200b/flow/final.odb", "build/aeq_1200b/flow/synth.v"]
 build = "cp build/eco2/flow/final.odb build/aeq_1200b/flow/final.odb && cp build/eco2/flow/synth.v build/aeq_1200b/flow/synth.v"
 command = "make aeq_1200b-check-final-floorplan"
-says = "check_floorplan: channel"
+says = "check_floorplan: channel u_pilot.u_template_y.u_macro FAIL"
