@@ -757,7 +757,8 @@ $(REVB_VIEWS)/aeq_%.sdc: $(REVB_FILLED) constraints/aeq_1200/%.sdc flow/views_sd
 .PHONY: aeq_1200b-image
 
 aeq_1200b-image: $(REVB_FLOW)/final.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$(REVB_FLOW)/final.gds -rd def_file=$(REVB_FLOW)/final.def -rd png_file=doc/aeq_1200b_layout.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$(REVB_FLOW)/final.gds -rd def_file=$(REVB_FLOW)/final.def \
+		-rd lef_files="/opt/orfs/flow/platforms/asap7/lef/fakeram7_256x32.lef /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef" -rd png_file=doc/aeq_1200b_layout.png
 
 # CHECKS ON REVISION B
 # The floorplan check runs on the placed and on the final database. The simulations run on the patched sources and on

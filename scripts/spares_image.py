@@ -23,7 +23,13 @@ layout = view.cellview(index).layout()
 top = view.cellview(index).cell
 
 # MACROS AND SPARES
-# Places and masters come from the DEF, and each box takes the size of its master's layout, turned as placed.
+# Places and masters come from the DEF. A spare cell takes the size of its master's layout, and a macro, which has no
+# layout here, the size in its LEF; each box is turned as placed.
+lef_sizes = {}
+for lef_file in lef_files.split():
+    with open(lef_file) as lef_text:
+        for found in re.finditer(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef_text.read(), re.S | re.M):
+            lef_sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
 units = None
 macros = []
 spares = []
@@ -44,9 +50,12 @@ with open(def_file) as def_text:
             is_macro = master_name.startswith("fakeram")
             if not is_macro and not name.startswith("spare_"):
                 continue
-            master = layout.cell(master_name)
-            width = master.dbbox().width() if master else 0.5
-            height = master.dbbox().height() if master else 0.27
+            if is_macro:
+                width, height = lef_sizes[master_name]
+            else:
+                master = layout.cell(master_name)
+                width = master.dbbox().width() if master else 0.5
+                height = master.dbbox().height() if master else 0.27
             if found.group(5) in ("E", "W", "FE", "FW"):
                 width, height = height, width
             x = int(found.group(3)) / units
@@ -67,10 +76,8 @@ for (layer, datatype), colour in list(shown.items()) + [(macro_layer, 0x2050d0),
     properties.source = f"{layer}/{datatype}@{index + 1}"
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 1 if (layer, datatype) in shown else 0
+    properties.dither_pattern = 1 if (layer, datatype) in shown or (layer, datatype) == macro_layer else 0
     properties.width = 3 if (layer, datatype) == macro_layer else 1
-    if (layer, datatype) == macro_layer:
-        properties.dither_pattern = 5
     view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
