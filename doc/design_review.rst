@@ -694,3 +694,121 @@ throughout, no transfer that release 2.0.1 performed is delayed or dropped. Not 
 RTL outside the register file, the front end, the synchronizer and the snapshot timer; the
 ECO's configuration and make targets; the scan chains. The snapshot compare was reasoned,
 not simulated, by the reviewer; the release 2.1 bench runs it.
+
+Revision B of the grade (release 2.2)
+-------------------------------------
+
+Release 2.2 lays release 2.1's function out anew with clock gates at the SRAM clock pins,
+register copies by a plan, hard macro channels and spare cells (plan, Revision B of the
+grade). A reviewer who wrote none of it read the plan, the flow and constraints diff and
+the spare-cell plan, and worked the cases through the logs of the first layout. A second
+engineer, who did not write the patch, ran the patched sources against both benches and
+the equivalence checker and read the patch against the specification (V1 to V4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The wrapper's gate is an ICGx1 that drives the 25 fF SRAM clock pin alone: about
+       134 ps and a 268 ps slew at SS, where a leaf buffer takes 25 ps. On the first
+       layout the SRAM clock pins came 332 to 337 ps after the edge against 209 to 248 ps
+       at the registers, so ``check_clock`` read 360.7 ps of insertion and 127.7 ps of
+       skew, and hold repair put over a thousand buffers before the SRAM inputs.
+     - high
+     - The tree stage swaps each SRAM gate to an ICGx4 and hangs it two buffers above the
+       nearest leaf. The SRAM pins then came 219 to 225 ps after the edge, inside the
+       registers' 211 to 235 ps.
+     - ``check_clock`` on the final database (R14b, R14c)
+   * - B2
+     - The 52 spare flip-flops are on no scan chain, so the chain trace of the scan
+       simulation and the floorplan check's chain rule failed on the placed and final
+       netlists.
+     - high
+     - Both pass a spare flip-flop off the chains while its output is open and fail it
+       once its output drives anything, which a netlist with one spare output wired to
+       another spare's D shows.
+     - ``make aeq_1200b-scan-sim``, ``make aeq_1200b-checks`` (R14c)
+   * - B3
+     - Revision B was in neither ``make signoff`` nor CI.
+     - medium
+     - ``signoff-aeq_1200b`` joins ``make signoff``, and CI runs the patched sources'
+       function step.
+     - CI log lines ``aeq_1200b_sources`` and ``aeq_1200b_function``
+   * - B4
+     - The copy plan ran a fixed four syntheses and nothing held the last one to it: the
+       plan's last netlist left five planned instances with 23 readers, so three tap
+       registers had 24 loads after placement, the limit, with no room for a reader that
+       a later fix adds.
+     - medium
+     - Synthesis repeats, raising the plan for every planned instance over 21 readers,
+       until a synthesis leaves none, and fails after ten rounds.
+     - ``check_fanout`` on the placed database (R14c)
+   * - B5
+     - The grid's east column lies beyond the rows' ends beside the template SRAMs, so its
+       four groups were dropped, and a point such as 165.3, 19.3 um was 17.7 um from the
+       nearest group.
+     - medium
+     - A group whose point lies beyond a row's end moves along the row to the first place
+       clear of the channel, so 56 groups stand. The floorplan check reports the farthest
+       point of the rows from a group.
+     - ``check_floorplan`` spare rule on the final database (R14c)
+   * - B6
+     - An SRAM gate's clock pin made the tree net that it hangs on count as a leaf, so
+       that net lost its double width and spacing.
+     - low
+     - The wire rule leaves the SRAM gates out when it tells trunk from leaf nets.
+     - Non-default rules in the tree stage's DEF (R14c)
+   * - B7
+     - Nothing checked the spare cells, and nothing said how a fix uses one: the gates are
+       held from repair, and the database refuses to connect a pin of such a cell.
+     - low
+     - The floorplan check holds every group complete, fixed and tied, with its flip-flop
+       on the clock. The integration notes say how a fix takes a spare.
+     - ``check_floorplan`` on the final database; the fault case
+       ``floorplan_release21_final``
+   * - V1
+     - The SRAM model makes its output unknown after an idle clock edge, so that a design
+       that relies on a held output fails in simulation. With the gate an idle cycle has no
+       edge, and the output holds, so that guard no longer acts: a later change that took
+       the read data one cycle late would pass.
+     - medium
+     - Not changed. Release 2.1's four-state runs, with the guard, cover today's RTL, and
+       the patch changes nothing but the clock pin. A real macro holds its output without
+       a clock edge, and the design now relies on that.
+     - Release 2.1's bench gives the same logs, byte for byte, on both sources
+   * - V2
+     - The specification said that every clock gate passes the clock while ``scan_en`` is
+       1. The SRAM gates do not.
+     - medium
+     - The specification's Scan section states the exception. The macros take the same
+       writes in shift as in release 2.1.
+     - Reading
+   * - V3
+     - Mutants that tie the SRAM gate open, or its test enable high, give release 2.1's
+       behaviour and cannot be told apart at the ports.
+     - low
+     - None needed: the sign-off command sets such mutants aside by its rule, and the draw
+       of release 2.2 kills 100% and 90%, as release 2.1's.
+     - ``mutants`` (R14)
+   * - V4
+     - The power saved at the macros rests on the kit's typical-only views, which charge
+       their access energy on every clock edge whatever the enable. A production macro
+       draws little with its enable low, so on silicon the gain is smaller.
+     - low
+     - Stated with the power figures, which stay estimates.
+     - Reading
+
+Checked and found right: the settings behind which the shared scripts changed keep the
+earlier releases' behaviour line by line; the spare ties (10 or 20 pins each, nothing
+else), the spare flip-flops' clock and scan pins; repair leaves the spares alone; no cell
+stood in a channel after the tree stage; the gates' enables are registers; the constraints
+need no change for the gates, the spares or the tied test enable; the copy plan is
+deterministic. Equivalence of the patched sources with release 2.1's was proved with the
+macro clock pin cut in both (1,037 compare points: outputs, the other macro pins, register
+inputs); the clock pin itself was read and simulated, not proved.

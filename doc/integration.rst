@@ -466,6 +466,79 @@ names and by the same scripts as the grade's. ``make eco2-check-views`` reads th
 against the grade's budgets, with the new ``presetn`` arc, and reads ``EVENTS`` through the
 APB pins of the netlist view.
 
+Release 2.2
+-----------
+
+Release 2.2 is revision B of the grade (level ``aeq_1200b``): release 2.1's function laid
+out anew on the same die, core, pins and pin order (the ``frozen`` check of
+``signoff/aeq_1200b.toml`` against release 2.1's final DEF), so the chip takes it in place
+of release 2.1. The register map, resets, start-up rules, latencies, clocks and port
+budgets are release 2.1's. Every cell and wire inside is new.
+
+What differs for the chip:
+
+* The views are new: netlist, GDS, SPEF and both Liberty files. The LEF keeps release
+  2.1's pins and outline.
+* The four SRAM macros are clocked through clock gates of their own, only in the cycles
+  that access them, also in shift.
+* Power and drop, below, and the timing arcs: the views' ``clk`` insertion and the
+  symbols' clock-to-output, read back by ``make aeq_1200b-check-views`` against the
+  grade's budgets (run record R14).
+* Spare cells for fixes in metal alone, below.
+
+``make aeq_1200b`` writes the views into ``build/aeq_1200b/views`` with the same names as
+the grade's, and ``make aeq_1200b-check-views`` reads them back, with the ``presetn`` arc
+of release 2.1, and reads ``EVENTS`` through the APB pins of the netlist view.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.2 holds 56 groups of spare cells, one at each point of a grid of about 18 by
+18 um over the rows, so that every point of the rows outside the macros and channels lies
+within 13.9 um of a group in a straight line (``check_floorplan``). Each group has 14
+cells, 1.6 um2 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Name
+   * - Inverters
+     - INVx1, INVx2
+     - ``spare_C_L_inverter_N``
+   * - Buffer
+     - BUFx2
+     - ``spare_C_L_buffer_N``
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - ``spare_C_L_nand2_N``, ``spare_C_L_nor2_N``
+   * - AOI21, OAI21, AOI22, OAI22
+     - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - ``spare_C_L_aoi21_N`` and so on
+   * - Multiplexer
+     - AO22x1 (with a spare inverter on the select)
+     - ``spare_C_L_mux2_N``
+   * - XOR2
+     - XOR2x1
+     - ``spare_C_L_xor2_N``
+   * - Scan flip-flop
+     - SDFHx1
+     - ``spare_C_L_flop_N``
+   * - Tie cells, one for each row of the group
+     - TIELOx1
+     - ``spare_C_L_tie_N``
+
+C and L are the grid column and line. All inputs are tied low by the group's tie cells,
+and all outputs are open. The flip-flops are clocked by ``clk`` from the tree, balanced
+with the registers, so a fix that uses one gets a clock like its neighbours'. They are on
+no scan chain (SI, SE and D tied low), so a fix that uses one either stitches it into a
+chain in metal or leaves it unscanned and says so. The cells are fixed in place, and the
+gates and tie cells carry the database's do-not-touch flag, which a fix must clear before
+it connects their pins. ``make aeq_1200b-spares SPARE_AT="x y"`` (um) or
+``SPARE_AT=cell`` lists the nearest spare of each kind. The scan checks fail once a spare
+flip-flop's output is used while it is on no chain.
+
 Later changes
 -------------
 

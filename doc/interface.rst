@@ -692,4 +692,7 @@ Scan
 In the ``shift`` mode (``scan_en`` = 1, both clocks at 100 MHz) the 8 chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` on rising edges. Chains 0 to 6 hold the ``clk``
 registers, balanced within 10% of each other, and chain 7 holds the APB front end.
-Clock gates pass the clock while ``scan_en`` is 1.
+Clock gates pass the clock while ``scan_en`` is 1. From release 2.2 the four SRAM macros
+are clocked through gates of their own, which pass the clock only in cycles that enable
+the macro, in shift as well, since no chain passes through a macro. The macros' contents
+after a shift are therefore undefined, as they were before.

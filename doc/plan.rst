@@ -530,7 +530,7 @@ figures and keep what pays.
      - Hold buffers at the SRAM pins stand 5 um further out
    * - Spare cells
      - No layout had any
-     - 85 um2 and about 0.05 mW added
+     - 91 um2 and about 0.07 mW added
      - None: fixed before placement, inputs tied
    * - Not taken: clock gates inferred by synthesis for the remaining enables
      - Registers with an enable keep a multiplexer and a free clock
@@ -540,11 +540,17 @@ figures and keep what pays.
 The copy plan needs no RTL change. A probe synthesis with one bound of 22 readers gives
 each register's readers in the mapped netlist, and ``scripts/copy_plan.py`` gives each
 register of the delay line's samples and the tap bank as many copies as bring it to 21
-readers, which leaves one for scan stitching. Synthesis does not share the readers out
-evenly (one instance in ten gets a third more than the mean), so a first synthesis with
-the plan is counted again and the registers still over the bound get more copies, aimed
-at 15. Other registers keep the bound of 14, since their readers move between copies and
-equal replicas from one mapping to the next.
+readers, which leaves room for the scan load and one more. Synthesis does not share the
+readers out evenly (one instance in ten gets a third more than the mean), and each
+mapping moves a few readers between registers, so synthesis runs again with the plan
+raised for every planned instance over 21 readers, aimed at 15, until a synthesis leaves
+none. The plan settled in nine rounds (run R14). Other registers keep the bound of 14,
+since their readers move between copies and equal replicas from one mapping to the next.
+
+The SRAM clock gates are hung on the tree after it is built, like the SRAM clock pins
+before them. An ICGx1 would take about 134 ps into the 25 fF clock pin, so the tree stage
+swaps each for an ICGx4 (about 60 ps) and hangs it two buffers above the leaf nearest the
+SRAM, so that the gate's delay takes the place of the two buffers'.
 
 Keep-outs
 ~~~~~~~~~
@@ -561,8 +567,9 @@ Spare cells
 ~~~~~~~~~~~
 
 A group of spare gates stands at each point of a grid of about 18 by 18 um over the rows,
-where the rows have room, so that every point of the core is within about 13 um of a
-group. A group holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, an
+or, where the point lies beyond a row's end, at the first place along the row clear of
+the channel, so that every point of the rows outside the macros and channels is within
+15 um of a group in a straight line (56 groups, the farthest point 13.9 um). A group holds two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, an
 AO22 (the kit has no two-input multiplexer, so an AO22 with the spare inverter on the
 select serves as one), XOR2 and a scan flip-flop, in two rows with a tie cell each. All
 inputs are tied low by the group's tie cells, outputs are left open, and the cells are
