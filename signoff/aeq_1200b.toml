@@ -216,7 +216,7 @@ release = true
 # Release 2.1's final database in place of revision B's: the floorplan check on the final database finds logic in every channel (the cell _062225_ and repair buffers), the starting utilization over 54.5% and no spare cells.
 [[fault]]
 name = "floorplan_release21_final"
-needs = ["build/eco2/flow/final.odb", "build/aeq_1200b/flow/final.odb", "build/aeq_1200b/flow/synth.v"]
+needs = ["build/eco2/flow/final.odb", "build/eco2/flow/synth.v", "build/aeq_1200b/flow/final.odb", "build/aeq_1200b/flow/synth.v"]
 build = "cp build/eco2/flow/final.odb build/aeq_1200b/flow/final.odb && cp build/eco2/flow/synth.v build/aeq_1200b/flow/synth.v"
 command = "make aeq_1200b-check-final-floorplan"
 says = "check_floorplan: channel u_pilot.u_template_y.u_macro FAIL"
