@@ -53,6 +53,24 @@ aeq_1200_eco2,setup_slack_ns,0.024885
 aeq_1200_eco2,synth_cells,51469
 aeq_1200_eco2,timed_endpoints,40682
 aeq_1200_eco2,wire_length_um,394431
+aeq_1200b,bench_filter_latency_cycles,5
+aeq_1200b,bench_sustained_end_ns,9201
+aeq_1200b,bench_sustained_start_ns,6699
+aeq_1200b,bench_symbols_per_cycle,1
+aeq_1200b,bench_update_latency_cycles,13
+aeq_1200b,cell_area_um2,8982.53
+aeq_1200b,core_area_um2,19654.8
+aeq_1200b,die_area_um2,20282.4
+aeq_1200b,excepted_endpoints,1560
+aeq_1200b,exceptions,8
+aeq_1200b,hold_slack_ns,0.011304
+aeq_1200b,max_delays_ns,1.2495
+aeq_1200b,period_ns,0.833
+aeq_1200b,power_mw,33.8292
+aeq_1200b,setup_slack_ns,0.007882
+aeq_1200b,synth_cells,52333
+aeq_1200b,timed_endpoints,38154
+aeq_1200b,wire_length_um,369585
 aeq_eco1,bench_filter_latency_cycles,5
 aeq_eco1,bench_sustained_end_ns,10094
 aeq_eco1,bench_sustained_start_ns,7094

@@ -21,6 +21,7 @@ parser.add_argument("--limits", help="limits file whose [power] macro_mw the sig
 parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
 parser.add_argument("--volts", type=float, default=0.7, help="supply of the power corner")
 parser.add_argument("--top", type=int, default=20)
+parser.add_argument("--release", default="2.1", help="name of the release that the report and final netlist are of")
 parser.add_argument("--out", help="folder for the tables and the unit of every instance")
 arguments = parser.parse_args()
 
@@ -604,7 +605,7 @@ rows.append(["total", sum(unit_cells.values()), sum(unit_registers.values()), su
 method_notes = ", ".join(f"{method} {method_cells[method]:,} cells ({mw(method_power[method]):.3f} mW)"
                          for method in ("name", "forward", "backward", "clock network", "none")
                          if method_cells[method])
-table("2. Power by unit, release 2.1 in the sustained workload window (mW)",
+table(f"2. Power by unit, release {arguments.release} in the sustained workload window (mW)",
       ["Unit", "Cells", "Flops", "ICGs", "Internal", "Switching", "Leakage", "Total", "ICG total", "Share %"], rows,
       digits=[0, 0, 0, 0, 3, 3, 3, 3, 3, 1],
       notes=["Units: registers, clock gates and macros by name, logic by the registers that its output reaches "
@@ -714,7 +715,7 @@ for unit in order:
 for kind in ("tap cells", "fill", "decap"):
     rows.append([kind, physical[kind]] + [0.0, 0.0, 0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0] + [physical_area[kind]])
 rows.append(["total"] + [sum(row[column] for row in rows) for column in range(1, 13)])
-table("3b. Area by unit and kind, placed release 2.1 (um2)",
+table(f"3b. Area by unit and kind, placed release {arguments.release} (um2)",
       ["Unit", "Cells", "Flops", "Scan premium", "Copies", "Copy area", "ICGs", "Clock tree", "Inserted",
        "ECO", "Logic", "Macros", "Total"], rows, digits=[0, 0, 1, 1, 0, 1, 1, 1, 1, 1, 1, 1, 1],
       notes=["Inserted buffers and ECO gates take the unit of the registers they serve, as logic does."])
