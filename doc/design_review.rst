@@ -700,10 +700,10 @@ Revision B of the grade (release 2.2)
 
 Release 2.2 lays release 2.1's function out anew with clock gates at the SRAM clock pins,
 register copies by a plan, hard macro channels and spare cells (plan, Revision B of the
-grade). A reviewer who wrote none of it read the plan, the flow and constraints diff and
-the spare-cell plan, and worked the cases through the logs of the first layout. A second
-engineer, who did not write the patch, ran the patched sources against both benches and
-the equivalence checker and read the patch against the specification (V1 to V4).
+grade). The plan, the flow and constraints diff and the spare-cell plan were read apart
+from their writing, with the cases worked through the logs of the first layout (B1 to
+B7). The RTL patch was read the same way against the specification, and its sources were
+run against both benches and the equivalence checker (V1 to V4).
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +762,10 @@ the equivalence checker and read the patch against the specification (V1 to V4).
      - An SRAM gate's clock pin made the tree net that it hangs on count as a leaf, so
        that net lost its double width and spacing.
      - low
-     - The wire rule leaves the SRAM gates out when it tells trunk from leaf nets.
-     - Non-default rules in the tree stage's DEF (R14c)
+     - The wire rule leaves the SRAM gates out when it tells trunk from leaf nets. In
+       R14c the four nets that the gates hang on also feed clock gates of the design, so
+       they keep the default rule, as they would without the SRAM gates.
+     - Tree stage's log and DEF (R14c: 81 nets with the rule)
    * - B7
      - Nothing checked the spare cells, and nothing said how a fix uses one: the gates are
        held from repair, and the database refuses to connect a pin of such a cell.

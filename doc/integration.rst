@@ -488,7 +488,46 @@ What differs for the chip:
 
 ``make aeq_1200b`` writes the views into ``build/aeq_1200b/views`` with the same names as
 the grade's, and ``make aeq_1200b-check-views`` reads them back, with the ``presetn`` arc
-of release 2.1, and reads ``EVENTS`` through the APB pins of the netlist view.
+of release 2.1, and reads ``EVENTS`` through the APB pins of the netlist view. The LEF is
+release 2.1's byte for byte.
+
+.. list-table:: Views of release 2.1 (R13) and release 2.2 (R14), at SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - ``clk`` insertion in the Liberty view, SS / FF
+     - 195.9 to 234.7 / 124.1 to 148.2 ps
+     - 185.7 to 218.8 / 114.9 to 136.1 ps
+   * - Symbols' clock-to-output
+     - 306.7 to 357.2 ps
+     - 304.2 to 362.7 ps
+   * - Symbols' setup slack with the block's insertion
+     - 191.7 ps
+     - 176.0 ps
+   * - ``clk`` minimum period of the view
+     - 815.0 ps
+     - 823.9 ps
+   * - Power in the sustained window, as signed off
+     - 48.4 mW
+     - 33.8 mW
+   * - SRAMs, as signed off (Liberty and specification)
+     - 17.2 mW
+     - 5.0 mW
+   * - Total with the specification's SRAM figures alone
+     - 35.0 mW
+     - 32.6 mW
+   * - Static drop, as signed off
+     - 0.95%
+     - 0.67%
+
+Carrier recovery must still clock its symbol registers with the block's insertion: at
+the edge on the block's ``clk`` pin they would now be 9.7 ps short (833 - 30 - 362.7 =
+440.3 ps), against 4.2 ps in release 2.1. The fall in SRAM power comes from the macros'
+typical-only views, which charge their access energy on every clock edge; a production
+macro draws little with its enable low, so the chip should plan with the figure that
+holds the specification's SRAM figures alone, 32.6 mW.
 
 Spare cells
 ~~~~~~~~~~~

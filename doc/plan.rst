@@ -579,3 +579,17 @@ clock like its neighbours'. They stay out of the scan chains with SI, SE and D t
 so a fix that uses one must stitch it into a chain in metal or leave it unscanned.
 Names are ``spare_COLUMN_LINE_KIND_INDEX``, and ``make aeq_1200b-spares SPARE_AT=...``
 lists the nearest spare of each kind to a point or a cell.
+
+Outcome
+~~~~~~~
+
+Both goals are met with room (run R14c). Release 2.2 draws 33.8 mW in the sustained
+window against 48.4 mW, 12.2 mW of it at the SRAM macros' clock pins, which rests on their
+typical-only views, and 2.4 mW in the standard cells, mostly from 578 fewer flip-flops
+(the delay line 1.95 mW lower). Its placed standard cells take 8,982.5 um2 against
+9,225.4 um2, with 91.4 um2 of spare cells. The netlist starts at 53.21% of the frozen
+core, and no cell stands in a channel of the final database. Setup at SS keeps +7.9 ps on
+the ``switch_path`` input, which carries two hold buffers, and +17.1 ps inside the block;
+hold at FF keeps +11.3 ps. Not taken: the 3,334 hold buffers (263 um2), most of them on
+scan paths (2,630 of their chains end at a scan input), which chains ordered by clock
+leaf might save, and clock gates inferred by synthesis.

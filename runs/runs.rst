@@ -6,7 +6,8 @@ last recorded sign-off run of each configuration, written by ``signoff run
 signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
 signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff run
 signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b) and ``signoff run
-signoff/aeq_1200_eco2.toml --record`` (release 2.1, rows ``aeq_1200_eco2``, R13b). The ECO's incremental
+signoff/aeq_1200_eco2.toml --record`` (release 2.1, rows ``aeq_1200_eco2``, R13b) and ``signoff run
+signoff/aeq_1200b.toml --record`` (release 2.2, rows ``aeq_1200b``, R14c). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
@@ -305,3 +306,58 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 59,292
      - 9,225
+   * - R14b run 1, revision B, copy plan for every register
+     - 810eb5d, working build
+     - 5
+     - placement; ``check_fanout`` fails (68 registers over 24 loads)
+     - -7.0
+     - -7.0
+     -
+     -
+     -
+     - 50,252 synthesized
+     -
+   * - R14b run 4, copy plan of the delay line and tap bank, four syntheses
+     - 810eb5d, working build
+     - 5
+     - routed; ``check_clock`` fails (SRAM clocks 332 to 337 ps behind ICGx1)
+     - +12.1
+     - 0
+     - +10.4
+     -
+     - 0
+     - 59,236
+     -
+   * - R14b run 5, SRAM gates ICGx4 two levels up
+     - working build, the change committed in db83367
+     - 5
+     - routed and signed off in a scratch configuration: all checks but the fault cases and the record
+     - +21.8
+     - 0
+     - +12.8
+     -
+     - 0
+     -
+     - 8,963
+   * - R14c release 2.2, clean clone, ``make signoff-aeq_1200b`` with ``--record``
+     - 700091c, pulled to 15d0615
+     - 5
+     - sign-off of ``aeq_1200b``: 29 passed, one fault case failed to build (fixed in 37a12e0); own checks pass
+     - +7.9
+     - 0
+     - +11.3
+     -
+     - 0
+     - 58,495
+     - 8,983
+   * - R14d release 2.2 run
+     - b0c3c0c, build of R14c
+     - 5
+     - release run of ``aeq_1200b``, SIGNOFF PASS, 31 checks
+     - +7.9
+     - 0
+     - +11.3
+     -
+     - 0
+     - 58,495
+     - 8,983

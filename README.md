@@ -1,34 +1,46 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0, 2.0.1 and 2.1) it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 to 2.2) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of aeq_1200, releases 2.0 to 2.1 (run R11; release 2.1 adds 27 cells, doc/eco2_cells.png)](doc/aeq_1200_layout.png)
+![Routed layout of release 2.2 (aeq_1200b, run R14c), with the four SRAM macros framed in blue and the 56 groups of spare cells in red](doc/aeq_1200b_layout.png)
 
-This is **release 2.1** of the block, the speed grade `aeq_1200` of release 2.0.1 with
-three errata fixed by an ECO on its routed database (`eco/eco2`, `doc/eco2_cells.png`,
-`runs/r13_release21.rst`). The resets may now be released in any order under the
-specification's two power-up rules (T1), the core's reset state reaches the front end at
-the specification's edge (T2), and an automatic snapshot follows a `SNAP_INTERVAL` lowered
-below the running count (T3). T1 to T3 are errata of releases 1.0 to 2.0.1
-(`doc/interface.rst`, Errata of earlier releases). Ports, pins, pin order, outline, clocks,
-port budgets, register map and latencies are release 2.0.1's, and every cell of release
-2.0.1 stands where it stood: the ECO adds 27 cells and routes 57 nets again.
+This is **release 2.2** of the block, revision B of the speed grade (level `aeq_1200b`):
+release 2.1's function laid out anew on the same die, core, pins and pin order, a drop-in
+for release 2.1 (`doc/plan.rst`, Revision B of the grade; `runs/r14_release22.rst`). It
+draws 33.8 mW in the sustained window against 48.4 mW and takes 8,982.5 um2 of placed
+standard cells against 9,225.4 um2, spare cells included. The SRAM macros are clocked
+through clock gates of their own, only in the cycles that access them (an RTL patch in
+`grade/aeq_1200b`), synthesis copies the delay line's and the tap bank's registers by a
+plan counted in the mapped netlist (1,732 copies against 2,354), the macro channels stay
+empty through every stage, and 56 groups of spare cells stand ready for fixes in metal
+alone (`doc/integration.rst`, Spare cells). Register map, resets, latencies, clocks and
+port budgets are release 2.1's, and the LEF is release 2.1's byte for byte.
 
-**Release 2.1 is signed off.** In a clean clone, `make signoff-release`, `make
-signoff-eco1` and `make signoff-aeq_1200` rebuilt releases 1.0, 1.1 and 2.0.1 to their
-recorded bytes and gave SIGNOFF PASS for each (run R13a, at `da0c7d0`); the same clone,
-pulled to `88b8cdb`, built release 2.1 and gave SIGNOFF PASS with `--record` (R13b), and
-the release run (R13c, `signoff run signoff/aeq_1200_eco2.toml --release` at `5f67d3a`)
-gave SIGNOFF PASS with 31 checks passed. Release 2.1's final netlist is d1aac90b... and
-its GDS 160deb97...; its LEF is release 2.0.1's byte for byte. The release commit is the
-one that adds run record R13 (tag `v2.1`). Still open and listed: the floorplan check on
-the starting utilization (55.04%, release 2.0.1 54.77%, against the check's own 54.5%) and
-on one released cell in an SRAM channel of the final database (Open points below).
+**Release 2.2 is signed off.** In a clean clone with an empty build folder, releases 1.0,
+1.1, 2.0.1 and 2.1 were rebuilt to their recorded bytes and release 2.2 was built beside
+them (run R14c, from `700091c`); `signoff run signoff/aeq_1200b.toml --record` passed 29
+checks and failed one fault case, whose copy of the build lacked a file that it did not
+name, which `37a12e0` fixed; the release run (R14d, `signoff run signoff/aeq_1200b.toml
+--release` on the same build at `b0c3c0c`) gave SIGNOFF PASS with 31 checks passed.
+Release 2.2's final netlist is 8db158ec... and its GDS c1cc6707.... Release 2.1's
+configuration gave SIGNOFF PASS again on the same build; those of releases 1.0, 1.1 and
+2.0.1 were not run again, since their built files and configurations are R13's byte for
+byte. The release commit is the one that adds run record R14's last part (tag `v2.2`).
+
+Release 2.1 (release commit `f7b692e`, tag `v2.1`, run R13) is the grade of release 2.0.1
+with three errata fixed by an ECO on its routed database (`eco/eco2`,
+`doc/eco2_cells.png`, `runs/r13_release21.rst`): the resets may be released in any order
+under the specification's two power-up rules (T1), the core's reset state reaches the
+front end at the specification's edge (T2), and an automatic snapshot follows a
+`SNAP_INTERVAL` lowered below the running count (T3) (`doc/interface.rst`, Errata of
+earlier releases). It was signed off in R13 (SIGNOFF PASS, 31 checks), with its final
+netlist d1aac90b... and GDS 160deb97..., and keeps the floorplan check's two listed misses
+(starting utilization 55.04%, one cell in an SRAM channel), which release 2.2 closes.
 
 Release 2.0.1 (release commit `5137b77`, tag `v2.0.1`, run R12) is the grade at 1.2 GHz
 (`clk` at 833 ps), release 1.1's function cycle for cycle on the same die, pins and pin
@@ -52,7 +64,7 @@ Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
 `v1.1`, run R9) adds the `EVENTS` register at 0x024 by an ECO on the routed release 1.0
 (`eco/eco1`, `doc/eco1_cells.png`). A plain `make` still builds release 1.0 and `make
 eco1` release 1.1 to their recorded bytes, `make aeq_1200` builds the grade (release
-2.0.1) and `make eco2` release 2.1. The
+2.0.1), `make eco2` release 2.1 and `make aeq_1200b` release 2.2. The
 outline is fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x
 110.430 um.
 
@@ -68,37 +80,38 @@ where a figure changed, from run R12 (`make signoff` on a clean clone of `705a1a
 then `--record`, R12b, and `--release`, R12c). Release 2.1's column comes from run R13c
 (`signoff run signoff/aeq_1200_eco2.toml --release` on the clean build of R13) and the
 project's own scripts on that build (R13b), with the mutants of `--seed 2` from a run of
-their own on the same sources. The grade is timed at 1.2 GHz against the same limits with
+their own on the same sources. Release 2.2's column comes from run R14c (`signoff run signoff/aeq_1200b.toml --record` on the clean build of R14) and the project's own scripts on that build, and its verdict from the release run R14d. The grade is timed at 1.2 GHz against the same limits with
 the period at 0.833 ns.
 Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) |
-|---|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) |
-| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 |
-| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 |
-| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 |
-| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) |
-| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) |
-| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) |
-| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 |
-| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) |
-| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) |
-| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed |
-| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) | Release 2.2, aeq_1200b (R14) |
+|---|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing | +7.9 ps (func, 1.2 GHz, the `switch_path` input with two hold buffers; +17.1 ps inside the block), +99.6 ps (shift) |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF | +24.4 ps SS, +11.3 ps FF |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` | the same, R14c and `make aeq_1200b-check-views` with the `presetn` arc; symbols 304.2 to 362.7 ps clock-to-output at SS |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) | 236.7 ps (`check_clock`), the SRAM clock pins at 206 to 211 ps behind their gates |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) | 20.3 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 | largest 23 (`check_fanout`) |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check against release 2.1); 53.21% at the start (floorplan check passes) |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) | pass, pins and their order those of release 2.1 (frozen check) |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) | no cell inside, on the placed and the final database (`check_floorplan`) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | 0.67% (4.7 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 | 58,495 placed, 52,333 synthesized with 1,732 register copies (release 2.1: 2,354) and 784 spare cells |
+| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) | no ECO; the ECO stage found nothing to repair; 56 spare groups, every row point within 13.9 um (`check_floorplan`) |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90% |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) | 33.7 s at 0.833 ns for the eleven locked runs (R14d, the runs' wall times added) |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) | rtl check passes (270 of 30,092 points on random cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass, with the spare cells |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed | 7 x 1,310 or 1,311 on clk, 90 on pclk; every chain flushed; the 56 spare flip-flops off the chains |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) | 33.8 mW (32.6 mW with the specification's SRAM figures alone), goal <= 46.0 mW |
+| Placed standard-cell area | release 2.2: <= 9,200 um2 (spare cells included) | 9,038.1 um2 | 9,043.4 um2 | 9,222.2 um2 | 9,225.4 um2 | 8,982.5 um2, 91.4 um2 of them spare cells |
 
 The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro at
 1.0 GHz and 3.4 mW at 1.2 GHz, with the specification's 1.2 and 0.7 mW added on top for
@@ -108,6 +121,37 @@ window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
 because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
+
+## Closed for release 2.2
+
+- Where release 2.1's power and area go, by group, unit and kind, and what synthesis at
+  833 ps adds (`scripts/power_area_breakdown.py`, run R14a; `doc/plan.rst`, Revision B of
+  the grade), with each recovery's cause, expected gain and slack cost.
+- Power: 33.8 mW against 48.4 mW in the sustained window (goal 46.0 mW). The SRAM macros
+  are clocked only in the cycles that access them (12.2 mW, an estimate on the macros'
+  typical-only views), and 578 fewer flip-flops and a smaller clock tree give 2.4 mW in
+  the standard cells (35.0 to 32.6 mW with the specification's SRAM figures alone).
+- Area: 8,982.5 um2 of placed standard cells against 9,225.4 um2, with 91.4 um2 of spare
+  cells (goal 9,200 um2). Synthesis copies the delay line's samples and the tap registers
+  by a plan counted in the mapped netlist, repeated until no planned register passes 21
+  readers (nine rounds), so the design has 1,732 register copies against 2,354 and every
+  register drives at most 23 loads after placement.
+- Floorplan: the netlist starts at 53.21% of the frozen core (release 2.1: 55.04%), and
+  the floorplan check, now also run on the final database, passes there. The cell
+  `_062225_` stood in the south-east channel because the tree stage turned the channel
+  blockages soft and its legalization moved the cell in; revision B keeps the blockages
+  hard through every stage, and no cell stands in any channel.
+- Spare cells: 56 groups of two inverters, a buffer, NAND2, NOR2, AOI21, OAI21, AOI22,
+  OAI22, AO22, XOR2 and a scan flip-flop, fixed, inputs tied, outputs open, every point of
+  the rows within 13.9 um of a group; the flip-flops are clocked by the tree and stand off
+  the scan chains (`doc/integration.rst`, Spare cells; `make aeq_1200b-spares`).
+- Setup gives up 17.0 ps against release 2.1 (+7.9 ps, on the `switch_path` input, whose
+  hold repair took two buffers), hold at FF gains 1.2 ps (+11.3 ps).
+- A review of the flow change and the spare-cell plan by a reader who wrote none of it
+  found two high faults in the first layout (the SRAM gates' clock 100 ps late, the spare
+  flip-flops failing the scan checks), three medium and two low ones, all fixed; a second
+  reading of the RTL patch found four points, stated (`doc/design_review.rst`, Revision B
+  of the grade).
 
 ## Closed for release 2.1
 
@@ -203,6 +247,22 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
   462c7026..., `final.gds` 3d52e923..., as in R8.
 
 ## Open points and known limits
+
+For release 2.2:
+
+- The SRAM clock gates' saving rests on the kit's typical-only macro views, which charge
+  their access energy on every clock edge whatever the enable; on a production macro the
+  gain is smaller. The chip should plan with 32.6 mW, the figure with the specification's
+  SRAM figures alone.
+- The SRAM model's unknown output after an idle edge no longer acts, since an idle cycle
+  has no edge; release 2.1's four-state runs covered the same logic with it (V1).
+- The copy plan takes nine syntheses of about three and a half minutes each.
+- 3,334 hold buffers (263 um2), most on scan paths, were not recovered; chains ordered by
+  clock leaf might save them. Clock gates inferred by synthesis were judged and not taken.
+- Releases 1.0, 1.1 and 2.0.1 were rebuilt to their recorded bytes in R14 but not signed
+  off again; their configurations and built files are R13's, where each gave SIGNOFF PASS.
+- CI runs revision B's function step but not its placement, which takes the nine
+  syntheses.
 
 For release 2.1:
 
@@ -321,7 +381,8 @@ own simulations (four-state reset check, scan shift), then the bench of release 
 the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
 `signoff run signoff/aeq_1200.toml --only lock,design,bench`) and on release 2.1's fixed
 sources (`make eco2-sources`, then `signoff run signoff/aeq_1200_eco2.toml --only
-lock,design,bench`). A sign-off step passes
+lock,design,bench`), and on release 2.2's sources (`make aeq_1200b-sources`, then `signoff
+run signoff/aeq_1200b.toml --only lock,design,bench`). A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
 `signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a fresh
 clone of the release commit `f7b692e` with an empty `HOME` took 13 min 37 s: 15 passed, 0
@@ -334,13 +395,13 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 `make eco1` builds release 1.1 in `build/eco1`: it applies the patches of `eco/eco1` to a
 copy of the sources (`make eco1-sources`), synthesizes the copy with the project's script,
 runs `eco/eco1/eco.tcl` on a copy of the released database and writes the final database,
-GDS and views with the release's own scripts. `make signoff` rebuilds all four releases
+GDS and views with the release's own scripts. `make signoff` rebuilds all five releases
 and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml`,
-`signoff/aeq_1200.toml` and `signoff/aeq_1200_eco2.toml` with the project's own scripts on each (placed and routed checks,
+`signoff/aeq_1200.toml`, `signoff/aeq_1200_eco2.toml` and `signoff/aeq_1200b.toml` with the project's own scripts on each (placed and routed checks,
 equivalence, scan shift on the final netlist, four-state check, view read-back, for
 releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 1.1
 the testbench at six clock periods, `make bench-periods`). `make signoff-release`, `make signoff-eco1`, `make
-signoff-aeq_1200` and `make signoff-eco2` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
+signoff-aeq_1200`, `make signoff-eco2` and `make signoff-aeq_1200b` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
 to the command, which takes them only in runs of their own.
 
 `make aeq_1200` builds release 2.0, the speed grade, in `build/aeq_1200`: it applies
@@ -360,8 +421,16 @@ the ECO's cells (`doc/eco2_cells.png`). `make signoff-eco2` signs it off with
 final database (`make eco2-checks`), the equivalence proof, scan shift, four-state reset
 check, view read-back with the new `presetn` arc, the four-state start-up runs on the RTL
 and both netlists (`make eco2-startup`) and the testbench at six periods on the fixed RTL
-(`make eco2-bench-periods`), where no run may fail. `make signoff` rebuilds and signs off
-all four releases.
+(`make eco2-bench-periods`), where no run may fail.
+`make aeq_1200b` builds release 2.2 in `build/aeq_1200b`: it applies the patches of
+`eco/eco1`, `grade/aeq_1200`, `eco/eco2` and `grade/aeq_1200b` to a copy of the sources
+(`make aeq_1200b-sources`), synthesizes a probe and then the copy plan's rounds (`make
+aeq_1200b-synth`), and runs the grade's flow with revision B's settings
+(`flow/grade_aeq_1200b.tcl`) in `build/aeq_1200b/work`. `make aeq_1200b-image` draws
+`doc/aeq_1200b_layout.png`, `make aeq_1200b-spares SPARE_AT="x y"` lists the nearest
+spare of each kind, and `make signoff-aeq_1200b` signs it off with
+`signoff/aeq_1200b.toml` and its own checks (the floorplan check on the placed and the
+final database among them). `make signoff` rebuilds and signs off all five releases.
 `make bench-periods` runs every run of release 1.1's testbench on its patched RTL at
 0.556, 0.625, 0.714, 0.833, 1.0 and 1.25 ns (9 to 4 `clk` periods in half a `pclk`
 period, `pclk` at 10 ns each time), one simulation at a time, and prints a line per run;
@@ -399,14 +468,16 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make eco2-startup` | `startup_release_netlist` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's synthesized netlist in place of release 2.1's, four-state |
 | `make bench-periods` on release 2.1 | `bench_periods_release_rtl` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's RTL at 0.714 ns, with no listed miss allowed |
 | `make eco2-check-views` | `views_presetn_core` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's Liberty views, which have no `presetn` arc to `clk` |
+| `make aeq_1200b-check-final-floorplan` | `floorplan_release21_final` (in `signoff/aeq_1200b.toml`) | release 2.1's final database and netlist in place of release 2.2's: logic in every channel, 55.04% at the start, no spare cells |
+| `make aeq_1200b-events-view`, `aeq_1200b-startup`, bench at six periods, `aeq_1200b-check-views` | (in `signoff/aeq_1200b.toml`) | the cases of release 2.1's configuration, on release 2.2's files |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml`, `signoff/aeq_eco1.toml`, `signoff/aeq_1200.toml` and
-`signoff/aeq_1200_eco2.toml` with the locked
-limits in `signoff/aeq.limits.toml` and `signoff/aeq_1200.limits.toml`), the synthesis,
+`signoff/aeq_1200_eco2.toml` and `signoff/aeq_1200b.toml` with the locked
+limits in `signoff/aeq.limits.toml`, `signoff/aeq_1200.limits.toml` and `signoff/aeq_1200b.limits.toml`), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator,
 OpenROAD and KLayout, and the ASAP7 platform of the OpenROAD flow. `build/` holds every
 built file and is never committed.
