@@ -202,6 +202,13 @@ aside by the command's rule. The rtl check left 270 of 30,092 compare points on 
 cycles (the error units' E1 registers with their copies), where release 2.1 left 269 of
 31,987.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of the release commit ``15373a9``, with an empty ``HOME`` on an
+otherwise idle machine, took 17 min 25 s: 17 passed, 0 failed, release 2.2's sources step
+1 s and its function step 79 s.
+
 Hashes
 ------
 

@@ -385,8 +385,8 @@ lock,design,bench`), and on release 2.2's sources (`make aeq_1200b-sources`, the
 run signoff/aeq_1200b.toml --only lock,design,bench`). A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
 `signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a fresh
-clone of the release commit `f7b692e` with an empty `HOME` took 13 min 37 s: 15 passed, 0
-failed (release 2.1's function step 73 s).
+clone of the release commit `15373a9` with an empty `HOME` took 17 min 25 s: 17 passed, 0
+failed (release 2.2's function step 79 s). For release 2.1 (`f7b692e`) it took 13 min 37 s.
 
 A plain `make` builds the block to GDS and the hand-off views (GDS, LEF, SS and FF
 Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`,
