@@ -239,14 +239,31 @@ The earlier releases, rebuilt in the same clean build, gave their recorded bytes
 release 1.1's final netlist f6f44211... and GDS 4fd237e6...; release 2.0.1's synthesized
 netlist 54e50b88..., final netlist d851e0a6... and GDS 0c2f73d9...; release 2.1's
 synthesized netlist 180ea6cd..., final netlist d1aac90b... and GDS 160deb97..., with its
-LEF, Liberty and SPEF views as recorded in R13. Only release 2.1's configuration was run
-again (SIGNOFF PASS, 31 checks); those of releases 1.0, 1.1 and 2.0.1 were not, since
-their built files and configurations are those that gave SIGNOFF PASS in R13.
+LEF, Liberty and SPEF views as recorded in R13.
+
+R14e: the earlier releases' configurations
+------------------------------------------
+
+On the same clean build, with the current scripts, each earlier configuration ran in a
+run of its own (``signoff run signoff/NAME.toml -j 8 --out OUT``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``signoff/aeq.toml`` (release 1.0)
+     - SIGNOFF PASS, 30 passed
+   * - ``signoff/aeq_eco1.toml`` (release 1.1)
+     - SIGNOFF PASS, 31 passed
+   * - ``signoff/aeq_1200.toml`` (release 2.0.1)
+     - SIGNOFF PASS, 31 passed
+   * - ``signoff/aeq_1200_eco2.toml`` (release 2.1)
+     - SIGNOFF PASS, 31 passed
 
 Not run or not checked
 ----------------------
 
-* The sign-off runs of releases 1.0, 1.1 and 2.0.1 (above).
 * No ATPG; the SRAM views are typical only; the SS and FF parasitics are one extraction;
   the DRC deck ran on its default 46 of 228 windows.
 * The equivalence of the patched sources with release 2.1's was proved with the macro

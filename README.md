@@ -27,10 +27,10 @@ them (run R14c, from `700091c`); `signoff run signoff/aeq_1200b.toml --record` p
 checks and failed one fault case, whose copy of the build lacked a file that it did not
 name, which `37a12e0` fixed; the release run (R14d, `signoff run signoff/aeq_1200b.toml
 --release` on the same build at `b0c3c0c`) gave SIGNOFF PASS with 31 checks passed.
-Release 2.2's final netlist is 8db158ec... and its GDS c1cc6707.... Release 2.1's
-configuration gave SIGNOFF PASS again on the same build; those of releases 1.0, 1.1 and
-2.0.1 were not run again, since their built files and configurations are R13's byte for
-byte. The release commit is the one that adds run record R14's last part (tag `v2.2`).
+Release 2.2's final netlist is 8db158ec... and its GDS c1cc6707.... On the same
+build the configurations of releases 1.0, 1.1, 2.0.1 and 2.1 gave SIGNOFF PASS again (30,
+31, 31 and 31 checks, R14e). The release commit is `15373a9`, which adds run record R14's
+release run (tag `v2.2`).
 
 Release 2.1 (release commit `f7b692e`, tag `v2.1`, run R13) is the grade of release 2.0.1
 with three errata fixed by an ECO on its routed database (`eco/eco2`,
@@ -259,8 +259,6 @@ For release 2.2:
 - The copy plan takes nine syntheses of about three and a half minutes each.
 - 3,334 hold buffers (263 um2), most on scan paths, were not recovered; chains ordered by
   clock leaf might save them. Clock gates inferred by synthesis were judged and not taken.
-- Releases 1.0, 1.1 and 2.0.1 were rebuilt to their recorded bytes in R14 but not signed
-  off again; their configurations and built files are R13's, where each gave SIGNOFF PASS.
 - CI runs revision B's function step but not its placement, which takes the nine
   syntheses.
 
