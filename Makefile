@@ -802,6 +802,51 @@ SPARE_AT ?= 90 56
 aeq_1200b-spares: $(REVB_FILLED)
 	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" $(LAYOUT) scripts/nearest_spares.tcl
 
+# RELEASE 2.3: ECO 3 ON REVISION B
+# Release 2.3 (level aeq_1200b_eco3) adds the COLDSTART register to release 2.2 by rewiring its spare cells in metal.
+# Its sources are release 2.2's with the patches in eco/eco3 on top, and the ECO edits a copy of release 2.2's routed
+# database.
+ECO3 := build/aeq_1200b_eco3
+ECO3_FLOW := $(ECO3)/flow
+ECO3_VIEWS := $(ECO3)/views
+ECO3_WORK := $(ECO3)/work
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+ECO3_DESIGN := $(ECO3)/src/design.json
+ECO3_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_DESIGN))
+ECO3_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(ECO3_DESIGN) $(CURDIR))
+ECO3_BENCH := eco/eco3/aeq_eco3_tb.sv
+ECO3_BENCH_RUNS = $$(python3 -c 'import tomllib, sys; print(" ".join(run.replace(" ", "%") for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] if bench["top"] == "aeq_eco3_tb" for run in bench["plusargs"]))' signoff/aeq_1200b_eco3.toml)
+ECO3_BENCH_OUT ?= $(ECO3)/bench
+ECO3_BENCH_DESIGN ?= $(ECO3_DESIGN)
+
+.PHONY: eco3-sources eco3-bench eco3-bench-built
+
+eco3-sources: $(ECO3_DESIGN)
+
+$(ECO3_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(ECO3_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(ECO3)/src
+	mkdir -p $(ECO3)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(ECO3)/src/
+	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(ECO3_PATCHES); do patch -d $(ECO3)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(ECO3)/src
+
+# The cold-start bench, run by run as the sign-off configuration lists them (a % stands for a space), on the patched
+# sources or on ECO3_BENCH_DESIGN's RTL with the patched model. A run passes on its BENCH PASS line.
+eco3-bench: $(ECO3_DESIGN) $(CELL_MODELS)
+	$(MAKE) eco3-bench-built
+
+eco3-bench-built:
+	mkdir -p $(ECO3_BENCH_OUT)
+	status=0; \
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_BENCH_DESIGN)); \
+	for run in $(ECO3_BENCH_RUNS); do \
+		args=$$(echo $$run | tr '%' ' '); \
+		name=$$(echo $$args | tr -c 'a-zA-Z0-9_=\n' '_' | tr -s '_'); \
+		$(call SIM_CHECK,aeq_eco3_tb) $(CELL_MODELS) $(MACRO_MODELS) $$files $(ECO3)/src/model/aeq_model.sv $(ECO3)/src/tb/aeq_tb_pkg.sv $(ECO3_BENCH) $$args > $(ECO3_BENCH_OUT)/$$name.log 2>&1; \
+		if tail -n 1 $(ECO3_BENCH_OUT)/$$name.log | grep -q '^BENCH PASS'; then echo "PASS  $$args"; else echo "FAIL  $$args"; status=1; fi; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
 # The sign-off command and the project's own checks run on release 1.0, on both ECOs, on the grade and on its revision B, and
 # the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.

@@ -814,3 +814,77 @@ need no change for the gates, the spares or the tied test enable; the copy plan 
 deterministic. Equivalence of the patched sources with release 2.1's was proved with the
 macro clock pin cut in both (1,037 compare points: outputs, the other macro pins, register
 inputs); the clock pin itself was read and simulated, not proved.
+
+Release 2.3: the cold-start register
+------------------------------------
+
+The specification's Cold starts section, the model and RTL patches of release 2.3 and its
+cold-start bench were read apart from their writing, with the cases worked edge by edge
+against the specification. A copy of the bench that compared the RTL's register with the
+bench's own account after every edge ran all its tests at ``pclk_half`` 4 to 7, and
+eleven copies of the RTL with a planted fault ran the bench (C1 to C6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The meetings table said that after a clearing write performed at L + 2 reads from
+       L + 2 on return 1, while the rules above it, the RTL and the model clear the bit
+       there.
+     - medium
+     - The row now says that reads performed from P + 1 on return 0 until the next set.
+     - ``clear_race`` runs
+   * - C2
+     - A clear that ignores the address (any register write with bit 0 at 1) passed all
+       25 runs: no run wrote another register with bit 0 set while the bit was 1.
+     - medium
+     - The ``neighbours`` runs write ``CM_RADIUS``, ``EVENTS`` and ``CTRL.RESTART`` with
+       bit 0 at 1 after a cold start and read the bit after each. They fail on that copy.
+     - ``neighbours`` at ``pclk_half`` 4, 5 and 6
+   * - C3
+     - A ``COLDSTART`` write that also cleared ``EVENTS`` passed all 25 runs.
+     - medium
+     - The ``neighbours`` runs read ``EVENTS`` before and after a write of 0xF to
+       ``COLDSTART``, and the reverse. They fail on that copy.
+     - ``neighbours``
+   * - C4
+     - A clearing write performed at the first edge in reset, E1, clears the RTL's register
+       at E1, while the model clears it at E1 + 1. No read can be performed between them.
+     - low
+     - The specification says that such a write may take effect, as the Resets section
+       says of every write that meets a core reset.
+     - Per-edge comparison in the review only
+   * - C5
+     - The alias check stopped at 0x22C, so a decode of index bits 7:0 alone (0x42C
+       answering as ``COLDSTART``) passed.
+     - low
+     - The ``cold_reset`` runs also write and read 0x42C, which must end with ``pslverr``
+       = 1 and leave the bit. They fail on that copy. Higher aliases are template
+       addresses.
+     - ``cold_reset`` at ``pclk_half`` 4 to 7
+   * - C6
+     - The section used E0 both for the first edge out of reset and for the capture edge
+       of a ``switch_event``.
+     - low
+     - The first edge out of reset is now E, as in the ``EVENTS`` table.
+     - Reading
+
+Checked and found right: the set at L + 1 for every default load of a sequence, E0' + 2 of
+a newer event included, during restores (E0' = E0 + 1 to E0 + W + 4) and during a cold
+start; no set from a restore, from a restore cut by a restore, or from a switch at C or C +
+1 of a snapshot of the same path; no set from the core reset's own default, which reaches
+the register only at edges E1 + 1 to E, where the reset state clears it (so the mask of
+that default cannot be seen at the ports, and a copy without it passes, as the review
+showed); the set winning over a clear at one edge; reads at the set edge; a core reset at
+every edge around the set and the clear; the APB reset with a write in flight; ``pslverr``
+for 0x02C and its neighbours; bits 31:1; the model patch adds the register alone. Planted
+faults of the set edge, of a clear winning, of a set by a restore, of bits 31:1 and of a
+single set for two loads each fail runs of the bench. Not checked by the review: the main
+bench, the survivors' bench and release 2.1's bench on the patched sources (the sign-off
+command runs them), TAPS other than 5, other seeds.

@@ -411,6 +411,11 @@ All registers are 32 bits in the core domain. Fields not listed read 0 and ignor
      - RW1C
      - 0
      - bit 0 lock lost, 1 switch, 2 switch again, 3 snapshot dropped (release 1.1)
+   * - 0x02C
+     - ``COLDSTART``
+     - RW1C
+     - 0
+     - bit 0 cold start (release 2.3)
    * - 0x040 + 4j
      - ``SCHEDj``
      - RW
@@ -442,7 +447,7 @@ for reads performed at edges E0 + 2 to R of a switch sequence, and bit 3 for rea
 performed at S + 1 to C of a snapshot. An access to
 any other address or a write to a read-only address ends with ``pslverr`` = 1 and has
 no effect (reads return 0). In release 1.0, which has no ``EVENTS`` register, 0x024 is
-such an address.
+such an address, and so is 0x02C in every release before 2.3.
 
 Events
 ~~~~~~
@@ -520,6 +525,73 @@ Where requests meet on the register, the outcome is this:
    * - Read performed at the first opportunity after the core reset ends
      - Returns only the events since the first edge E out of reset. A ``switch_event`` at E is
        captured there, so bit 1 can be set from E + 1 on.
+   * - Read performed at the first opportunity after the APB reset ends
+     - Returns the register as the core kept it through the APB reset.
+
+Cold starts
+~~~~~~~~~~~
+
+A switch sequence either restores the new path's latest set, so the taps start
+converged, or loads the centre-spike default when that path has no valid set, so the
+taps start blind and take far longer to acquire. ``EVENTS`` bit 1 records the switch but
+not which of the two happened. Release 2.3 adds ``COLDSTART``, whose bit 0 records every
+centre-spike load that a switch sequence makes until software clears it.
+
+* Bit 0 is set at edge L + 1 for a centre-spike load at edge L, that is L = E0 + 2 of a
+  sequence whose path has no valid set, including L = E0' + 2 of a newer
+  ``switch_event`` captured during a sequence. A sequence that restores a set loads no
+  default and sets nothing, and neither does the default that the core reset loads.
+* A write to ``COLDSTART`` performed at P clears bit 0 at P when ``pwdata`` bit 0 is 1,
+  unless the bit is set at P, in which case it stays set. A write of 0 leaves it as it
+  is. Bits 31:1 read 0 and ignore writes.
+* A read performed at P returns the register as it stands before P, so it does not show
+  a bit set at P. The next read returns it.
+
+The register has no reset of its own. It takes the core's reset state (Resets), so
+with E1 the first edge in reset and E the first edge out of it, a set due at E1 is
+still made, and the register is 0 after every edge from E1 + 1 to E. A centre-spike
+load can reach it again from E + 3 on, for a ``switch_event`` captured at E. A
+clearing write performed at E1 may take effect there, which no read can show. The APB
+reset alone leaves the register as it is.
+
+Where requests meet on the register, the outcome is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Meeting
+     - Outcome
+   * - Bit 0 set at the edge P of a write that clears it
+     - The bit stays set. A read performed at P returns 0 if the bit was clear before P.
+   * - A clearing write performed at P = L + 2, one edge after the set
+     - The bit is cleared at P, so reads performed from P + 1 on return 0 until the next
+       set. A read performed at L + 1 returns the bit as it stood before the set.
+   * - Two sequences, the first a cold start that software has cleared, the second a
+       cold start again
+     - The bit is set again at L' + 1 of the second load. A clear performed between the
+       two sets leaves only the second.
+   * - A newer ``switch_event`` captured at E0' = E0 + 1 of a cold-start sequence
+     - Loads at E0 + 2 and, if the newer path has no valid set either, at E0 + 3. The
+       bit is set at E0 + 3, and the second load sets it again at E0 + 4, so a clearing
+       write performed at E0 + 4 leaves it set.
+   * - A newer ``switch_event`` captured at E0' during a restore, to a path with no valid
+       set
+     - The restore's words stop after E0' + 2, the default is loaded at E0' + 2, and the
+       bit is set at E0' + 3.
+   * - A newer ``switch_event`` captured during a cold-start sequence, to a path with a
+       valid set
+     - The old sequence's load at E0 + 2 is still made (E0' = E0 + 1) and sets the bit
+       at E0 + 3. The restore sets nothing.
+   * - Core reset while a write to ``COLDSTART`` is in flight
+     - The register is 0 from E1 + 1. A write not performed before the reset is answered
+       with ``pslverr`` = 1 (see Resets) and clears nothing afterwards.
+   * - Core reset with a centre-spike load at E1 - 1
+     - The bit is set at E1 and is 0 again after E1 + 1. A read performed after the reset
+       returns 0.
+   * - APB reset while a write to ``COLDSTART`` is in flight
+     - A write that the core has already copied is performed and clears the bit. One that
+       it has not copied has no effect.
    * - Read performed at the first opportunity after the APB reset ends
      - Returns the register as the core kept it through the APB reset.
 
