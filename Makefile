@@ -797,10 +797,13 @@ aeq_1200b-startup: $(REVB_FILLED) $(REVB_DESIGN) $(CELL_MODELS)
 aeq_1200b-bench-periods: $(REVB_DESIGN) $(CELL_MODELS)
 	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(REVB_DESIGN) BENCH_PERIODS_OUT=$(REVB)/bench_periods BENCH_PERIODS_KEY=aeq_1200b_bench_periods
 
-# The nearest spare of each kind to a point (SPARE_AT="x y" in um) or a cell (SPARE_AT=name) of the final database.
+# The nearest spare of each kind to a point (SPARE_AT="x y" in um) or a cell (SPARE_AT=name) of the final database, or
+# the nearest free one for each gate of a plan (SPARE_PLAN, written to SPARE_OUT).
 SPARE_AT ?= 90 56
+SPARE_PLAN ?=
+SPARE_OUT ?=
 aeq_1200b-spares: $(REVB_FILLED)
-	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" $(LAYOUT) scripts/nearest_spares.tcl
+	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" SPARE_PLAN="$(SPARE_PLAN)" SPARE_OUT="$(SPARE_OUT)" $(LAYOUT) scripts/nearest_spares.tcl
 
 # RELEASE 2.3: ECO 3 ON REVISION B
 # Release 2.3 (level aeq_1200b_eco3) adds the COLDSTART register to release 2.2 by rewiring its spare cells in metal.
@@ -830,6 +833,145 @@ $(ECO3_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES)
 	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(ECO3_PATCHES); do patch -d $(ECO3)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
 	python3 scripts/relocate_sources.py $@ $(ECO3)/src
 
+ECO3_FILLED := $(ECO3_FLOW)/final.odb $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_FLOW)/final.sdc $(ECO3_FLOW)/final_ss.spef $(ECO3_FLOW)/final_ff.spef
+ECO3_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO3_VIEWS)/%,$(VIEW_FILES))
+ECO3_LAYOUT := cd $(ECO3_WORK) && FLOW_GRADE=aeq_1200b $(LAYOUT)
+
+.PHONY: eco3 eco3-spares eco3-synth eco3-views
+
+eco3: $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v
+eco3-synth: $(ECO3_FLOW)/synth.v $(ECO3_FLOW)/reference.v
+eco3-views: $(ECO3_VIEW_FILES)
+
+$(ECO3_WORK):
+	mkdir -p $(ECO3_WORK)/build $(ECO3_FLOW) $(ECO3_VIEWS)
+	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(ECO3_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/constraints/aeq_1200 $(ECO3_WORK)/constraints
+	ln -sfn $(CURDIR)/$(ECO3_FLOW) $(ECO3_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(ECO3_VIEWS) $(ECO3_WORK)/build/views
+	ln -sfn $(CURDIR)/$(FLOW) $(ECO3_WORK)/build/release
+	ln -sfn $(CURDIR)/$(REVB_FLOW) $(ECO3_WORK)/build/base
+
+# The nets of release 2.2's final netlist that compute the functions the change reads, found by random simulation.
+ECO3_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+ECO3_LIBERTY = $$(ls $(ECO3_LIB_DIR)/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_{L,SL}VT_SS_nldm_*.lib.gz $(ECO3_LIB_DIR)/asap7sc7p5t_SEQ_{L,SL}VT_SS_nldm_220123.lib $(ECO3_LIB_DIR)/fakeram7_256x32.lib $(ECO3_LIB_DIR)/fakeram_256x64.lib)
+
+.PHONY: eco3-cone
+
+eco3-cone: $(REVB_FLOW)/final.v | $(ECO3_WORK)
+	python3 scripts/net_functions.py $< eco/eco3/cone.py $(ECO3_LIBERTY) --words 512 | tee $(ECO3)/cone.txt
+
+# The spare that each gate of the change list takes: the nearest free one of its kind to the cells that the gate
+# connects to, from release 2.2's final database. The list is committed, so that a changed database shows as a diff.
+eco3-spares: $(REVB_FILLED)
+	$(MAKE) aeq_1200b-spares SPARE_PLAN=eco/eco3/spares.plan SPARE_OUT=eco/eco3/spares.txt
+
+# The patched sources are synthesized with every register copy of release 2.2, which the ECO's netlist keeps, for the
+# project's own proof against the patched sources. The two new registers take the names of the spare flip-flops that
+# the ECO builds them from, in the netlist and in the netlist without copies that the proof reads.
+ECO3_REGISTERS := F1=u_regs.cold_start_loaded F2=u_regs.cold_start
+
+$(ECO3_FLOW)/release_copies.txt: $(REVB_FLOW)/synth.v scripts/register_copies.py | $(ECO3_WORK)
+	python3 scripts/register_copies.py $< $@ all
+
+$(ECO3_FLOW)/synth.v: $(ECO3_DESIGN) $(ECO3_FLOW)/release_copies.txt eco/eco3/spares.txt scripts/name_registers.py tools/synth.tcl $(GRADE_SDC) | $(ECO3_WORK)
+	rm -rf $(ECO3_FLOW)/synth_stages $(ECO3_FLOW)/synth_hints
+	cd $(ECO3_WORK) && SYNTH_COPIES=$(CURDIR)/$(ECO3_FLOW)/release_copies.txt $(SYNTH) build/flow $(ECO3_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/synth.log
+	python3 scripts/name_registers.py $@ eco/eco3/spares.txt $(ECO3_REGISTERS)
+	python3 scripts/name_registers.py $(ECO3_FLOW)/synth_hints/copies/single.v eco/eco3/spares.txt $(ECO3_REGISTERS)
+
+# A fresh synthesis of the patched sources picks other ones of equal registers and copies than release 2.2 did, so the
+# sign-off command's equivalence check takes release 2.2's synthesized netlist with the change list applied instead.
+$(ECO3_FLOW)/reference.v: $(REVB_FLOW)/synth.v eco/eco3/reference.tcl eco/eco3/changes.tcl eco/eco3/spares.txt flow/spares.tcl | $(ECO3_WORK)
+	ln -sfn $(CURDIR)/$(REVB_FLOW) $(ECO3_WORK)/build/base
+	$(ECO3_LAYOUT) eco/eco3/reference.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/reference.log
+
+# The ECO script rewires spare cells in a copy of release 2.2's routed database.
+$(ECO3_FLOW)/start.odb: $(REVB_FLOW)/final.odb | $(ECO3_WORK)
+	cp $< $@
+
+$(ECO3_FLOW)/eco.odb: $(ECO3_FLOW)/start.odb eco/eco3/eco.tcl eco/eco3/changes.tcl eco/eco3/spares.txt $(REVB_LIBRARY)
+	$(ECO3_LAYOUT) eco/eco3/eco.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/eco.log
+
+# The final database and the views of the ECO come from the grade's own scripts, run in the ECO's folder.
+$(ECO3_FILLED) &: $(ECO3_FLOW)/eco.odb flow/final.tcl $(REVB_LIBRARY) | $(ECO3_WORK)
+	$(ECO3_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/final.log
+
+$(ECO3_FLOW)/final.gds: $(ECO3_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO3_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(ECO3_FLOW)/gds.log
+
+$(ECO3_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(ECO3_WORK)
+	mkdir -p $(ECO3_VIEWS)/sdc
+	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(ECO3_VIEWS)/sdc/$$(basename $$file); done
+
+$(ECO3_VIEWS)/aeq_%.lib: $(ECO3_FILLED) $(ECO3_VIEWS)/sdc/func.sdc flow/views.tcl $(REVB_LIBRARY)
+	cd $(ECO3_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(ECO3_VIEWS)/views_$*.log
+
+$(ECO3_VIEWS)/aeq.lef: $(ECO3_VIEWS)/aeq_ss.lib
+
+$(ECO3_VIEWS)/aeq.gds: $(ECO3_FLOW)/final.gds
+	cp $< $@
+
+$(ECO3_VIEWS)/aeq.v: $(ECO3_FLOW)/final.v
+	cp $< $@
+
+$(ECO3_VIEWS)/aeq_%.spef: $(ECO3_FLOW)/final_%.spef
+	cp $< $@
+
+$(ECO3_VIEWS)/aeq_%.sdc: $(ECO3_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(REVB_LIBRARY) | $(ECO3_WORK)
+	cd $(ECO3_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(ECO3_VIEWS)/views_sdc_$*.log
+
+# CHECKS ON ECO 3
+# The project's checks of the placed and routed revision B run on the ECO's final database, with the ECO's list of the
+# spares that it used; the simulations run on the patched sources and the ECO's netlists.
+ECO3_SPARES_USED ?= eco/eco3/spares.txt
+
+ECO3_CHECKS := check_fanout check_placed check_clock check_vt
+
+.PHONY: eco3-checks eco3-check-final-floorplan eco3-equiv eco3-scan-sim eco3-xcheck eco3-check-views eco3-events-view eco3-startup eco3-bench-periods
+
+eco3-checks: $(ECO3_FILLED)
+	status=0; \
+	for check in $(ECO3_CHECKS); do (cd $(ECO3_WORK) && CHECK=$$check FLOW_GRADE=aeq_1200b $(LAYOUT) eco/eco3/checks.tcl) || status=1; done; \
+	$(MAKE) eco3-check-final-floorplan || status=1; \
+	exit $$status
+
+# It names its files from the project's folder, so that a copy of the build, as the sign-off command's fault cases make, runs it too.
+eco3-check-final-floorplan:
+	FLOORPLAN_DB=$(ECO3_FLOW)/final.odb FLOORPLAN_NETLIST=$(REVB_FLOW)/synth.v FLOORPLAN_SPARES_USED=$(ECO3_SPARES_USED) FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
+
+# The ECO's netlist keeps release 2.2's register copies, so the proof against the patched sources takes the copy hints
+# of release 2.2's synthesis.
+eco3-equiv: $(ECO3_FILLED) $(ECO3_FLOW)/synth.v $(ECO3_DESIGN)
+	EQUIV_ALIKE=$(REVB_FLOW)/synth_hints/copies/alike $(EQUIV) $(ECO3_FLOW)/final.v $(ECO3_RTL_FILES) 2>&1 | tee $(ECO3_FLOW)/equiv.log
+
+eco3-scan-sim: $(ECO3_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(ECO3_FLOW)/final.v SCAN_OUT=$(ECO3)/scan
+
+eco3-xcheck: $(ECO3_FILLED) $(ECO3_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(ECO3_DESIGN) XCHECK_NETLIST=$(ECO3_FLOW)/final.v XCHECK_OUT=$(ECO3)/xcheck XCHECK_BENCH=$(ECO3)/src/tb/aeq_xcheck_tb.sv
+
+eco3-check-views: $(ECO3_VIEW_FILES) eco3-events-view
+	VIEWS_PRESETN_CORE=1 $(MAKE) check-views-built CHECK_VIEWS=$(ECO3_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200b_eco3 CHECK_VIEWS_CONFIG=aeq_1200
+
+eco3-events-view: $(CELL_MODELS)
+	$(MAKE) eco1-events-view EVENTS_VIEW=$(ECO3_VIEWS)/aeq.v EVENTS_OUT=$(ECO3)/events_view
+
+# Release 2.1's start-up runs, four-state, on the patched sources and the ECO's netlists.
+eco3-startup: $(ECO3_FILLED) $(ECO3_FLOW)/reference.v $(ECO3_DESIGN) $(CELL_MODELS)
+	$(MAKE) eco2-startup-built ECO2=$(ECO3) ECO2_DESIGN=$(ECO3_DESIGN) ECO2_START_NETLISTS="$(ECO3_FLOW)/reference.v $(ECO3_FLOW)/final.v" ECO2_START_OUT=$(ECO3)/startup
+
+eco3-bench-periods: $(ECO3_DESIGN) $(CELL_MODELS)
+	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(ECO3_DESIGN) BENCH_PERIODS_OUT=$(ECO3)/bench_periods BENCH_PERIODS_KEY=aeq_1200b_eco3_bench_periods
+
+# The whole block with the macros, the spares that the ECO used and the wires that it added.
+.PHONY: eco3-image
+
+eco3-image: $(ECO3_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/metal_eco_image.py -rd gds_file=$(ECO3_FLOW)/final.gds -rd def_file=$(ECO3_FLOW)/final.def \
+		-rd base_def_file=$(REVB_FLOW)/final.def -rd spares_file=eco/eco3/spares.txt \
+		-rd lef_files="/opt/orfs/flow/platforms/asap7/lef/fakeram7_256x32.lef /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef" -rd png_file=doc/aeq_1200b_eco3_layout.png
+
 # The cold-start bench, run by run as the sign-off configuration lists them (a % stands for a space), on the patched
 # sources or on ECO3_BENCH_DESIGN's RTL with the patched model. A run passes on its BENCH PASS line.
 eco3-bench: $(ECO3_DESIGN) $(CELL_MODELS)
@@ -848,20 +990,21 @@ eco3-bench-built:
 	exit $$status
 
 # SIGN-OFF
-# The sign-off command and the project's own checks run on release 1.0, on both ECOs, on the grade and on its revision B, and
-# the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.
+# The sign-off command and the project's own checks run on release 1.0, on the grade, on its revision B and on the ECOs
+# of releases 1.1, 2.1 and 2.3, and the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2 signoff-aeq_1200b
+.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2 signoff-aeq_1200b signoff-aeq_1200b_eco3
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES)
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v $(ECO3_FLOW)/synth.v
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-aeq_1200 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff-aeq_1200b || status=1; \
+	$(MAKE) signoff-aeq_1200b_eco3 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
@@ -905,6 +1048,18 @@ signoff-eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco2-check-views || status=1; \
 	$(MAKE) eco2-startup || status=1; \
 	$(MAKE) eco2-bench-periods || status=1; \
+	exit $$status
+
+signoff-aeq_1200b_eco3: $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v $(ECO3_FLOW)/synth.v $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_1200b_eco3.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco3-checks || status=1; \
+	$(MAKE) eco3-equiv || status=1; \
+	$(MAKE) eco3-scan-sim || status=1; \
+	$(MAKE) eco3-xcheck || status=1; \
+	$(MAKE) eco3-check-views || status=1; \
+	$(MAKE) eco3-startup || status=1; \
+	$(MAKE) eco3-bench-periods || status=1; \
 	exit $$status
 
 signoff-aeq_1200b: $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(CELL_MODELS)

@@ -888,3 +888,90 @@ faults of the set edge, of a clear winning, of a set by a restore, of bits 31:1 
 single set for two loads each fail runs of the bench. Not checked by the review: the main
 bench, the survivors' bench and release 2.1's bench on the patched sources (the sign-off
 command runs them), TAPS other than 5, other seeds.
+
+Release 2.3: the change in metal
+--------------------------------
+
+The cone search, the change list, the spare plan and its choice, the ECO script, the
+reference netlist of the equivalence check, both DEFs and the partial sign-off runs of the
+first ECO were read apart from their writing (E1 to E6). Every next-state function that
+the change touches was extracted from the ECO's final netlist and enumerated against the
+RTL patch: ``acknowledge_error`` and the cold-start register over all 2,097,152 values of
+their 21 inputs each, the set pipeline whole, and the read data bit 0 on 4,096 random
+states with an access to 0x02C. None differed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The gate that masks the reset from the default load was placed beside the reset
+       replica, so release 2.2's net from ``centre_load[1]`` took a 66 um branch across
+       the block, and its path to ``g_part[34].tap[16]`` lost 94 ps at SS (637.2 to
+       542.9 ps).
+     - medium
+     - A spare buffer beside the tap bank (G17) takes the default load, and the long wire
+       is the buffer's own net. The net of ``centre_load[1]`` now gains a branch of
+       14 segments, and the worst path into ``g_part[34].tap[16]`` is release 2.2's
+       within 0.1 ps.
+     - ``slack``; endpoint comparison in R15
+   * - E2
+     - The plan's anchors left out each gate's loads and some of its inputs. The cold-start
+       flip-flop stood 36 um from the two gates around it, and the core reset state's net
+       took a 27 um branch.
+     - low
+     - Each gate's anchors are now every cell and gate that it connects to, and the plan
+       is chosen again in passes until it settles (three passes). The flip-flop shares a
+       group with both gates.
+     - ``make eco3-spares``; hold on the new scan paths 21.9 to 25.5 ps at FF in the
+       flow's timing
+   * - E3
+     - The notes said that any use of a spare flip-flop changes M4 and V3, and the script
+       said that no other net or layer changes; yet two groups whose flip-flops stayed
+       tied lost their M4 wire, and one neighbour's M4 wire moved.
+     - medium
+     - The cause was measured: in 55 of the 56 groups the second row's tie net bridges the
+       flip-flop's D and SI pins over M4, so a used flip-flop drops that bridge, and the
+       router also routes again each tie net that lost pins and two nets that gained a
+       branch. Three other ways of holding the layers were tried (no design-wide range,
+       M2 to M4, and the nets with M4 kept at M2 to M4); each changed M4 as well, and two
+       also M5. M4 and V3 stay masks of the change, and the notes and the script say why.
+     - ``frozen`` with M4 and V3 among the masks
+   * - E4
+     - No run had yet held the ECO's final netlist to the patched RTL: the equivalence
+       check's reference is built from the same change list, and the ``rtl`` check had
+       run before the reference changed.
+     - medium
+     - The ``rtl`` and ``gatesim`` checks run on the final netlist in every sign-off run,
+       and the project's own proof holds it to the patched sources through their
+       synthesis (``make eco3-equiv``, EQUIVALENT in both jobs).
+     - ``rtl``, ``gatesim``, ``make eco3-equiv`` (R15)
+   * - E5
+     - The script printed slack 1000 times too large (8,121.7 ps for 8.1 ps).
+     - low
+     - Fixed; STA returns picoseconds here.
+     - ECO log
+   * - E6
+     - The taps slow existing paths: the page decode's branch takes 23 ps from the APB read
+       crossing into ``acknowledge_rdata[21:29]`` (86.3 to 63.0 ps in the flow's timing),
+       and the shift mode's worst setup at SS falls from +99.6 to +77.0 ps.
+     - low
+     - None needed: every path meets, and the block's worst setup and hold are release
+       2.2's. A spare nearer the decode would not shorten the branch, since the groups
+       stand 18 um apart.
+     - ``slack``
+
+Checked and found right: the polarity of every tapped net (QN or inverted where the
+change list takes it so); the spare choice, which the plan reproduces from release 2.2's
+database; no spare used twice, unused pins left on their own group's tie, and every tie
+cell still loaded; the scan stitching (each new flip-flop ahead of the nearest clk
+flip-flop with a scan input of its own, taking that flip-flop's scan enable; chain 5 two
+longer and still not inverting; every synchronizer pair still adjacent and none at a
+chain's end); components, pins,
+special nets, vias, blockages and rules of the DEF unchanged. Not read by the review:
+antenna, DRC, LVS, power and drop, which the sign-off runs check.

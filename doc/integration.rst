@@ -578,6 +578,65 @@ it connects their pins. ``make aeq_1200b-spares SPARE_AT="x y"`` (um) or
 ``SPARE_AT=cell`` lists the nearest spare of each kind. The scan checks fail once a spare
 flip-flop's output is used while it is on no chain.
 
+Release 2.3
+-----------
+
+Release 2.3 (level ``aeq_1200b_eco3``) adds the ``COLDSTART`` register at 0x02C (see
+:doc:`interface`, Cold starts) to release 2.2 by a change in metal alone. For the chip,
+only the register map changes: 0x02C reads bit 0 and takes clearing writes instead of
+ending with ``pslverr`` = 1. The ports, pins, pin order, outline, clocks, port budgets,
+resets, start-up rules and latencies are release 2.2's, and every cell, tap, tie and
+filler of release 2.2 stands where it stood, with the same master (the ``frozen`` check of
+``signoff/aeq_1200b_eco3.toml`` against release 2.2's final DEF, run record R15).
+
+The change takes 18 spare cells in six groups and rewires them. No cell was added,
+removed, moved or resized, and no fill was redrawn: the flow has no metal fill, and the
+ECO runs no filler step. 46 nets changed (18 new ones, 10 tie nets that lost pins, and 18
+existing nets that gained a branch or lost a pin), and the router moved one neighbour to
+make way. The masks of release 2.3 against release 2.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mask
+     - Why it changes
+   * - M1
+     - Each via onto a cell pin has its M1 landing on the pin. No M1 wire was drawn.
+   * - V1
+     - The vias onto the spare pins that leave their tie nets and onto the pins that
+       gain a branch.
+   * - M2, V2, M3
+     - The new wires, which the router was held to.
+   * - V3, M4
+     - Removals, and one short shift. In 55 of the 56 groups the tie net of the second
+       row bridges the flip-flop's D and SI pins over M4, so each of the two flip-flops
+       that the change uses drops that bridge. The router also routed again, on M2 and
+       M3, two tie nets that lost other pins and two nets that gained a branch (the core
+       reset state and write-data bit 0), which dropped their M4 hops, and moved one
+       neighbour's M4 wire by 0.2 um. Three other ways of holding the layers changed M4
+       as well.
+
+M5 to M9, their vias and every base layer are unchanged. A production set of masks for
+release 2.3 therefore reuses release 2.2's base layers and takes seven new masks.
+
+What else differs for the chip:
+
+* The views are new: netlist, GDS, SPEF and both Liberty files. The LEF is release 2.2's,
+  byte for byte.
+* Scan chains 5 and 6 are one flip-flop longer each (1,311 and 1,312): the two new
+  registers sit ahead of ``u_tap_ctrl.reset_replica[0]`` and ``u_pilot.template_rdata[0]``.
+* Spare cells: 766 of the 784 are left, in 50 complete groups and six partly used ones.
+  Every point of the rows lies within 13.9 um of a group that holds some spares, and
+  within 28.7 um of a complete group (farthest at 145.0, 3.1 um, in the south-east corner
+  beside the APB front end, where the change took its spares).
+
+``make eco3`` writes the views into ``build/aeq_1200b_eco3/views`` with the same names,
+and ``make eco3-check-views`` reads them back like release 2.2's, with ``EVENTS`` read
+through the APB pins of the netlist view. The spares that the change used are listed in
+``eco/eco3/spares.txt``, with the gate that each implements, and ``check_floorplan``
+fails a spare that drives a load or has an input off its ties unless that list names it.
+
 Later changes
 -------------
 

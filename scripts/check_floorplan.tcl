@@ -522,10 +522,23 @@ result "routing layers" [expr {$lowest >= 1 && $highest == 7 && $high_signal == 
 # SPARE CELLS
 # Where the grade asks for spare cells: every group complete and fixed, its inputs on its own tie cells, and every
 # point of the rows outside the macros and channels within 15 um (straight line) of a group.
+# An ECO's list of the spares that it used (FLOORPLAN_SPARES_USED) frees their pins from the tie cells. A spare that
+# drives a load or has an input off its ties must be on that list.
 if {[info exists spare_pitch] && $spare_pitch > 0} {
+    set spares_listed {}
+    if {[info exists ::env(FLOORPLAN_SPARES_USED)] && $::env(FLOORPLAN_SPARES_USED) ne ""} {
+        set handle [open $::env(FLOORPLAN_SPARES_USED)]
+        foreach line [split [read $handle] "\n"] {
+            if {![string match #* $line] && [llength $line] >= 3} {
+                lappend spares_listed [lindex $line 2]
+            }
+        }
+        close $handle
+    }
     set groups {}
     set faults {}
     set used 0
+    set used_groups {}
     foreach inst [$block getInsts] {
         if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> column line kind]} {
             continue
@@ -534,6 +547,8 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
         if {![$inst isFixed]} {
             lappend faults "[$inst getName] not fixed"
         }
+        set listed [expr {[lsearch -exact $spares_listed [$inst getName]] >= 0}]
+        set driving 0
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -543,6 +558,11 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
             if {[$mterm getIoType] eq "OUTPUT"} {
                 if {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
                     incr used
+                    set driving 1
+                    dict set used_groups $column/$line 1
+                    if {!$listed} {
+                        set faults [linsert $faults 0 "[$inst getName] used but not listed"]
+                    }
                 }
                 continue
             }
@@ -560,12 +580,21 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
                     }
                 }
             }
-            if {!$tied} {
+            if {!$tied && !$listed} {
                 lappend faults "[$inst getName]/[$mterm getName] not tied"
             }
         }
+        if {$listed && !$driving} {
+            lappend faults "[$inst getName] listed but drives nothing"
+        }
+    }
+    foreach name $spares_listed {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend faults "listed spare $name does not exist"
+        }
     }
     set centres {}
+    set complete_centres {}
     dict for {group members} $groups {
         if {[llength $members] != 14} {
             lappend faults "group $group has [llength $members] cells"
@@ -577,8 +606,12 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
-        lappend centres [list [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
+        set centre [list [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]] \
             [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
+        lappend centres $centre
+        if {![dict exists $used_groups $group]} {
+            lappend complete_centres $centre
+        }
     }
 
     # Coverage on a 1 um lattice over the rows, with the macros and the blockages of their channels left out.
@@ -595,6 +628,8 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
     }
     set worst 0.0
     set worst_at {}
+    set worst_complete 0.0
+    set worst_complete_at {}
     foreach row [$block getRows] {
         set box [$row getBBox]
         set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -621,10 +656,19 @@ if {[info exists spare_pitch] && $spare_pitch > 0} {
                 set worst $nearest
                 set worst_at [format "%.1f %.1f" $x $y]
             }
+            set nearest_complete 1e9
+            foreach centre $complete_centres {
+                set nearest_complete [expr {min($nearest_complete, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+            }
+            if {$nearest_complete > $worst_complete} {
+                set worst_complete $nearest_complete
+                set worst_complete_at [format "%.1f %.1f" $x $y]
+            }
         }
     }
     result "spare cells" [expr {[dict size $groups] > 0 && [llength $faults] == 0 && $worst <= 15.0}] \
-        [format "%d groups, %d used, farthest point %.1f um from a group at %s, %d faults %s" [dict size $groups] $used $worst $worst_at \
+        [format "%d groups, %d cells used in %d groups, %d listed, farthest point %.1f um from a group at %s and %.1f um from a complete group at %s, %d faults %s" \
+        [dict size $groups] $used [dict size $used_groups] [llength $spares_listed] $worst $worst_at $worst_complete $worst_complete_at \
         [llength $faults] [lrange $faults 0 2]]
 }
 

@@ -2,7 +2,7 @@ include = "signoff/aeq_1200b.limits.toml"
 design = "build/aeq_1200b_eco3/src/design.json"
 
 [files]
-synth = "build/aeq_1200b_eco3/flow/synth.v"
+synth = "build/aeq_1200b_eco3/flow/reference.v"
 def = "build/aeq_1200b_eco3/flow/final.def"
 gds = "build/aeq_1200b_eco3/flow/final.gds"
 
@@ -189,3 +189,89 @@ reason = "the core holds the read data and the error flag from before it raises 
 [power]
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# METAL-ONLY ECO
+# Release 2.3 keeps every base layer of release 2.2: the same cells, fill, taps and ties in the same places, and the
+# pins and outline. Only spare cells and their tie cells change connections. The ECO's masks are M1, V1, M2, V2, M3, V3
+# and M4, whose reasons the integration notes give, so every other metal and via layer is held here.
+[frozen]
+start = "build/aeq_1200b/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 2.3 is a metal-only change of release 2.2 made from its spare cells, on seven masks"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The change list names 46 nets (18 new and 28 existing, 10 of them tie nets). The router may move a few neighbours to
+# make way, so the bound takes four more.
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
+# FAULT CASES OF THE OWN CHECKS
+# With six builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy
+# of the build only when the fault names them.
+# The floorplan check with the ECO's list of used spares short of one gate: the spare that the gate took is used but
+# not listed.
+[[fault]]
+name = "spares_list_short"
+needs = ["build/aeq_1200b_eco3/flow/final.odb", "build/aeq_1200b/flow/synth.v"]
+build = "sed -i '/^G16 /d' eco/eco3/spares.txt"
+command = "make eco3-check-final-floorplan"
+says = "spare_7_0_mux2_11 used but not listed"
+
+# The cold-start bench on release 2.2's RTL, with the patched model: 0x02C ends with pslverr = 1.
+[[fault]]
+name = "cold_start_bench_release22_rtl"
+needs = ["build/models/asap7_cells.v"]
+build = "python3 -c \"import json; d = json.load(open('build/aeq_1200b_eco3/src/design.json')); d['files'] = json.load(open('build/aeq_1200b/src/design.json'))['files']; json.dump(d, open('build/aeq_1200b_eco3/src/design.json', 'w'), indent=2)\""
+command = "make eco3-bench-built"
+says = "FAIL  +test=cold_reset +pclk_half=4"
+
+# Release 1.0's netlist view read back as release 2.3's: it has no EVENTS register.
+[[fault]]
+name = "events_view_release_netlist"
+needs = ["build/views/aeq.v", "build/aeq_1200b_eco3/views/aeq.v", "build/models/asap7_cells.v"]
+build = "cp build/views/aeq.v build/aeq_1200b_eco3/views/aeq.v"
+command = "make eco3-events-view"
+says = "EVENTS VIEW FAIL"
+
+# Release 2.1's start-up runs, four-state, on release 2.0.1's synthesized netlist in place of the ECO's reference: the
+# core decides on the undefined request.
+[[fault]]
+name = "startup_release_netlist"
+needs = ["build/aeq_1200/flow/synth.v", "build/aeq_1200b_eco3/flow/reference.v", "build/models/asap7_cells.v"]
+build = "cp build/aeq_1200/flow/synth.v build/aeq_1200b_eco3/flow/reference.v"
+command = "make eco2-startup-built ECO2=build/aeq_1200b_eco3 ECO2_DESIGN=build/aeq_1200b_eco3/src/design.json ECO2_START_NETLISTS=build/aeq_1200b_eco3/flow/reference.v ECO2_START_OUT=build/aeq_1200b_eco3/startup ECO2_START_RUNS=5:0"
+says = "FAIL  reference  pclk_half 5"
+
+# The testbench at 0.714 ns on release 2.0.1's RTL, where the core's reset state crosses one edge early.
+[[fault]]
+name = "bench_periods_release_rtl"
+needs = ["build/models/asap7_cells.v"]
+build = "python3 -c \"import json; d = json.load(open('build/aeq_1200b_eco3/src/design.json')); d['files'] = json.load(open('build/aeq_1200/src/design.json'))['files']; json.dump(d, open('build/aeq_1200b_eco3/src/design.json', 'w'), indent=2)\""
+command = "make bench-periods-built BENCH_PERIODS=0.714 BENCH_PERIODS_DESIGN=build/aeq_1200b_eco3/src/design.json BENCH_PERIODS_KEY=aeq_1200b_eco3_bench_periods"
+says = "FAIL  0.714 ns  resets"
+
+# Release 2.0.1's Liberty views, which have no arc from presetn to clk, read back as release 2.3's.
+[[fault]]
+name = "views_presetn_core"
+needs = ["build/aeq_1200/views/aeq_ss.lib", "build/aeq_1200/views/aeq_ff.lib", "build/aeq_1200b_eco3/views/aeq_ss.lib", "build/aeq_1200b_eco3/views/aeq_ff.lib", "build/aeq_1200b_eco3/views/aeq.lef", "build/aeq_1200b_eco3/views/aeq.v", "build/aeq_1200b_eco3/views/aeq.gds", "build/aeq_1200b_eco3/views/aeq_ss.spef", "build/aeq_1200b_eco3/views/aeq_ff.spef", "build/aeq_1200b_eco3/views/aeq_func.sdc", "build/aeq_1200b_eco3/views/aeq_shift.sdc"]
+build = "cp build/aeq_1200/views/aeq_ss.lib build/aeq_1200b_eco3/views/aeq_ss.lib && cp build/aeq_1200/views/aeq_ff.lib build/aeq_1200b_eco3/views/aeq_ff.lib"
+command = "VIEWS_PRESETN_CORE=1 make check-views-built CHECK_VIEWS=build/aeq_1200b_eco3/views CHECK_VIEWS_OUT=build/check_views/aeq_1200b_eco3 CHECK_VIEWS_CONFIG=aeq_1200"
+says = "liberty pin presetn FAIL"
+release = true
