@@ -894,11 +894,13 @@ Release 2.3: the change in metal
 
 The cone search, the change list, the spare plan and its choice, the ECO script, the
 reference netlist of the equivalence check, both DEFs and the partial sign-off runs of the
-first ECO were read apart from their writing (E1 to E6). Every next-state function that
-the change touches was extracted from the ECO's final netlist and enumerated against the
-RTL patch: ``acknowledge_error`` and the cold-start register over all 2,097,152 values of
+first ECO were read apart from their writing (E1 to E6). One more case came from the sign-off
+run of the amended ECO (E7). Every next-state function that the change touches was
+extracted from the first ECO's final netlist and enumerated against the RTL patch: ``acknowledge_error`` and the cold-start register over all 2,097,152 values of
 their 21 inputs each, the set pipeline whole, and the read data bit 0 on 4,096 random
-states with an access to 0x02C. None differed.
+states with an access to 0x02C. None differed. The amended ECO adds two buffers (G17, and
+G18 on a scan input) to the same change list, and the equivalence checks and the proof hold
+it to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -941,6 +943,8 @@ states with an access to 0x02C. None differed.
        branch. Three other ways of holding the layers were tried (no design-wide range,
        M2 to M4, and the nets with M4 kept at M2 to M4); each changed M4 as well, and two
        also M5. M4 and V3 stay masks of the change, and the notes and the script say why.
+       A net that loses a pin is routed again whole, so the hold fix of E7 was moved off a
+       net that runs up to M6.
      - ``frozen`` with M4 and V3 among the masks
    * - E4
      - No run had yet held the ECO's final netlist to the patched RTL: the equivalence
@@ -965,6 +969,16 @@ states with an access to 0x02C. None differed.
        2.2's. A spare nearer the decode would not shorten the branch, since the groups
        stand 18 um apart.
      - ``slack``
+
+   * - E7
+     - Found by the sign-off run after E1 and E2: the new wires add coupling to the clock
+       leaves around the register file, and the hold at FF of the path from
+       ``scan_in[6]``, whose input delay rides on the tree's arrival, fell from 12.1 to
+       10.9 ps, below release 2.2's worst of 11.3 ps.
+     - medium
+     - A spare buffer (G18) between that port's hold buffer and its input buffer, on a
+       net of M2 and M3 alone. The block's worst hold at FF is release 2.2's again.
+     - ``slack`` (R15)
 
 Checked and found right: the polarity of every tapped net (QN or inverted where the
 change list takes it so); the spare choice, which the plan reproduces from release 2.2's

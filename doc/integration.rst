@@ -589,9 +589,9 @@ resets, start-up rules and latencies are release 2.2's, and every cell, tap, tie
 filler of release 2.2 stands where it stood, with the same master (the ``frozen`` check of
 ``signoff/aeq_1200b_eco3.toml`` against release 2.2's final DEF, run record R15).
 
-The change takes 18 spare cells in six groups and rewires them. No cell was added,
+The change takes 19 spare cells in seven groups and rewires them. No cell was added,
 removed, moved or resized, and no fill was redrawn: the flow has no metal fill, and the
-ECO runs no filler step. 46 nets changed (18 new ones, 10 tie nets that lost pins, and 18
+ECO runs no filler step. 49 nets changed (19 new ones, 11 tie nets that lost pins, and 19
 existing nets that gained a branch or lost a pin), and the router moved one neighbour to
 make way. The masks of release 2.3 against release 2.2:
 
@@ -613,9 +613,8 @@ make way. The masks of release 2.3 against release 2.2:
        row bridges the flip-flop's D and SI pins over M4, so each of the two flip-flops
        that the change uses drops that bridge. The router also routed again, on M2 and
        M3, two tie nets that lost other pins and two nets that gained a branch (the core
-       reset state and write-data bit 0), which dropped their M4 hops, and moved one
-       neighbour's M4 wire by 0.2 um. Three other ways of holding the layers changed M4
-       as well.
+       reset state and write-data bit 0), which dropped their M4 hops. Three other ways of
+       holding the layers changed M4 as well.
 
 M5 to M9, their vias and every base layer are unchanged. A production set of masks for
 release 2.3 therefore reuses release 2.2's base layers and takes seven new masks.
@@ -626,7 +625,7 @@ What else differs for the chip:
   byte for byte.
 * Scan chains 5 and 6 are one flip-flop longer each (1,311 and 1,312): the two new
   registers sit ahead of ``u_tap_ctrl.reset_replica[0]`` and ``u_pilot.template_rdata[0]``.
-* Spare cells: 766 of the 784 are left, in 50 complete groups and six partly used ones.
+* Spare cells: 765 of the 784 are left, in 49 complete groups and seven partly used ones.
   Every point of the rows lies within 13.9 um of a group that holds some spares, and
   within 28.7 um of a complete group (farthest at 145.0, 3.1 um, in the south-east corner
   beside the APB front end, where the change took its spares).

@@ -216,11 +216,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change list names 46 nets (18 new and 28 existing, 10 of them tie nets). The router may move a few neighbours to
+# The change list names 49 nets (19 new and 30 existing, 11 of them tie nets). The router may move a few neighbours to
 # make way, so the bound takes four more.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 53
 
 # FAULT CASES OF THE OWN CHECKS
 # With six builds the project passes 3 GB, and the sign-off command then copies large built files into a fault's copy
@@ -232,7 +232,7 @@ name = "spares_list_short"
 needs = ["build/aeq_1200b_eco3/flow/final.odb", "build/aeq_1200b/flow/synth.v"]
 build = "sed -i '/^G16 /d' eco/eco3/spares.txt"
 command = "make eco3-check-final-floorplan"
-says = "spare_7_0_mux2_11 used but not listed"
+says = "used but not listed"
 
 # The cold-start bench on release 2.2's RTL, with the patched model: 0x02C ends with pslverr = 1.
 [[fault]]

@@ -93,4 +93,3 @@ gate G15 {A eco3_cold_start_n Y eco3_cold_start}
 set rdata_next [[pin_net {u_regs.acknowledge_rdata[0]$_DFFE_PP_} D] getName]
 gate G16 [list A1 $rdata_next A2 $rdata_next B1 eco3_cold_start B2 eco3_read Y eco3_rdata_next]
 move_pin {u_regs.acknowledge_rdata[0]$_DFFE_PP_} D eco3_rdata_next
-

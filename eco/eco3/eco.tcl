@@ -92,6 +92,13 @@ foreach name {F1 F2} {
         [$next getName] $distance [$scan_in getName] [$scan_enable getName]]
 }
 
+# HOLD
+# The new wires add coupling to the clock leaves around the register file, which moved the hold of the path from
+# scan_in[6] at FF from 12.1 to 10.9 ps, below release 2.2's worst. A spare buffer between the port's hold buffer and
+# its input buffer gives that margin back, on a net that runs on M2 and M3 alone.
+gate G18 [list A [[pin_net input1923 A] getName] Y eco3_scan_in_6]
+move_pin input1923 A eco3_scan_in_6
+
 # ROUTING
 # Only the changed nets are routed, held to M2 and M3. The router adds the new branches to the wires that a net keeps,
 # and routes a net that lost pins again. Where that drops an M4 wire (the bridge between a spare flip-flop's D and SI

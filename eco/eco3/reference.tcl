@@ -32,21 +32,24 @@ foreach {kind master} $spare_kinds {
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] eco3_reference_tie]
 set low [odb::dbNet_create $block eco3_reference_low]
 [$tie findITerm L] connect $low
-dict for {gate name} $spares {
-    regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} $name -> kind
-    odb::dbInst_create $block [[ord::get_db] findMaster [dict get $masters $kind]] $name
-}
-
+# A spare is made when the change list first names it, so that the scan and hold gates of the layout stay out.
 proc spare {gate} {
-    return [instance [dict get $::spares $gate]]
+    set name [dict get $::spares $gate]
+    if {[$::block findInst $name] eq "NULL"} {
+        regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} $name -> kind
+        odb::dbInst_create $::block [[ord::get_db] findMaster [dict get $::masters $kind]] $name
+        lappend ::made $gate
+    }
+    return [instance $name]
 }
+set made {}
 
 set touched {}
 set new_nets {}
 source eco/eco3/changes.tcl
 
-dict for {gate name} $spares {
-    set inst [instance $name]
+foreach gate $made {
+    set inst [spare $gate]
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]

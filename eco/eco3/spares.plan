@@ -17,3 +17,4 @@ G12     mux2      u_regs.core_in_reset$_DFF_P_ G11 F2
 G14     nor2      G6 _067817_ G16
 G15     inverter  F2 G16
 G16     mux2      _100727_ G14 G15 u_regs.acknowledge_rdata\\[0\\]$_DFFE_PP_
+G18     buffer    input1923 hold5253

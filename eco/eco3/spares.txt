@@ -17,3 +17,4 @@ G12    mux2      spare_8_1_mux2_11              9.98 um from 147.60 22.72
 G14    nor2      spare_9_0_nor2_5               8.23 um from 151.22 12.38
 G15    inverter  spare_9_0_inverter_1           9.59 um from 155.74 19.30
 G16    mux2      spare_9_0_mux2_11             10.46 um from 149.04 8.71
+G18    buffer    spare_3_0_buffer_3            14.50 um from 55.86 1.62
