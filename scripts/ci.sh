@@ -79,6 +79,12 @@ step eco2_function signoff_step signoff/aeq_1200_eco2.toml build/ci/eco2_functio
 step aeq_1200b_sources make aeq_1200b-sources
 step aeq_1200b_function signoff_step signoff/aeq_1200b.toml build/ci/aeq_1200b_function --only lock,design,bench
 
+# RELEASE 2.3
+# The locked testbench of release 1.1 on release 2.3's sources, and the cold-start bench on them.
+step eco3_sources make eco3-sources
+step eco3_function signoff_step signoff/aeq_1200b_eco3.toml build/ci/eco3_function --only lock,design,bench
+step eco3_cold_start make eco3-bench
+
 # OWN SIMULATIONS
 step xcheck make xcheck
 step scan_shift make scan-sim SCAN_NETLIST=build/flow/place.v
