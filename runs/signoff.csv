@@ -71,6 +71,24 @@ aeq_1200b,setup_slack_ns,0.007882
 aeq_1200b,synth_cells,52333
 aeq_1200b,timed_endpoints,38154
 aeq_1200b,wire_length_um,369585
+aeq_1200b_eco3,bench_filter_latency_cycles,5
+aeq_1200b_eco3,bench_sustained_end_ns,9201
+aeq_1200b_eco3,bench_sustained_start_ns,6699
+aeq_1200b_eco3,bench_symbols_per_cycle,1
+aeq_1200b_eco3,bench_update_latency_cycles,13
+aeq_1200b_eco3,cell_area_um2,8982.53
+aeq_1200b_eco3,core_area_um2,19654.8
+aeq_1200b_eco3,die_area_um2,20282.4
+aeq_1200b_eco3,excepted_endpoints,1564
+aeq_1200b_eco3,exceptions,8
+aeq_1200b_eco3,hold_slack_ns,0.011304
+aeq_1200b_eco3,max_delays_ns,1.2495
+aeq_1200b_eco3,period_ns,0.833
+aeq_1200b_eco3,power_mw,33.8299
+aeq_1200b_eco3,setup_slack_ns,0.008301
+aeq_1200b_eco3,synth_cells,52352
+aeq_1200b_eco3,timed_endpoints,38162
+aeq_1200b_eco3,wire_length_um,370107
 aeq_eco1,bench_filter_latency_cycles,5
 aeq_eco1,bench_sustained_end_ns,10094
 aeq_eco1,bench_sustained_start_ns,7094
