@@ -7,7 +7,8 @@ signoff/aeq.toml --record`` (release 1.0, rows ``aeq``) and ``signoff run
 signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff run
 signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b) and ``signoff run
 signoff/aeq_1200_eco2.toml --record`` (release 2.1, rows ``aeq_1200_eco2``, R13b) and ``signoff run
-signoff/aeq_1200b.toml --record`` (release 2.2, rows ``aeq_1200b``, R14c). The ECO's incremental
+signoff/aeq_1200b.toml --record`` (release 2.2, rows ``aeq_1200b``, R14c) and ``signoff run
+signoff/aeq_1200b_eco3.toml --record`` (release 2.3, rows ``aeq_1200b_eco3``, R15c). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
@@ -355,6 +356,50 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 5
      - release run of ``aeq_1200b``, SIGNOFF PASS, 31 checks
      - +7.9
+     - 0
+     - +11.3
+     -
+     - 0
+     - 58,495
+     - 8,983
+   * - R15b ECO 3 attempt 1, spares by hand-written anchors
+     - working build
+     - 5
+     - ECO on release 2.2's routed database; ``frozen`` failed (layer list read the wrong way round), equivalence failed against a fresh synthesis (326 registers)
+     - +7.9
+     - 0
+     - +11.3
+     -
+     - 0
+     - 58,495
+     - 8,983
+   * - R15b ECO 3 attempt 5, plan by connections, buffer beside the tap bank
+     - fefdc07, working build
+     - 5
+     - whole sign-off: 29 passed; hold at FF +10.9 ps (the ``scan_in[6]`` path), one fault case out of date
+     - +8.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 58,495
+     - 8,983
+   * - R15c release 2.3, clean clone, ``make signoff-aeq_1200b_eco3`` with ``--record``
+     - 1a77a1f, record in 14f4c73
+     - 5
+     - sign-off of ``aeq_1200b_eco3``: SIGNOFF PASS, 30 checks; own checks pass
+     - +8.3
+     - 0
+     - +11.3
+     -
+     - 0
+     - 58,495
+     - 8,983
+   * - R15d release 2.3 run
+     - 14f4c73, build of R15c
+     - 5
+     - release run of ``aeq_1200b_eco3``, SIGNOFF PASS, 31 checks
+     - +8.3
      - 0
      - +11.3
      -

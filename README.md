@@ -1,36 +1,40 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 to 2.2) it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 to 2.3) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of release 2.2 (aeq_1200b, run R14c), with the four SRAM macros framed in blue and the 56 groups of spare cells in red](doc/aeq_1200b_layout.png)
+![Routed layout of release 2.3 (aeq_1200b_eco3, run R15c): the SRAM macros framed in blue, the 19 spare cells that the change in metal used in red, lettered by group, and the wires that it added in magenta](doc/aeq_1200b_eco3_layout.png)
 
-This is **release 2.2** of the block, revision B of the speed grade (level `aeq_1200b`):
-release 2.1's function laid out anew on the same die, core, pins and pin order, a drop-in
-for release 2.1 (`doc/plan.rst`, Revision B of the grade; `runs/r14_release22.rst`). It
-draws 33.8 mW in the sustained window against 48.4 mW and takes 8,982.5 um2 of placed
-standard cells against 9,225.4 um2, spare cells included. The SRAM macros are clocked
-through clock gates of their own, only in the cycles that access them (an RTL patch in
-`grade/aeq_1200b`), synthesis copies the delay line's and the tap bank's registers by a
-plan counted in the mapped netlist (1,732 copies against 2,354), the macro channels stay
-empty through every stage, and 56 groups of spare cells stand ready for fixes in metal
-alone (`doc/integration.rst`, Spare cells). Register map, resets, latencies, clocks and
-port budgets are release 2.1's, and the LEF is release 2.1's byte for byte.
+This is **release 2.3** of the block (level `aeq_1200b_eco3`): release 2.2 with the
+`COLDSTART` register at 0x02C, which records every centre-spike load that a switch
+sequence makes (`doc/interface.rst`, Cold starts), added by a change in metal alone on
+release 2.2's routed database (`eco/eco3`, `runs/r15_release23.rst`). The change rewires
+19 of release 2.2's spare cells: no cell was added, removed, moved or resized, every base
+layer and M5 to M9 are release 2.2's, and seven masks change (M1 for via landings, V1, M2,
+V2, M3, V3 and M4; `doc/integration.rst`, Release 2.3). Ports, pins, outline, clocks, port
+budgets, resets, latencies and the LEF are release 2.2's.
 
-**Release 2.2 is signed off.** In a clean clone with an empty build folder, releases 1.0,
-1.1, 2.0.1 and 2.1 were rebuilt to their recorded bytes and release 2.2 was built beside
-them (run R14c, from `700091c`); `signoff run signoff/aeq_1200b.toml --record` passed 29
-checks and failed one fault case, whose copy of the build lacked a file that it did not
-name, which `37a12e0` fixed; the release run (R14d, `signoff run signoff/aeq_1200b.toml
---release` on the same build at `b0c3c0c`) gave SIGNOFF PASS with 31 checks passed.
-Release 2.2's final netlist is 8db158ec... and its GDS c1cc6707.... On the same
-build the configurations of releases 1.0, 1.1, 2.0.1 and 2.1 gave SIGNOFF PASS again (30,
-31, 31 and 31 checks, R14e). The release commit is `15373a9`, which adds run record R14's
-release run (tag `v2.2`).
+**Release 2.3 is signed off.** In a clean clone with an empty build folder, releases 1.0,
+1.1, 2.0.1, 2.1 and 2.2 were rebuilt to their recorded bytes and release 2.3 was built
+beside them (run R15c); `make signoff-aeq_1200b_eco3 SIGNOFF_ARGS=--record` gave SIGNOFF
+PASS with 30 checks and every own check passed, and the release run (R15d, `signoff run
+signoff/aeq_1200b_eco3.toml --release` on the same build) gave SIGNOFF PASS with 31 checks. Release 2.3's
+final netlist is 6152d094... and its GDS a2e18567.... On the same build the configurations
+of releases 1.0, 1.1, 2.0.1, 2.1 and 2.2 gave SIGNOFF PASS again (30, 31, 31, 31 and 31 checks, R15e). The release commit is
+the one that adds run record R15 (tag `v2.3`).
+
+Release 2.2 (release commit `15373a9`, tag `v2.2`, run R14) is revision B of the grade
+(level `aeq_1200b`): release 2.1's function laid out anew on the same die, core, pins and
+pin order, with 33.8 mW against 48.4 mW and 8,982.5 um2 of placed standard cells against
+9,225.4 um2, the SRAM macros clocked only in the cycles that access them, register copies
+by a plan, empty macro channels and 56 groups of spare cells (`doc/plan.rst`, Revision B
+of the grade; `runs/r14_release22.rst`). It was signed off in R14d (SIGNOFF PASS, 31
+checks), with its final netlist 8db158ec... and GDS c1cc6707..., which R15 rebuilt byte
+for byte.
 
 Release 2.1 (release commit `f7b692e`, tag `v2.1`, run R13) is the grade of release 2.0.1
 with three errata fixed by an ECO on its routed database (`eco/eco2`,
@@ -64,7 +68,7 @@ Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
 `v1.1`, run R9) adds the `EVENTS` register at 0x024 by an ECO on the routed release 1.0
 (`eco/eco1`, `doc/eco1_cells.png`). A plain `make` still builds release 1.0 and `make
 eco1` release 1.1 to their recorded bytes, `make aeq_1200` builds the grade (release
-2.0.1), `make eco2` release 2.1 and `make aeq_1200b` release 2.2. The
+2.0.1), `make eco2` release 2.1, `make aeq_1200b` release 2.2 and `make eco3` release 2.3. The
 outline is fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x
 110.430 um.
 
@@ -80,38 +84,38 @@ where a figure changed, from run R12 (`make signoff` on a clean clone of `705a1a
 then `--record`, R12b, and `--release`, R12c). Release 2.1's column comes from run R13c
 (`signoff run signoff/aeq_1200_eco2.toml --release` on the clean build of R13) and the
 project's own scripts on that build (R13b), with the mutants of `--seed 2` from a run of
-their own on the same sources. Release 2.2's column comes from run R14c (`signoff run signoff/aeq_1200b.toml --record` on the clean build of R14) and the project's own scripts on that build, and its verdict from the release run R14d. The grade is timed at 1.2 GHz against the same limits with
+their own on the same sources. Release 2.2's column comes from run R14c (`signoff run signoff/aeq_1200b.toml --record` on the clean build of R14) and the project's own scripts on that build, and its verdict from the release run R14d. Release 2.3's column comes from run R15c (`make signoff-aeq_1200b_eco3 SIGNOFF_ARGS=--record` on the clean build of R15: the sign-off command and the project's own scripts), and its verdict from the release run R15d; the ECO's own paths are timed by the flow on the final database. The grade is timed at 1.2 GHz against the same limits with
 the period at 0.833 ns.
 Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) | Release 2.2, aeq_1200b (R14) |
-|---|---|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing | +7.9 ps (func, 1.2 GHz, the `switch_path` input with two hold buffers; +17.1 ps inside the block), +99.6 ps (shift) |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF | +24.4 ps SS, +11.3 ps FF |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` | the same, R14c and `make aeq_1200b-check-views` with the `presetn` arc; symbols 304.2 to 362.7 ps clock-to-output at SS |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) | 236.7 ps (`check_clock`), the SRAM clock pins at 206 to 211 ps behind their gates |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) | 20.3 ps (`check_clock`) |
-| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 | 5 |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 | 13 |
-| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 | largest 23 (`check_fanout`) |
-| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) |
-| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same | the same |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check against release 2.1); 53.21% at the start (floorplan check passes) |
-| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) | pass, pins and their order those of release 2.1 (frozen check) |
-| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) | no cell inside, on the placed and the final database (`check_floorplan`) |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | 0.67% (4.7 mV) |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 | 58,495 placed, 52,333 synthesized with 1,732 register copies (release 2.1: 2,354) and 784 spare cells |
-| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) | no ECO; the ECO stage found nothing to repair; 56 spare groups, every row point within 13.9 um (`check_floorplan`) |
-| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90% |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) | 33.7 s at 0.833 ns for the eleven locked runs (R14d, the runs' wall times added) |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) | rtl check passes (270 of 30,092 points on random cycles) |
-| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass, with the spare cells |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed | 7 x 1,310 or 1,311 on clk, 90 on pclk; every chain flushed; the 56 spare flip-flops off the chains |
-| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) | 33.8 mW (32.6 mW with the specification's SRAM figures alone), goal <= 46.0 mW |
-| Placed standard-cell area | release 2.2: <= 9,200 um2 (spare cells included) | 9,038.1 um2 | 9,043.4 um2 | 9,222.2 um2 | 9,225.4 um2 | 8,982.5 um2, 91.4 um2 of them spare cells |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) | Release 2.2, aeq_1200b (R14) | Release 2.3, aeq_1200b_eco3, ECO 3 (R15) |
+|---|---|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing | +7.9 ps (func, 1.2 GHz, the `switch_path` input with two hold buffers; +17.1 ps inside the block), +99.6 ps (shift) | +8.3 ps (func, 1.2 GHz, the `switch_path` input as in 2.2), +77.5 ps (shift: the taps on the APB decode take 22 ps from the read crossing); the ECO's own paths +72.6 ps at the flow's timing |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF | +24.4 ps SS, +11.3 ps FF | +28.2 ps SS, +11.3 ps FF (a spare buffer gave back 1.2 ps that the new wires took from the `scan_in[6]` path); the ECO's own paths +21.9 ps FF at the flow's timing |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` | the same, R14c and `make aeq_1200b-check-views` with the `presetn` arc; symbols 304.2 to 362.7 ps clock-to-output at SS | the same, R15c and `make eco3-check-views`; release 2.2's arcs and insertion |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) | 236.7 ps (`check_clock`), the SRAM clock pins at 206 to 211 ps behind their gates | 236.7 ps (`check_clock`) |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) | 20.3 ps (`check_clock`) | 20.3 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 | largest 23 (`check_fanout`) | largest 23 (`check_fanout`) |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same | the same | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check against release 2.1); 53.21% at the start (floorplan check passes) | the same die and core, placement and base layers (frozen check against release 2.2); 53.21% at the start |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) | pass, pins and their order those of release 2.1 (frozen check) | pass, pins and their order those of release 2.2 (frozen check) |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) | no cell inside, on the placed and the final database (`check_floorplan`) | no cell inside (`check_floorplan` on the final database) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | 0.67% (4.7 mV) | 0.67% (4.7 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 | 58,495 placed, 52,333 synthesized with 1,732 register copies (release 2.1: 2,354) and 784 spare cells | 58,495 placed, none added; 19 of the 784 spare cells used |
+| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) | no ECO; the ECO stage found nothing to repair; 56 spare groups, every row point within 13.9 um (`check_floorplan`) | 0 added, 0 removed, 0 moved, 0 resized, 50 nets rerouted (bound 53: 49 in the change list); masks M1, V1, M2, V2, M3, V3 and M4, M5 to M9 and base layers held; 765 spare cells left |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90% | pass (11 locked runs, 12 of the release 2.1 bench, 28 of the cold-start bench), 100% lines and branches, 100% and 90%; no mutant of the draw in a changed line |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) | 33.7 s at 0.833 ns for the eleven locked runs (R14d, the runs' wall times added) | 17.7 s at 0.833 ns for the eleven locked runs (R15d, the runs' wall times added) |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) | rtl check passes (270 of 30,092 points on random cycles) | rtl check passes (118 of 30,098 points on random cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass, with the spare cells | equiv check passes against release 2.2's synthesized netlist with the change list applied; own proof against the patched sources passes |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed | 7 x 1,310 or 1,311 on clk, 90 on pclk; every chain flushed; the 56 spare flip-flops off the chains | chains 5 and 6 one longer (1,311 and 1,312) with the two new flip-flops; every chain flushed |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) | 33.8 mW (32.6 mW with the specification's SRAM figures alone), goal <= 46.0 mW | 33.8 mW (goal <= 46.0 mW) |
+| Placed standard-cell area | release 2.2: <= 9,200 um2 (spare cells included) | 9,038.1 um2 | 9,043.4 um2 | 9,222.2 um2 | 9,225.4 um2 | 8,982.5 um2, 91.4 um2 of them spare cells | 8,982.5 um2 (no cell added) |
 
 The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro at
 1.0 GHz and 3.4 mW at 1.2 GHz, with the specification's 1.2 and 0.7 mW added on top for
@@ -121,6 +125,29 @@ window (`doc/integration.rst`, Power). Paths through the SRAMs are estimates,
 because the kit's macro views are typical only. ASAP7 has one set of extraction rules, so
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
+
+## Closed for release 2.3
+
+- `COLDSTART` at 0x02C (RW1C): bit 0 is set one edge after every centre-spike load of a
+  switch sequence, holds until a write of 1 clears it, and is cleared through the core
+  reset state, with every meeting on the register stated (`doc/interface.rst`, Cold
+  starts). A model patch adds only the register; the RTL patch applies over release 2.2's
+  sources.
+- A cold-start bench of 28 runs (`eco/eco3/aeq_eco3_tb.sv`), written from the
+  specification apart from the RTL, fails every run on release 2.2's RTL and passes on the
+  patched sources; the locked benches, the survivors' bench, release 2.1's bench and `make
+  eco3-bench-periods` (66 of 66) pass there, and the mutants keep 100% and 90%. A review
+  by concrete cases found three bench gaps and three wording points, all fixed
+  (`doc/design_review.rst`, C1 to C6).
+- The change in metal (`make eco3`): the cone was found by random simulation of release
+  2.2's final netlist (`make eco3-cone`), the spares by `make eco3-spares` from a plan of
+  each gate's connections, and a scripted stage rewires 19 spares on a copy of release
+  2.2's routed database and routes only the changed nets, on M2 and M3. Both new
+  flip-flops are stitched into the nearest chains. Setup and hold keep release 2.2's worst
+  (+8.3 and +11.3 ps), with one spare buffer as hold repair. A review of the change list,
+  script and spare choice found seven points, fixed or stated (E1 to E7).
+- The floorplan check's spare rule reads the ECO's list of used spares and fails a used
+  spare that the list lacks (a fault case shows it).
 
 ## Closed for release 2.2
 
@@ -247,6 +274,28 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
   462c7026..., `final.gds` 3d52e923..., as in R8.
 
 ## Open points and known limits
+
+For release 2.3:
+
+- The taps on the APB decode slow the read crossing into `acknowledge_rdata`: the shift
+  mode's worst setup at SS is +77.5 ps against +99.6 ps (review E6). The spare groups
+  stand 18 um apart, so no nearer spare would shorten the branches.
+- M4 and V3 are masks of the change: the second row's tie net bridges each spare
+  flip-flop's D and SI pins over M4 in 55 of the 56 groups. The router also routed again
+  two tie nets and two existing nets on M2 and M3 and dropped their M4 hops. Three other
+  ways of holding the layers changed M4 too.
+- After the change, the farthest point of the rows lies 28.7 um from a complete spare
+  group (in the south-east corner, where the change took its spares), against 13.9 um
+  from any group.
+- The sign-off equivalence check compares the final netlist with release 2.2's
+  synthesized netlist with the change list applied, because a fresh synthesis of the
+  patched sources picks other ones of equal registers and copies; the `rtl` check and the
+  project's proof (`make eco3-equiv`) hold the final netlist to the patched sources.
+- No mutant of the draw lies in a changed line; the changed logic is held by the
+  cold-start bench, eleven planted faults of the review and the proofs.
+- A clearing write performed at the first edge in reset clears the RTL's register there,
+  one edge before the model does; no read can tell (C4).
+- CI runs release 2.3's function steps, not its layout.
 
 For release 2.2:
 
@@ -447,7 +496,7 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 `check-views-built` targets, which judge the files already built and never rebuild them.
 
 | Check | Case | Damage |
-|---|---|---|---|
+|---|---|---|
 | `scripts/check_floorplan.tcl` | `check_floorplan_die.tcl` | die 6.4 um wider and 4 um taller, still 1.6:1 |
 | `scripts/check_fanout.tcl` | `check_fanout_copy.tcl` | the loads of every synthesis copy of one register moved back to it |
 | `scripts/check_placed.tcl` | `check_placed_supply.tcl` | the VDD pin of one scan flip-flop left unconnected |
@@ -468,13 +517,16 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make eco2-check-views` | `views_presetn_core` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's Liberty views, which have no `presetn` arc to `clk` |
 | `make aeq_1200b-check-final-floorplan` | `floorplan_release21_final` (in `signoff/aeq_1200b.toml`) | release 2.1's final database and netlist in place of release 2.2's: logic in every channel, 55.04% at the start, no spare cells |
 | `make aeq_1200b-events-view`, `aeq_1200b-startup`, bench at six periods, `aeq_1200b-check-views` | (in `signoff/aeq_1200b.toml`) | the cases of release 2.1's configuration, on release 2.2's files |
+| `make eco3-check-final-floorplan` | `spares_list_short` (in `signoff/aeq_1200b_eco3.toml`) | the ECO's list of used spares without the gate G16: its spare is used but not listed |
+| `make eco3-bench` | `cold_start_bench_release22_rtl` (in `signoff/aeq_1200b_eco3.toml`) | release 2.2's RTL under the cold-start bench: 0x02C ends with `pslverr` = 1 |
+| `make eco3-events-view`, `eco2-startup` on the ECO's reference, bench at six periods, `eco3-check-views` | (in `signoff/aeq_1200b_eco3.toml`) | the cases of release 2.2's configuration, on release 2.3's files |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml`, `signoff/aeq_eco1.toml`, `signoff/aeq_1200.toml` and
-`signoff/aeq_1200_eco2.toml` and `signoff/aeq_1200b.toml` with the locked
+`signoff/aeq_1200_eco2.toml`, `signoff/aeq_1200b.toml` and `signoff/aeq_1200b_eco3.toml` with the locked
 limits in `signoff/aeq.limits.toml`, `signoff/aeq_1200.limits.toml` and `signoff/aeq_1200b.limits.toml`), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator,
 OpenROAD and KLayout, and the ASAP7 platform of the OpenROAD flow. `build/` holds every
