@@ -315,8 +315,10 @@ behind their settings):
 CI
 --
 
-``.ci/run`` in a fresh clone of the release commit, with an empty ``HOME`` on an otherwise
-idle machine: see the commit after the release commit.
+``.ci/run`` in a fresh clone of the release commit ``7a9299e``, with an empty ``HOME`` on an
+otherwise idle machine, took 8 min 14 s: 20 passed, 0 failed, release 2.3's sources step
+1 s, its function step 32 s and its cold-start bench 29 s. The older releases' function
+steps stay in CI.
 
 Hashes
 ------

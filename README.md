@@ -25,7 +25,9 @@ PASS with 30 checks and every own check passed, and the release run (R15d, `sign
 signoff/aeq_1200b_eco3.toml --release` on the same build) gave SIGNOFF PASS with 31 checks. Release 2.3's
 final netlist is 6152d094... and its GDS a2e18567.... On the same build the configurations
 of releases 1.0, 1.1, 2.0.1, 2.1 and 2.2 gave SIGNOFF PASS again (30, 31, 31, 31 and 31 checks, R15e). The release commit is
-the one that adds run record R15 (tag `v2.3`).
+`7a9299e` (tag `v2.3`). CI (`.ci/run`) in a fresh clone of it, with an empty `HOME` on an
+otherwise idle machine, passed 20 steps and failed none in 8 min 14 s, release 2.3's
+function and cold-start steps included.
 
 Release 2.2 (release commit `15373a9`, tag `v2.2`, run R14) is revision B of the grade
 (level `aeq_1200b`): release 2.1's function laid out anew on the same die, core, pins and
