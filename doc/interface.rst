@@ -218,7 +218,7 @@ parts):
 
 sat10 clamps to -512 to 511. The pilot point of a 4-bit index q is
 (L(q[1:0]) + j L(q[3:2])) times ``PILOT_AMP``, with L(0) = -3, L(1) = -1, L(2) = 1 and
-L(3) = 3.
+L(3) = 3. The error unit takes ``CM_RADIUS`` and ``PILOT_AMP`` as they stand before edge 6.
 
 Gradient and update
 ~~~~~~~~~~~~~~~~~~~
@@ -267,8 +267,8 @@ symbol whose mark completes the count and cleared at edge E0 + 1 of a switch eve
 ``STATUS`` read performed at edge 2 of that symbol gives 0.
 
 The pilot reader fetches each template word once per frame, in order, ahead of the
-word's first pilot. It reads word i / 8 from both template SRAMs at edge 4 after the
-capture of pilot i, for every i that is a multiple of 8. For a word written while pilots
+word's first pilot. It reads word i / 8 from both template SRAMs at edge 4 of pilot i,
+three edges after its capture, for every i that is a multiple of 8. For a word written while pilots
 are due, whether the old or the new word is used in that frame is free. Software writes
 templates while no pilots are due (``LENGTH`` at 0, or before alignment). ``OFFSET`` and
 ``LENGTH`` are compared with u as each symbol is captured, so a new value applies to
@@ -304,6 +304,7 @@ A ``switch_event`` captured at edge E0 starts the switch sequence:
    snapshot in progress is aborted (its slot is not marked, the word due at E0 + 1 is
    still written and none after it), and the pilot alignment is cleared. Symbols captured from edge E0 + 1 on count marks towards the new alignment.
    No update is applied at edges E0 + 2 to R, and every update in flight is dropped.
+   A selected symbol whose edge 6 is E0 + 1 gives no update and counts no block.
 2. If the path has no valid set, the centre-spike default is loaded at edge E0 + 2, and
    the sequence completes there (R = E0 + 2).
 3. Otherwise the latest slot is restored. Word *w* of the slot (w = 0 to W-1) is loaded
@@ -313,7 +314,7 @@ A ``switch_event`` captured at edge E0 starts the switch sequence:
 
 A new ``switch_event`` captured at E0' during a sequence starts it again with the newer
 path. Words of the old sequence are still loaded at edges up to E0' + 2 as scheduled,
-and none later. At E0' + 2 a centre-spike load takes precedence over such a word. Symbols
+and none later. Its restore reads take their SRAM at edges up to E0' + 1 and none later. At E0' + 2 a centre-spike load takes precedence over such a word. Symbols
 stay valid throughout, and symbols computed during a restore use the taps as they stand.
 The completion of a sequence is decided at R - 1, so a sequence replaced at E0' = R - 1
 (also E0' = E0 + 1 where R = E0 + 2) still restarts the schedule and clears lock at its R.
@@ -332,7 +333,7 @@ Snapshots
 A snapshot copies the taps into the next slot of the current path (slot 0 when the path
 has no valid set, else the latest plus one, modulo 12). It starts on a write of 1 to
 ``CTRL.SNAPSHOT``, or automatically at the first edge at which the lock detector has
-reported lock for at least ``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off).
+reported lock for at least ``SNAP_INTERVAL`` x 1024 cycles in a row (0 turns this off and holds the timer at 0).
 The count is a bound, so a write that lowers ``SNAP_INTERVAL`` x 1024 to or below the
 cycles already counted requests a snapshot at the first edge that uses the new value. A request
 raised at edge P (the edge at which the core performs the write, or at which the count is
@@ -342,8 +343,10 @@ P, in which case it is dropped.
 A snapshot taken at edge S freezes the taps: no update is applied at edges S+1 to C,
 where C = S + 1 + W. Word *w* of V is written to the SRAM at edge S + 2 + w. At C the
 slot becomes the path's latest and its valid flag is set, and the taps are free again.
-An automatic snapshot is marked only if lock still holds at C. The snapshot timer starts
-again from 0 after each snapshot and whenever lock is 0.
+An automatic snapshot is marked only if lock is 1 before edge C. The snapshot timer starts
+again from 0 after each snapshot and whenever lock is 0. It is held at 0 from S + 1 to C.
+A restart at the edge at which the count is reached raises no request, and lock falling by
+the detector's decision at that edge does not stop it.
 
 Register file
 -------------
@@ -606,7 +609,8 @@ waits for the first later edge at which none does. A read returns the word as it
 before the edge at which it takes the SRAM. Its data is held one edge after that edge and
 its acknowledge is raised two edges after it, so at P + 4 for an access that does not
 wait. Restore reads take the SRAM of the new path at edges E0 + 2 to E0 + 1 + W of a
-switch event captured at E0, and snapshot writes at S + 2 to S + 1 + W.
+switch event captured at E0, or up to E0' + 1 where a newer event captured at E0' replaces
+the sequence, and snapshot writes at S + 2 to S + 1 + W.
 
 Where an APB access meets other work on its SRAM, the outcome is this:
 
@@ -649,11 +653,13 @@ m - 2. An edge at which the front end is in reset counts as acknowledge 1, since
 synchroniser resets to 1. The core lowers its acknowledge at the third ``clk`` edge after the request falls,
 so after a transfer that ended normally the next request rises at its setup edge. The
 first ``clk`` edge after the request rises is the first synchroniser stage, and the core
-performs the access at the third ``clk`` edge after it (P). A register write takes effect
+performs the access at the third ``clk`` edge after the request rises (P). A register write takes effect
 there, so the value written is used from the next edge. A register read returns the
 values as they stand before P. The acknowledge of a register access is raised at P, and
 that of an SRAM access as given under SRAM accesses.
-A register transfer takes about 5 ``pclk`` cycles. The testbench places every ``pclk``
+The front end raises ``pready`` at the third ``pclk`` edge after the first one that samples the
+acknowledge, and the transfer ends at the next, so a register transfer ends at the fifth
+``pclk`` edge after its setup edge. The testbench places every ``pclk``
 edge on a falling edge of ``clk``, half a period away from the rising edges, so that these
 counts are exact in simulation.
 
@@ -721,7 +727,9 @@ APB reset alone (``presetn``)
    copied access that still waits for its SRAM slot and clears the acknowledge within
    three ``clk`` cycles. The front end's acknowledge synchroniser resets to 1, so the
    first transfer after the APB reset waits until the acknowledge is seen low. A transfer
-   whose setup phase is at the first ``pclk`` edge out of reset is accepted.
+   whose setup phase is at the first ``pclk`` edge out of reset is accepted. No transfer
+   may start before that edge: the front end ignores a setup phase while it is in reset,
+   and that transfer is never answered.
 
 Errata of earlier releases
 --------------------------
