@@ -699,25 +699,34 @@ Core reset alone (``rst_n``)
    While the core is in reset, an APB transfer ends at once with ``pslverr`` = 1,
    ``prdata`` = 0 and no effect. The core's reset state is a register that holds, after
    each ``clk`` edge, whether the core was in reset at that edge, and it reaches the front
-   end through two ``pclk`` flip-flops. A transfer whose setup phase is sampled at the
-   second ``pclk`` edge after the core leaves reset, or later, is performed.
+   end through two ``pclk`` flip-flops. Once the front end has raised a request, a reset
+   state sampled before the request rose no longer ends the transfer, so a waiting transfer
+   ends with ``pslverr`` = 1 from the second ``pclk`` edge after its request rose. A transfer
+   whose setup phase is sampled at the first ``pclk`` edge after the core leaves reset is
+   either performed and ends with ``pslverr`` = 0, or ends with ``pslverr`` = 1 and has no
+   effect. A transfer whose setup phase is sampled at the second ``pclk`` edge after the
+   core leaves reset, or later, is performed.
    After the core reset the core also watches ``presetn``, through two ``clk``
    flip-flops of its own. With E0 the first edge out of reset, the core sees a request at
    edge E only if ``presetn`` was 1 at some edge from E0 - 2 to E - 2. While ``presetn``
-   has been high throughout, as in normal operation, this changes nothing. A transfer whose
-   request was raised before the core reset and is still unanswered when it ends gets
-   ``pslverr`` = 1 and is not performed again. The core decides on that request at the
-   first edge E from E0 on for which the rule above holds (E0 itself while ``presetn``
-   has been high), and if the request is high there, it raises an error acknowledge at E.
+   has been high throughout, as in normal operation, this changes nothing. A request that
+   the core sees at an edge E from E0 to the first edge from E0 + 2 on for which the rule
+   above holds (E0 + 2 while ``presetn`` has been high) was raised before the core left
+   reset, and the front end may have ended it on the reset state sampled as it rose. The
+   core raises its acknowledge at E with the answer that it gave that request before the
+   reset, or with an error if it had not answered it, and does not perform it. An
+   unanswered transfer therefore gets ``pslverr`` = 1 and is not performed again.
    If the front end has already raised ``pready`` with ``pslverr`` for that transfer at
    ``pclk`` edge F and the acknowledge is high at F, the request of the next transfer
    rises at F + 3 at the earliest, one ``pclk`` period after a setup phase sampled at
    F + 2. A write that meets
    a core reset may already have taken effect. A read whose acknowledge is not yet
    raised at the first edge in reset ends with ``pslverr`` = 1 and ``prdata`` = 0, also
-   when its SRAM was already read. Once the acknowledge is raised, the front end may or
-   may not see it before the reset clears it, so the read ends either with its data or
-   as above.
+   when its SRAM was already read. Once the acknowledge is raised, the core holds the read
+   data and the error flag until it sees the request low, through the reset, and changes
+   them only with a new acknowledge. The reset clears the acknowledge, so the front end may
+   or may not see it before it sees the reset, and the read ends either with its data and
+   ``pslverr`` = 0 or with ``pslverr`` = 1 and ``prdata`` = 0.
 
 APB reset alone (``presetn``)
    The front end is in reset at every ``pclk`` edge E such that ``presetn`` was 0 at edge
@@ -734,37 +743,61 @@ APB reset alone (``presetn``)
 Errata of earlier releases
 --------------------------
 
-Releases 1.0, 1.1, 2.0 and 2.0.1 differ from this page in three points, which release
-2.1 fixes. Everything else on this page holds for them as written.
+Earlier releases differ from this page in the points below. Everything else on this page
+holds for them as written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 8 12 50 30
 
    * - Point
-     - Releases 1.0 to 2.0.1
-     - Release 2.1
+     - Releases
+     - Behaviour there
+     - Fixed in
    * - T1, start-up
+     - 1.0 to 2.0.1
      - The core takes the request whatever ``presetn`` has done. A core that leaves reset
        before the front end's first edge in reset decides on its undefined request, and
        can answer a transfer that APB did not make or perform it with undefined address
        and data. ``rst_n`` must be held low until the front end's first edge in reset,
        the fifth ``pclk`` rising edge counted from the first at which ``presetn`` is low.
-     - The core takes a request only once it has seen ``presetn`` high after its reset,
-       and its start-up decision waits for that too (Resets). The resets may be released
-       in any order under either rule of the Power-up paragraph.
+     - 2.1: the core takes a request only once it has seen ``presetn`` high after its
+       reset, and its start-up decision waits for that too (Resets). The resets may be
+       released in any order under either rule of the Power-up paragraph.
    * - T2, core reset state
+     - 1.0 to 2.0.1
      - The state that crosses to the front end rises one ``clk`` edge before the core's
        first edge in reset and falls one edge before its first edge out of reset. A
        ``pclk`` edge in either half period sees a state that the core does not have yet,
        so a transfer can end with ``pslverr`` = 1 although it was performed, or be handed
        over one edge early and end with ``pslverr`` = 1.
-     - The state is 1 after exactly the edges at which the core is in reset.
+     - 2.1: the state is 1 after exactly the edges at which the core is in reset.
    * - T3, snapshot interval
+     - 1.0 to 2.0.1
      - The timer requests only on equality with ``SNAP_INTERVAL`` x 1024 - 1, so a write
        that lowers ``SNAP_INTERVAL`` below the running count gives no automatic snapshot
        until the 18-bit timer wraps, about 262,000 cycles in lock later.
-     - The count is a bound (Snapshots).
+     - 2.1: the count is a bound (Snapshots).
+   * - T4, read data across a core reset
+     - 1.0 to 2.3
+     - The core reset clears the error flag at its first edge and the read data from the
+       next, while the front end may still be taking them. A read acknowledged shortly
+       before a core reset can end with ``pslverr`` = 0 and ``prdata`` = 0. In release 2.3
+       at 10:1 a register read does so when the reset begins 25 or 26 ``clk`` edges after its
+       acknowledge (3 edges in reset), 16 to 26 (12 edges) or 8 to 26 (40 edges).
+     - 2.4: the core holds both until it sees the request low and changes them only with a
+       new acknowledge (Resets).
+   * - T5, transfer after a short core reset
+     - 1.0 to 2.3
+     - The front end ends a waiting transfer on a reset state sampled before its request
+       rose. A transfer whose setup phase is sampled at the first ``pclk`` edge after a
+       core reset shorter than two ``pclk`` periods can end with ``pslverr`` = 1 although
+       it is performed. In release 2.3 at 10:1 a write does so after a reset of 3 edges
+       whose first edge out of reset is 8 to 10 ``clk`` edges before that ``pclk`` edge,
+       or of 12 edges whose first edge out of reset is 1 to 8 edges before it.
+     - 2.4: a reset state sampled before the request rose no longer ends the transfer, and
+       the core answers with an error a request that it first sees within two edges of
+       leaving reset (Resets).
 
 Scan
 ----
