@@ -805,206 +805,211 @@ SPARE_OUT ?=
 aeq_1200b-spares: $(REVB_FILLED)
 	cd $(REVB_WORK) && SPARE_AT="$(SPARE_AT)" SPARE_PLAN="$(SPARE_PLAN)" SPARE_OUT="$(SPARE_OUT)" $(LAYOUT) scripts/nearest_spares.tcl
 
-# RELEASE 2.3: ECO 3 ON REVISION B
-# Release 2.3 (level aeq_1200b_eco3) adds the COLDSTART register to release 2.2 by rewiring its spare cells in metal.
-# Its sources are release 2.2's with the patches in eco/eco3 on top, and the ECO edits a copy of release 2.2's routed
-# database.
-ECO3 := build/aeq_1200b_eco3
-ECO3_FLOW := $(ECO3)/flow
-ECO3_VIEWS := $(ECO3)/views
-ECO3_WORK := $(ECO3)/work
-ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
-ECO3_DESIGN := $(ECO3)/src/design.json
-ECO3_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_DESIGN))
-ECO3_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(ECO3_DESIGN) $(CURDIR))
-ECO3_BENCH := eco/eco3/aeq_eco3_tb.sv
-ECO3_BENCH_RUNS = $$(python3 -c 'import tomllib, sys; print(" ".join(run.replace(" ", "%") for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] if bench["top"] == "aeq_eco3_tb" for run in bench["plusargs"]))' signoff/aeq_1200b_eco3.toml)
-ECO3_BENCH_OUT ?= $(ECO3)/bench
-ECO3_BENCH_DESIGN ?= $(ECO3_DESIGN)
+# RELEASE 2.4: REVISION C OF THE GRADE
+# Release 2.4 (level aeq_1200c) lays out release 2.3's function anew with the crossing fixes in grade/aeq_1200c, on
+# revision B's die, pins, pin order, settings and copy plan. Its sources are release 2.2's with the patches of release
+# 2.3 (eco/eco3/*.patch) and grade/aeq_1200c on top. Release 2.3's metal change is not needed here, so the ECO 3 stage
+# in eco/eco3 stays outside this build; it runs at release 2.3's commit.
+REVC := build/aeq_1200c
+REVC_FLOW := $(REVC)/flow
+REVC_PROBE := $(REVC)/probe
+REVC_VIEWS := $(REVC)/views
+REVC_WORK := $(REVC)/work
+REVC_PATCHES := $(REVB_PATCHES) $(sort $(wildcard eco/eco3/*.patch)) $(sort $(wildcard grade/aeq_1200c/*.patch))
+REVC_DESIGN := $(REVC)/src/design.json
+REVC_FILLED := $(REVC_FLOW)/final.odb $(REVC_FLOW)/final.def $(REVC_FLOW)/final.v $(REVC_FLOW)/final.sdc $(REVC_FLOW)/final_ss.spef $(REVC_FLOW)/final_ff.spef
+REVC_VIEW_FILES := $(patsubst $(VIEWS)/%,$(REVC_VIEWS)/%,$(VIEW_FILES))
+REVC_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVC_DESIGN))
+REVC_RTL_PATHS = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/$(REVC_DESIGN) $(CURDIR))
+REVC_LAYOUT := cd $(REVC_WORK) && FLOW_GRADE=aeq_1200b $(LAYOUT)
 
-.PHONY: eco3-sources eco3-bench eco3-bench-built
+.PHONY: aeq_1200c aeq_1200c-sources aeq_1200c-synth aeq_1200c-floorplan aeq_1200c-place aeq_1200c-clock aeq_1200c-global-route aeq_1200c-route aeq_1200c-views
 
-eco3-sources: $(ECO3_DESIGN)
+aeq_1200c: $(REVC_FLOW)/final.gds $(REVC_VIEW_FILES)
+aeq_1200c-sources: $(REVC_DESIGN)
+aeq_1200c-synth: $(REVC_FLOW)/synth.v
+aeq_1200c-floorplan: $(REVC_FLOW)/floorplan.odb
+aeq_1200c-place: $(REVC_FLOW)/place.odb
+aeq_1200c-clock: $(REVC_FLOW)/clock.odb
+aeq_1200c-global-route: $(REVC_FLOW)/global_route.odb
+aeq_1200c-route: $(REVC_FLOW)/route.odb
+aeq_1200c-views: $(REVC_VIEW_FILES)
 
-$(ECO3_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(ECO3_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
-	rm -rf $(ECO3)/src
-	mkdir -p $(ECO3)/src
-	cp -r rtl model tb $(DESIGN_JSON) $(ECO3)/src/
-	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVB_PATCHES) $(ECO3_PATCHES); do patch -d $(ECO3)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
-	python3 scripts/relocate_sources.py $@ $(ECO3)/src
+$(REVC_DESIGN): $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVC_PATCHES) $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) $(DESIGN_JSON) scripts/relocate_sources.py
+	rm -rf $(REVC)/src
+	mkdir -p $(REVC)/src
+	cp -r rtl model tb $(DESIGN_JSON) $(REVC)/src/
+	for patch in $(ECO1_PATCHES) $(GRADE_PATCHES) $(ECO2_PATCHES) $(REVC_PATCHES); do patch -d $(REVC)/src -p1 --no-backup-if-mismatch --batch < $$patch; done
+	python3 scripts/relocate_sources.py $@ $(REVC)/src
 
-ECO3_FILLED := $(ECO3_FLOW)/final.odb $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_FLOW)/final.sdc $(ECO3_FLOW)/final_ss.spef $(ECO3_FLOW)/final_ff.spef
-ECO3_VIEW_FILES := $(patsubst $(VIEWS)/%,$(ECO3_VIEWS)/%,$(VIEW_FILES))
-ECO3_LAYOUT := cd $(ECO3_WORK) && FLOW_GRADE=aeq_1200b $(LAYOUT)
+$(REVC_WORK):
+	mkdir -p $(REVC_WORK)/build $(REVC_FLOW) $(REVC_PROBE) $(REVC_VIEWS)
+	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(REVC_WORK)/$$folder; done
+	ln -sfn $(CURDIR)/constraints/aeq_1200 $(REVC_WORK)/constraints
+	ln -sfn $(CURDIR)/$(REVC_FLOW) $(REVC_WORK)/build/flow
+	ln -sfn $(CURDIR)/$(REVC_PROBE) $(REVC_WORK)/build/probe
+	ln -sfn $(CURDIR)/$(REVC_VIEWS) $(REVC_WORK)/build/views
+	ln -sfn $(CURDIR)/$(FLOW) $(REVC_WORK)/build/release
 
-.PHONY: eco3 eco3-spares eco3-synth eco3-views
+# COPY PLAN
+# As for revision B: the probe counts the readers, and the plan is raised until a synthesis leaves no register over
+# the bound.
+$(REVC_PROBE)/synth.v: $(REVC_DESIGN) tools/synth.tcl $(GRADE_SDC) | $(REVC_WORK)
+	rm -rf $(REVC_PROBE)/synth_stages $(REVC_PROBE)/synth_hints
+	cd $(REVC_WORK) && SYNTH_COPY_BOUND=$(REVB_PROBE_BOUND) $(SYNTH) build/probe $(REVC_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVC_PROBE)/synth.log
 
-eco3: $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v
-eco3-synth: $(ECO3_FLOW)/synth.v $(ECO3_FLOW)/reference.v
-eco3-views: $(ECO3_VIEW_FILES)
+$(REVC_FLOW)/synth.v: $(REVC_DESIGN) $(REVC_PROBE)/synth.v scripts/copy_plan.py tools/synth.tcl $(GRADE_SDC) | $(REVC_WORK)
+	python3 scripts/copy_plan.py $(REVC_PROBE)/synth.v $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVC_FLOW)/copies.txt
+	for round in $$(seq $(REVB_PLAN_ROUNDS)); do \
+		rm -rf $(REVC_FLOW)/synth_stages $(REVC_FLOW)/synth_hints; \
+		(cd $(REVC_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVC_FLOW)/copies.txt $(SYNTH) build/flow $(REVC_RTL_PATHS)) > $(REVC_FLOW)/synth_round$$round.log 2>&1 || { rm -f $@; exit 1; }; \
+		python3 scripts/copy_plan.py $@ $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; \
+		if cmp -s $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; then \
+			cp $(REVC_FLOW)/synth_round$$round.log $(REVC_FLOW)/synth.log; \
+			echo "copy plan: settled in round $$round"; \
+			exit 0; \
+		fi; \
+		mv $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; \
+	done; \
+	rm -f $@; \
+	echo "copy plan: not settled in $(REVB_PLAN_ROUNDS) rounds"; \
+	exit 1
 
-$(ECO3_WORK):
-	mkdir -p $(ECO3_WORK)/build $(ECO3_FLOW) $(ECO3_VIEWS)
-	for folder in flow tools scripts eco; do ln -sfn $(CURDIR)/$$folder $(ECO3_WORK)/$$folder; done
-	ln -sfn $(CURDIR)/constraints/aeq_1200 $(ECO3_WORK)/constraints
-	ln -sfn $(CURDIR)/$(ECO3_FLOW) $(ECO3_WORK)/build/flow
-	ln -sfn $(CURDIR)/$(ECO3_VIEWS) $(ECO3_WORK)/build/views
-	ln -sfn $(CURDIR)/$(FLOW) $(ECO3_WORK)/build/release
-	ln -sfn $(CURDIR)/$(REVB_FLOW) $(ECO3_WORK)/build/base
+# LAYOUT
+$(REVC_FLOW)/floorplan.odb: $(REVC_FLOW)/synth.v $(FLOW)/final.def flow/floorplan.tcl flow/pdn.tcl $(REVB_LIBRARY) | $(REVC_WORK)
+	$(REVC_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/floorplan.log
 
-# The nets of release 2.2's final netlist that compute the functions the change reads, found by random simulation.
-ECO3_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
-ECO3_LIBERTY = $$(ls $(ECO3_LIB_DIR)/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_{L,SL}VT_SS_nldm_*.lib.gz $(ECO3_LIB_DIR)/asap7sc7p5t_SEQ_{L,SL}VT_SS_nldm_220123.lib $(ECO3_LIB_DIR)/fakeram7_256x32.lib $(ECO3_LIB_DIR)/fakeram_256x64.lib)
+$(REVC_FLOW)/place.odb: $(REVC_FLOW)/floorplan.odb flow/place.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/place.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/place.log
 
-.PHONY: eco3-cone
+$(REVC_FLOW)/clock.odb: $(REVC_FLOW)/place.odb flow/clock.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/clock.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/clock.log
 
-eco3-cone: $(REVB_FLOW)/final.v | $(ECO3_WORK)
-	python3 scripts/net_functions.py $< eco/eco3/cone.py $(ECO3_LIBERTY) --words 512 | tee $(ECO3)/cone.txt
+$(REVC_FLOW)/global_route.odb: $(REVC_FLOW)/clock.odb flow/global_route.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/global_route.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/global_route.log
 
-# The spare that each gate of the change list takes: the nearest free one of its kind to the cells that the gate
-# connects to, from release 2.2's final database. The list is committed, so that a changed database shows as a diff.
-eco3-spares: $(REVB_FILLED)
-	$(MAKE) aeq_1200b-spares SPARE_PLAN=eco/eco3/spares.plan SPARE_OUT=eco/eco3/spares.txt
+$(REVC_FLOW)/route.odb: $(REVC_FLOW)/global_route.odb flow/route.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/route.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/route.log
 
-# The patched sources are synthesized with every register copy of release 2.2, which the ECO's netlist keeps, for the
-# project's own proof against the patched sources. The two new registers take the names of the spare flip-flops that
-# the ECO builds them from, in the netlist and in the netlist without copies that the proof reads.
-ECO3_REGISTERS := F1=u_regs.cold_start_loaded F2=u_regs.cold_start
+$(REVC_FLOW)/eco.odb: $(REVC_FLOW)/route.odb flow/eco.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/eco.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/eco.log
 
-$(ECO3_FLOW)/release_copies.txt: $(REVB_FLOW)/synth.v scripts/register_copies.py | $(ECO3_WORK)
-	python3 scripts/register_copies.py $< $@ all
+$(REVC_FILLED) &: $(REVC_FLOW)/eco.odb flow/final.tcl $(REVB_LIBRARY)
+	$(REVC_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(REVC_FLOW)/final.log
 
-$(ECO3_FLOW)/synth.v: $(ECO3_DESIGN) $(ECO3_FLOW)/release_copies.txt eco/eco3/spares.txt scripts/name_registers.py tools/synth.tcl $(GRADE_SDC) | $(ECO3_WORK)
-	rm -rf $(ECO3_FLOW)/synth_stages $(ECO3_FLOW)/synth_hints
-	cd $(ECO3_WORK) && SYNTH_COPIES=$(CURDIR)/$(ECO3_FLOW)/release_copies.txt $(SYNTH) build/flow $(ECO3_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/synth.log
-	python3 scripts/name_registers.py $@ eco/eco3/spares.txt $(ECO3_REGISTERS)
-	python3 scripts/name_registers.py $(ECO3_FLOW)/synth_hints/copies/single.v eco/eco3/spares.txt $(ECO3_REGISTERS)
+$(REVC_FLOW)/final.gds: $(REVC_FLOW)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(REVC_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(REVC_FLOW)/gds.log
 
-# A fresh synthesis of the patched sources picks other ones of equal registers and copies than release 2.2 did, so the
-# sign-off command's equivalence check takes release 2.2's synthesized netlist with the change list applied instead.
-$(ECO3_FLOW)/reference.v: $(REVB_FLOW)/synth.v eco/eco3/reference.tcl eco/eco3/changes.tcl eco/eco3/spares.txt flow/spares.tcl | $(ECO3_WORK)
-	ln -sfn $(CURDIR)/$(REVB_FLOW) $(ECO3_WORK)/build/base
-	$(ECO3_LAYOUT) eco/eco3/reference.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/reference.log
+# VIEWS
+$(REVC_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(REVC_WORK)
+	mkdir -p $(REVC_VIEWS)/sdc
+	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(REVC_VIEWS)/sdc/$$(basename $$file); done
 
-# The ECO script rewires spare cells in a copy of release 2.2's routed database.
-$(ECO3_FLOW)/start.odb: $(REVB_FLOW)/final.odb | $(ECO3_WORK)
+$(REVC_VIEWS)/aeq_%.lib: $(REVC_FILLED) $(REVC_VIEWS)/sdc/func.sdc flow/views.tcl $(REVB_LIBRARY)
+	cd $(REVC_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(REVC_VIEWS)/views_$*.log
+
+$(REVC_VIEWS)/aeq.lef: $(REVC_VIEWS)/aeq_ss.lib
+
+$(REVC_VIEWS)/aeq.gds: $(REVC_FLOW)/final.gds
 	cp $< $@
 
-$(ECO3_FLOW)/eco.odb: $(ECO3_FLOW)/start.odb eco/eco3/eco.tcl eco/eco3/changes.tcl eco/eco3/spares.txt $(REVB_LIBRARY)
-	$(ECO3_LAYOUT) eco/eco3/eco.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/eco.log
-
-# The final database and the views of the ECO come from the grade's own scripts, run in the ECO's folder.
-$(ECO3_FILLED) &: $(ECO3_FLOW)/eco.odb flow/final.tcl $(REVB_LIBRARY) | $(ECO3_WORK)
-	$(ECO3_LAYOUT) flow/final.tcl 2>&1 | tee $(CURDIR)/$(ECO3_FLOW)/final.log
-
-$(ECO3_FLOW)/final.gds: $(ECO3_FLOW)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def_file=$(ECO3_FLOW)/final.def -rd design=aeq -rd gds_file=$@ 2>&1 | tee $(ECO3_FLOW)/gds.log
-
-$(ECO3_VIEWS)/sdc/func.sdc: $(GRADE_SDC) | $(ECO3_WORK)
-	mkdir -p $(ECO3_VIEWS)/sdc
-	for file in $(GRADE_SDC); do sed '/^set_driving_cell/d' $$file > $(ECO3_VIEWS)/sdc/$$(basename $$file); done
-
-$(ECO3_VIEWS)/aeq_%.lib: $(ECO3_FILLED) $(ECO3_VIEWS)/sdc/func.sdc flow/views.tcl $(REVB_LIBRARY)
-	cd $(ECO3_WORK) && VIEW_CORNER=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views.tcl 2>&1 | tee $(CURDIR)/$(ECO3_VIEWS)/views_$*.log
-
-$(ECO3_VIEWS)/aeq.lef: $(ECO3_VIEWS)/aeq_ss.lib
-
-$(ECO3_VIEWS)/aeq.gds: $(ECO3_FLOW)/final.gds
+$(REVC_VIEWS)/aeq.v: $(REVC_FLOW)/final.v
 	cp $< $@
 
-$(ECO3_VIEWS)/aeq.v: $(ECO3_FLOW)/final.v
+$(REVC_VIEWS)/aeq_%.spef: $(REVC_FLOW)/final_%.spef
 	cp $< $@
 
-$(ECO3_VIEWS)/aeq_%.spef: $(ECO3_FLOW)/final_%.spef
-	cp $< $@
+$(REVC_VIEWS)/aeq_%.sdc: $(REVC_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(REVB_LIBRARY) | $(REVC_WORK)
+	cd $(REVC_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(REVC_VIEWS)/views_sdc_$*.log
 
-$(ECO3_VIEWS)/aeq_%.sdc: $(ECO3_FILLED) constraints/aeq_1200/%.sdc flow/views_sdc.tcl $(REVB_LIBRARY) | $(ECO3_WORK)
-	cd $(ECO3_WORK) && VIEW_MODE=$* FLOW_GRADE=aeq_1200b $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(CURDIR)/$(ECO3_VIEWS)/views_sdc_$*.log
+# The routed block with the macros and the spare cells marked.
+.PHONY: aeq_1200c-image
 
-# CHECKS ON ECO 3
-# The project's checks of the placed and routed revision B run on the ECO's final database, with the ECO's list of the
-# spares that it used; the simulations run on the patched sources and the ECO's netlists.
-ECO3_SPARES_USED ?= eco/eco3/spares.txt
+aeq_1200c-image: $(REVC_FLOW)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$(REVC_FLOW)/final.gds -rd def_file=$(REVC_FLOW)/final.def \
+		-rd lef_files="/opt/orfs/flow/platforms/asap7/lef/fakeram7_256x32.lef /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef" -rd png_file=doc/aeq_1200c_layout.png
 
-ECO3_CHECKS := check_fanout check_placed check_clock check_vt
+# CHECKS ON REVISION C
+# The checks of revision B, on revision C's databases, netlists and patched sources.
+.PHONY: aeq_1200c-checks aeq_1200c-check-final-floorplan aeq_1200c-equiv aeq_1200c-scan-sim aeq_1200c-xcheck aeq_1200c-check-views aeq_1200c-events-view aeq_1200c-startup aeq_1200c-bench-periods aeq_1200c-spares aeq_1200c-bench aeq_1200c-bench-built
 
-.PHONY: eco3-checks eco3-check-final-floorplan eco3-equiv eco3-scan-sim eco3-xcheck eco3-check-views eco3-events-view eco3-startup eco3-bench-periods
-
-eco3-checks: $(ECO3_FILLED)
+aeq_1200c-checks: $(REVC_FILLED)
 	status=0; \
-	for check in $(ECO3_CHECKS); do (cd $(ECO3_WORK) && CHECK=$$check FLOW_GRADE=aeq_1200b $(LAYOUT) eco/eco3/checks.tcl) || status=1; done; \
-	$(MAKE) eco3-check-final-floorplan || status=1; \
+	for check in $(FLOW_CHECKS) $(ROUTED_CHECKS); do ($(REVC_LAYOUT) $$check) || status=1; done; \
+	$(MAKE) aeq_1200c-check-final-floorplan || status=1; \
 	exit $$status
 
 # It names its files from the project's folder, so that a copy of the build, as the sign-off command's fault cases make, runs it too.
-eco3-check-final-floorplan:
-	FLOORPLAN_DB=$(ECO3_FLOW)/final.odb FLOORPLAN_NETLIST=$(REVB_FLOW)/synth.v FLOORPLAN_SPARES_USED=$(ECO3_SPARES_USED) FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
+aeq_1200c-check-final-floorplan:
+	FLOORPLAN_DB=$(REVC_FLOW)/final.odb FLOORPLAN_NETLIST=$(REVC_FLOW)/synth.v FLOW_GRADE=aeq_1200b $(LAYOUT) scripts/check_floorplan.tcl
 
-# The ECO's netlist keeps release 2.2's register copies, so the proof against the patched sources takes the copy hints
-# of release 2.2's synthesis.
-eco3-equiv: $(ECO3_FILLED) $(ECO3_FLOW)/synth.v $(ECO3_DESIGN)
-	EQUIV_ALIKE=$(REVB_FLOW)/synth_hints/copies/alike $(EQUIV) $(ECO3_FLOW)/final.v $(ECO3_RTL_FILES) 2>&1 | tee $(ECO3_FLOW)/equiv.log
+aeq_1200c-equiv: $(REVC_FILLED) $(REVC_DESIGN)
+	$(EQUIV) $(REVC_FLOW)/final.v $(REVC_RTL_FILES) 2>&1 | tee $(REVC_FLOW)/equiv.log
 
-eco3-scan-sim: $(ECO3_FILLED) $(CELL_MODELS)
-	$(MAKE) scan-sim-built SCAN_NETLIST=$(ECO3_FLOW)/final.v SCAN_OUT=$(ECO3)/scan
+aeq_1200c-scan-sim: $(REVC_FILLED) $(CELL_MODELS)
+	$(MAKE) scan-sim-built SCAN_NETLIST=$(REVC_FLOW)/final.v SCAN_OUT=$(REVC)/scan
 
-eco3-xcheck: $(ECO3_FILLED) $(ECO3_DESIGN) $(CELL_MODELS)
-	$(MAKE) xcheck-built DESIGN_JSON=$(ECO3_DESIGN) XCHECK_NETLIST=$(ECO3_FLOW)/final.v XCHECK_OUT=$(ECO3)/xcheck XCHECK_BENCH=$(ECO3)/src/tb/aeq_xcheck_tb.sv
+aeq_1200c-xcheck: $(REVC_FLOW)/synth.v $(REVC_DESIGN) $(CELL_MODELS)
+	$(MAKE) xcheck-built DESIGN_JSON=$(REVC_DESIGN) XCHECK_NETLIST=$(REVC_FLOW)/synth.v XCHECK_OUT=$(REVC)/xcheck XCHECK_BENCH=$(REVC)/src/tb/aeq_xcheck_tb.sv
 
-eco3-check-views: $(ECO3_VIEW_FILES) eco3-events-view
-	VIEWS_PRESETN_CORE=1 $(MAKE) check-views-built CHECK_VIEWS=$(ECO3_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200b_eco3 CHECK_VIEWS_CONFIG=aeq_1200
+aeq_1200c-check-views: $(REVC_VIEW_FILES) aeq_1200c-events-view
+	VIEWS_PRESETN_CORE=1 $(MAKE) check-views-built CHECK_VIEWS=$(REVC_VIEWS) CHECK_VIEWS_OUT=build/check_views/aeq_1200c CHECK_VIEWS_CONFIG=aeq_1200
 
-eco3-events-view: $(CELL_MODELS)
-	$(MAKE) eco1-events-view EVENTS_VIEW=$(ECO3_VIEWS)/aeq.v EVENTS_OUT=$(ECO3)/events_view
+aeq_1200c-events-view: $(CELL_MODELS)
+	$(MAKE) eco1-events-view EVENTS_VIEW=$(REVC_VIEWS)/aeq.v EVENTS_OUT=$(REVC)/events_view
 
-# Release 2.1's start-up runs, four-state, on the patched sources and the ECO's netlists.
-eco3-startup: $(ECO3_FILLED) $(ECO3_FLOW)/reference.v $(ECO3_DESIGN) $(CELL_MODELS)
-	$(MAKE) eco2-startup-built ECO2=$(ECO3) ECO2_DESIGN=$(ECO3_DESIGN) ECO2_START_NETLISTS="$(ECO3_FLOW)/reference.v $(ECO3_FLOW)/final.v" ECO2_START_OUT=$(ECO3)/startup
+# Release 2.1's start-up runs, four-state, on the patched sources and revision C's netlists.
+aeq_1200c-startup: $(REVC_FILLED) $(REVC_DESIGN) $(CELL_MODELS)
+	$(MAKE) eco2-startup-built ECO2=$(REVC) ECO2_DESIGN=$(REVC_DESIGN) ECO2_START_NETLISTS="$(REVC_FLOW)/synth.v $(REVC_FLOW)/final.v" ECO2_START_OUT=$(REVC)/startup
 
-eco3-bench-periods: $(ECO3_DESIGN) $(CELL_MODELS)
-	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(ECO3_DESIGN) BENCH_PERIODS_OUT=$(ECO3)/bench_periods BENCH_PERIODS_KEY=aeq_1200b_eco3_bench_periods
+aeq_1200c-bench-periods: $(REVC_DESIGN) $(CELL_MODELS)
+	$(MAKE) bench-periods-built BENCH_PERIODS_DESIGN=$(REVC_DESIGN) BENCH_PERIODS_OUT=$(REVC)/bench_periods BENCH_PERIODS_KEY=aeq_1200c_bench_periods
 
-# The whole block with the macros, the spares that the ECO used and the wires that it added.
-.PHONY: eco3-image
+aeq_1200c-spares: $(REVC_FILLED)
+	cd $(REVC_WORK) && SPARE_AT="$(SPARE_AT)" SPARE_PLAN="$(SPARE_PLAN)" SPARE_OUT="$(SPARE_OUT)" $(LAYOUT) scripts/nearest_spares.tcl
 
-eco3-image: $(ECO3_FLOW)/final.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/metal_eco_image.py -rd gds_file=$(ECO3_FLOW)/final.gds -rd def_file=$(ECO3_FLOW)/final.def \
-		-rd base_def_file=$(REVB_FLOW)/final.def -rd spares_file=eco/eco3/spares.txt \
-		-rd lef_files="/opt/orfs/flow/platforms/asap7/lef/fakeram7_256x32.lef /opt/orfs/flow/platforms/asap7/lef/fakeram_256x64.lef" -rd png_file=doc/aeq_1200b_eco3_layout.png
+# The cold-start and crossing benches, run by run as the sign-off configuration lists them (a % stands for a space),
+# on the patched sources or on REVC_BENCH_DESIGN's RTL with the patched model. A run passes on its BENCH PASS line.
+REVC_BENCHES := aeq_eco3_tb:eco/eco3/aeq_eco3_tb.sv aeq_crossing_tb:grade/aeq_1200c/aeq_crossing_tb.sv
+REVC_BENCH_OUT ?= $(REVC)/bench
+REVC_BENCH_DESIGN ?= $(REVC_DESIGN)
+REVC_BENCH_ONLY ?=
+bench_runs = $$(python3 -c 'import tomllib, sys; print(" ".join(run.replace(" ", "%") for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] if bench["top"] == sys.argv[2] for run in bench["plusargs"]))' signoff/aeq_1200c.toml $(1))
 
-# The cold-start bench, run by run as the sign-off configuration lists them (a % stands for a space), on the patched
-# sources or on ECO3_BENCH_DESIGN's RTL with the patched model. A run passes on its BENCH PASS line.
-eco3-bench: $(ECO3_DESIGN) $(CELL_MODELS)
-	$(MAKE) eco3-bench-built
+aeq_1200c-bench: $(REVC_DESIGN) $(CELL_MODELS)
+	$(MAKE) aeq_1200c-bench-built
 
-eco3-bench-built:
-	mkdir -p $(ECO3_BENCH_OUT)
+aeq_1200c-bench-built:
+	mkdir -p $(REVC_BENCH_OUT)
 	status=0; \
-	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_BENCH_DESIGN)); \
-	for run in $(ECO3_BENCH_RUNS); do \
-		args=$$(echo $$run | tr '%' ' '); \
-		name=$$(echo $$args | tr -c 'a-zA-Z0-9_=\n' '_' | tr -s '_'); \
-		$(call SIM_CHECK,aeq_eco3_tb) $(CELL_MODELS) $(MACRO_MODELS) $$files $(ECO3)/src/model/aeq_model.sv $(ECO3)/src/tb/aeq_tb_pkg.sv $(ECO3_BENCH) $$args > $(ECO3_BENCH_OUT)/$$name.log 2>&1; \
-		if tail -n 1 $(ECO3_BENCH_OUT)/$$name.log | grep -q '^BENCH PASS'; then echo "PASS  $$args"; else echo "FAIL  $$args"; status=1; fi; \
+	files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVC_BENCH_DESIGN)); \
+	for entry in $(if $(REVC_BENCH_ONLY),$(filter $(REVC_BENCH_ONLY):%,$(REVC_BENCHES)),$(REVC_BENCHES)); do \
+		top=$${entry%%:*}; bench=$${entry#*:}; \
+		for run in $(call bench_runs,$$top); do \
+			args=$$(echo $$run | tr '%' ' '); \
+			name=$$top$$(echo " $$args" | tr -c 'a-zA-Z0-9_=\n' '_' | tr -s '_'); \
+			$(SIM) --top $$top --timescale 1ns/1ps --seed 1 --threads 4 $(CELL_MODELS) $(MACRO_MODELS) $$files $(REVC)/src/model/aeq_model.sv $(REVC)/src/tb/aeq_tb_pkg.sv $$bench $$args > $(REVC_BENCH_OUT)/$$name.log 2>&1; \
+			if tail -n 1 $(REVC_BENCH_OUT)/$$name.log | grep -q '^BENCH PASS'; then echo "PASS  $$top $$args"; else echo "FAIL  $$top $$args"; status=1; fi; \
+		done; \
 	done; \
 	exit $$status
 
 # SIGN-OFF
-# The sign-off command and the project's own checks run on release 1.0, on the grade, on its revision B and on the ECOs
-# of releases 1.1, 2.1 and 2.3, and the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.
+# The sign-off command and the project's own checks run on release 1.0, on the grade, on its revisions B and C and on
+# the ECOs of releases 1.1 and 2.1, and the target fails if any of them fails. The testbench at other clock ratios counts its listed misses as open.
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2 signoff-aeq_1200b signoff-aeq_1200b_eco3
+.PHONY: signoff-release signoff-eco1 signoff-aeq_1200 signoff-eco2 signoff-aeq_1200b signoff-aeq_1200c
 
-signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v $(ECO3_FLOW)/synth.v
+signoff: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS) $(ECO1_FLOW)/final.gds $(ECO1_VIEW_FILES) $(GRADE_FLOW)/final.gds $(GRADE_VIEW_FILES) $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(REVC_FLOW)/final.gds $(REVC_VIEW_FILES)
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-aeq_1200 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff-aeq_1200b || status=1; \
-	$(MAKE) signoff-aeq_1200b_eco3 || status=1; \
+	$(MAKE) signoff-aeq_1200c || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW)/final.gds $(FILLED) views $(CELL_MODELS)
@@ -1050,18 +1055,6 @@ signoff-eco2: $(ECO2_FLOW)/final.gds $(ECO2_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) eco2-bench-periods || status=1; \
 	exit $$status
 
-signoff-aeq_1200b_eco3: $(ECO3_FLOW)/final.gds $(ECO3_VIEW_FILES) $(ECO3_FLOW)/reference.v $(ECO3_FLOW)/synth.v $(CELL_MODELS)
-	status=0; \
-	signoff run signoff/aeq_1200b_eco3.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco3-checks || status=1; \
-	$(MAKE) eco3-equiv || status=1; \
-	$(MAKE) eco3-scan-sim || status=1; \
-	$(MAKE) eco3-xcheck || status=1; \
-	$(MAKE) eco3-check-views || status=1; \
-	$(MAKE) eco3-startup || status=1; \
-	$(MAKE) eco3-bench-periods || status=1; \
-	exit $$status
-
 signoff-aeq_1200b: $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(CELL_MODELS)
 	status=0; \
 	signoff run signoff/aeq_1200b.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
@@ -1072,6 +1065,18 @@ signoff-aeq_1200b: $(REVB_FLOW)/final.gds $(REVB_VIEW_FILES) $(CELL_MODELS)
 	$(MAKE) aeq_1200b-check-views || status=1; \
 	$(MAKE) aeq_1200b-startup || status=1; \
 	$(MAKE) aeq_1200b-bench-periods || status=1; \
+	exit $$status
+
+signoff-aeq_1200c: $(REVC_FLOW)/final.gds $(REVC_VIEW_FILES) $(CELL_MODELS)
+	status=0; \
+	signoff run signoff/aeq_1200c.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) aeq_1200c-checks || status=1; \
+	$(MAKE) aeq_1200c-equiv || status=1; \
+	$(MAKE) aeq_1200c-scan-sim || status=1; \
+	$(MAKE) aeq_1200c-xcheck || status=1; \
+	$(MAKE) aeq_1200c-check-views || status=1; \
+	$(MAKE) aeq_1200c-startup || status=1; \
+	$(MAKE) aeq_1200c-bench-periods || status=1; \
 	exit $$status
 
 # CI

@@ -79,11 +79,11 @@ step eco2_function signoff_step signoff/aeq_1200_eco2.toml build/ci/eco2_functio
 step aeq_1200b_sources make aeq_1200b-sources
 step aeq_1200b_function signoff_step signoff/aeq_1200b.toml build/ci/aeq_1200b_function --only lock,design,bench
 
-# RELEASE 2.3
-# The locked testbench of release 1.1 on release 2.3's sources, and the cold-start bench on them.
-step eco3_sources make eco3-sources
-step eco3_function signoff_step signoff/aeq_1200b_eco3.toml build/ci/eco3_function --only lock,design,bench
-step eco3_cold_start make eco3-bench
+# RELEASE 2.4
+# The locked testbench of release 1.1 on release 2.4's sources, and the cold-start and crossing benches on them.
+step aeq_1200c_sources make aeq_1200c-sources
+step aeq_1200c_function signoff_step signoff/aeq_1200c.toml build/ci/aeq_1200c_function --only lock,design,bench
+step aeq_1200c_benches make aeq_1200c-bench
 
 # OWN SIMULATIONS
 step xcheck make xcheck

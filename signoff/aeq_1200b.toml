@@ -164,7 +164,7 @@ reason = "the APB holding registers are stable from before the request rises unt
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.acknowledge_error", "u_regs.acknowledge_rdata"]
-reason = "the core holds the read data and the error flag from before it raises the acknowledge until the request falls, and the front end takes them only after its acknowledge synchronizer"
+reason = "the core holds the read data and the error flag from before it raises the acknowledge until the request falls, except across a core reset, which clears the error flag at its first edge and the read data from the next while the front end may still be taking them (Interface and behaviour, Errata of earlier releases, T4, fixed in release 2.4); the front end takes them only after its acknowledge synchronizer"
 
 # POWER
 # Power and drop are taken over the workload run's sustained window, where a symbol leaves every cycle. The bench prints its ends in ns, which move with the period.
