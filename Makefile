@@ -89,7 +89,7 @@ $(VIEWS)/aeq_%.sdc: $(FILLED) constraints/%.sdc flow/views_sdc.tcl $(FLOW_LIBRAR
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/views_sdc_$*.log
 
 # READ-BACK OF THE VIEWS
-# The views are loaded as the chip takes them and held against the RTL ports, the pin plan and the port budgets. CHECK_VIEWS names another folder of views, such as a damaged copy.
+# The views are loaded as the chip takes them and held against the RTL ports, the pin plan and the port budgets, and the SDC views against the budgets and the mean clock arrival. CHECK_VIEWS names another folder of views, such as a damaged copy.
 CHECK_VIEWS ?= $(VIEWS)
 CHECK_VIEWS_OUT ?= build/check_views/$(notdir $(CHECK_VIEWS))
 CHECK_VIEWS_CONFIG ?= aeq
@@ -100,10 +100,11 @@ mkdir -p $(CHECK_VIEWS_OUT)
 status=0; \
 VIEWS_DIR=$(CHECK_VIEWS) VIEWS_OUT=$(CHECK_VIEWS_OUT) $(LAYOUT) scripts/check_views_netlist.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/netlist.log || status=1; \
 VIEWS_DIR=$(CHECK_VIEWS) VIEWS_OUT=$(CHECK_VIEWS_OUT) VIEWS_CONFIG=$(CHECK_VIEWS_CONFIG) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/check_views.log || status=1; \
+for mode in func shift; do VIEWS_DIR=$(CHECK_VIEWS) VIEWS_CONFIG=$(CHECK_VIEWS_CONFIG) VIEWS_MODE=$$mode $(LAYOUT) scripts/check_views_sdc.tcl 2>&1 | tee $(CHECK_VIEWS_OUT)/sdc_$$mode.log || status=1; done; \
 exit $$status
 endef
 
-check-views: $(VIEW_FILES) rtl/aeq.sv signoff/aeq.toml signoff/aeq.limits.toml scripts/check_views.tcl scripts/check_views_netlist.tcl scripts/check_views_spec.py
+check-views: $(VIEW_FILES) rtl/aeq.sv signoff/aeq.toml signoff/aeq.limits.toml scripts/check_views.tcl scripts/check_views_netlist.tcl scripts/check_views_sdc.tcl scripts/check_views_spec.py
 	$(run_check_views)
 
 layout-image: $(FLOW)/final.gds

@@ -259,3 +259,13 @@ build = "cp build/aeq_1200/views/aeq_ss.lib build/aeq_1200c/views/aeq_ss.lib && 
 command = "VIEWS_PRESETN_CORE=1 make check-views-built CHECK_VIEWS=build/aeq_1200c/views CHECK_VIEWS_OUT=build/check_views/aeq_1200c CHECK_VIEWS_CONFIG=aeq_1200"
 says = "liberty pin presetn FAIL"
 release = true
+
+# Release 2.4's functional SDC view with its reference pins taken out, as the views of releases 1.0 to 2.3 were
+# written: every port delay then counts from the clock pin.
+[[fault]]
+name = "views_sdc_reference"
+needs = ["build/aeq_1200c/views/aeq_ss.lib", "build/aeq_1200c/views/aeq_ff.lib", "build/aeq_1200c/views/aeq.lef", "build/aeq_1200c/views/aeq.v", "build/aeq_1200c/views/aeq.gds", "build/aeq_1200c/views/aeq_ss.spef", "build/aeq_1200c/views/aeq_ff.spef", "build/aeq_1200c/views/aeq_func.sdc", "build/aeq_1200c/views/aeq_shift.sdc"]
+build = "sed -i 's/ -reference_pin \\[get_pins {[^}]*}\\]//' build/aeq_1200c/views/aeq_func.sdc"
+command = "VIEWS_PRESETN_CORE=1 make check-views-built CHECK_VIEWS=build/aeq_1200c/views CHECK_VIEWS_OUT=build/check_views/aeq_1200c CHECK_VIEWS_CONFIG=aeq_1200"
+says = "check_views: sdc func clk FAIL"
+release = true
