@@ -151,9 +151,9 @@ module aeq_crossing_tb;
             $display("RUN STOPPED: %s", reason);
         foreach (group_name[g])
             $display("failing %s: %s", group_name[g], group_spans[g]);
-        $display("%s %s pclk_half %0d: %0d cases (%0d ended with pslverr 1), %0d failed",
-                 failures == 0 && reason == "" ? "BENCH PASS" : "BENCH FAIL", test_name, pclk_half, cases,
+        $display("%s pclk_half %0d: %0d cases (%0d ended with pslverr 1), %0d failed", test_name, pclk_half, cases,
                  error_ends, failures);
+        $display("%s", failures == 0 && reason == "" ? "BENCH PASS" : "BENCH FAIL");
         $finish;
     endtask
 
