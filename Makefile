@@ -854,26 +854,29 @@ $(REVC_WORK):
 
 # COPY PLAN
 # As for revision B: the probe counts the readers, and the plan is raised until a synthesis leaves no register over
-# the bound.
+# the bound. On these sources the plan still raised one to four registers a round after ten rounds and settled in
+# round 19.
+REVC_PLAN_ROUNDS := 24
+
 $(REVC_PROBE)/synth.v: $(REVC_DESIGN) tools/synth.tcl $(GRADE_SDC) | $(REVC_WORK)
 	rm -rf $(REVC_PROBE)/synth_stages $(REVC_PROBE)/synth_hints
 	cd $(REVC_WORK) && SYNTH_COPY_BOUND=$(REVB_PROBE_BOUND) $(SYNTH) build/probe $(REVC_RTL_PATHS) 2>&1 | tee $(CURDIR)/$(REVC_PROBE)/synth.log
 
 $(REVC_FLOW)/synth.v: $(REVC_DESIGN) $(REVC_PROBE)/synth.v scripts/copy_plan.py tools/synth.tcl $(GRADE_SDC) | $(REVC_WORK)
 	python3 scripts/copy_plan.py $(REVC_PROBE)/synth.v $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVC_FLOW)/copies.txt
-	for round in $$(seq $(REVB_PLAN_ROUNDS)); do \
+	for round in $$(seq $(REVC_PLAN_ROUNDS)); do \
 		rm -rf $(REVC_FLOW)/synth_stages $(REVC_FLOW)/synth_hints; \
 		(cd $(REVC_WORK) && SYNTH_COPY_UNITS="$(REVB_COPY_UNITS)" SYNTH_COPY_PLAN=$(CURDIR)/$(REVC_FLOW)/copies.txt $(SYNTH) build/flow $(REVC_RTL_PATHS)) > $(REVC_FLOW)/synth_round$$round.log 2>&1 || { rm -f $@; exit 1; }; \
+		cp $(REVC_FLOW)/synth_round$$round.log $(REVC_FLOW)/synth.log; \
 		python3 scripts/copy_plan.py $@ $(REVB_COPY_READERS) "$(REVB_COPY_UNITS)" $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; \
 		if cmp -s $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; then \
-			cp $(REVC_FLOW)/synth_round$$round.log $(REVC_FLOW)/synth.log; \
 			echo "copy plan: settled in round $$round"; \
 			exit 0; \
 		fi; \
 		mv $(REVC_FLOW)/copies_next.txt $(REVC_FLOW)/copies.txt; \
 	done; \
 	rm -f $@; \
-	echo "copy plan: not settled in $(REVB_PLAN_ROUNDS) rounds"; \
+	echo "copy plan: not settled in $(REVC_PLAN_ROUNDS) rounds"; \
 	exit 1
 
 # LAYOUT
