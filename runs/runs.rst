@@ -8,7 +8,8 @@ signoff/aeq_eco1.toml --record`` (release 1.1, rows ``aeq_eco1``) and ``signoff 
 signoff/aeq_1200.toml --record`` (releases 2.0 and 2.0.1, the 1.2 GHz grade, rows ``aeq_1200``; R12b wrote the same values as R11b) and ``signoff run
 signoff/aeq_1200_eco2.toml --record`` (release 2.1, rows ``aeq_1200_eco2``, R13b) and ``signoff run
 signoff/aeq_1200b.toml --record`` (release 2.2, rows ``aeq_1200b``, R14c) and ``signoff run
-signoff/aeq_1200b_eco3.toml --record`` (release 2.3, rows ``aeq_1200b_eco3``, R15c). The ECO's incremental
+signoff/aeq_1200b_eco3.toml --record`` (release 2.3, rows ``aeq_1200b_eco3``, R15c) and ``signoff run
+signoff/aeq_1200c.toml --record`` (release 2.4, rows ``aeq_1200c``, R16c). The ECO's incremental
 global route reports no overflow of its own, so its rows leave that column blank. Timing is at SS (0.63 V, 100 C) with 5% derates and
 30 ps setup uncertainty, from the flow's own report at that stage. Area is the placed
 area of standard cells and tap cells, without macros. Overflow and DRC are blank before routing.
@@ -406,3 +407,36 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 0
      - 58,495
      - 8,983
+   * - R16 revision C, working build, flow's final report
+     - 3f72f78
+     - 5
+     - routed and final, ECO stage found nothing to repair; copy plan settled in round 19
+     - +16.0
+     - 0
+     - +12.5
+     -
+     - 0
+     - 58,390
+     - 8,989
+   * - R16 revision C, working build, whole sign-off
+     - 9d8f083
+     - 5
+     - sign-off of ``aeq_1200c``: 28 passed; coverage and mutants could not read the crossing bench's last line, no record yet
+     - +20.2
+     - 0
+     - +11.8
+     -
+     - 0
+     - 58,390
+     - 8,989
+   * - R16c release 2.4, clean clone, ``make signoff-aeq_1200c`` with ``--record``
+     - 79a2379 and 5d2553c, record in RECORD_COMMIT
+     - 5
+     - sign-off of ``aeq_1200c``: SIGNOFF PASS, 29 checks (the lock not compared outside the project's folder); own checks pass
+     - +20.2
+     - 0
+     - +11.8
+     -
+     - 0
+     - 58,390
+     - 8,989

@@ -89,6 +89,24 @@ aeq_1200b_eco3,setup_slack_ns,0.008301
 aeq_1200b_eco3,synth_cells,52352
 aeq_1200b_eco3,timed_endpoints,38162
 aeq_1200b_eco3,wire_length_um,370107
+aeq_1200c,bench_filter_latency_cycles,5
+aeq_1200c,bench_sustained_end_ns,9201
+aeq_1200c,bench_sustained_start_ns,6699
+aeq_1200c,bench_symbols_per_cycle,1
+aeq_1200c,bench_update_latency_cycles,13
+aeq_1200c,cell_area_um2,8989.43
+aeq_1200c,core_area_um2,19654.8
+aeq_1200c,die_area_um2,20282.4
+aeq_1200c,excepted_endpoints,1564
+aeq_1200c,exceptions,8
+aeq_1200c,hold_slack_ns,0.011843
+aeq_1200c,max_delays_ns,1.2495
+aeq_1200c,period_ns,0.833
+aeq_1200c,power_mw,34.2656
+aeq_1200c,setup_slack_ns,0.020181
+aeq_1200c,synth_cells,51893
+aeq_1200c,timed_endpoints,38214
+aeq_1200c,wire_length_um,374557
 aeq_eco1,bench_filter_latency_cycles,5
 aeq_eco1,bench_sustained_end_ns,10094
 aeq_eco1,bench_sustained_start_ns,7094
