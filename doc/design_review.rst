@@ -989,3 +989,71 @@ longer and still not inverting; every synchronizer pair still adjacent and none 
 chain's end); components, pins,
 special nets, vias, blockages and rules of the DEF unchanged. Not read by the review:
 antenna, DRC, LVS, power and drop, which the sign-off runs check.
+
+Release 2.4: the crossing fixes
+-------------------------------
+
+The RTL and model patches of release 2.4 (``grade/aeq_1200c``) were read apart from their
+writing against the specification's Resets and crossing sections. The review ran the
+locked testbench at five periods, the crossing bench at ``pclk_half`` 2 to 10, the
+four-state check, and a random bench of its own: transfers against random core and APB
+resets, five ``clk`` periods, six seeds, three reset lengths and an unrelated ``pclk``,
+which checks at every ``clk`` edge that the read data and error flag change only with a
+new acknowledge, and at every end that a write ended with ``pslverr`` = 1 had no effect
+unless a core reset came after it. On release 2.3's RTL that bench finds 551 violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The first version ended a waiting transfer only on a reset state sampled after the
+       request rose. In the locked testbench's ``resets`` run at 0.556, 0.714 and 0.833 ns,
+       a write set up as ``rst_n`` falls then ended through the core's error acknowledge
+       two ``pclk`` edges later than before, the next request rose one ``pclk`` period
+       earlier than the testbench places its read, and a ``STATUS`` read came four edges
+       early.
+     - high
+     - The front end again takes the reset state sampled as the request rose, from the
+       second edge after the rise, and the core answers with an error every request that
+       it first sees within two edges of leaving reset. Only such a request can rise after
+       a sample that shows the reset, so no request is both performed and ended on that
+       sample.
+     - ``make aeq_1200c-bench-periods`` (66 of 66), crossing bench, random bench
+   * - D2
+     - Sentences of Resets no longer matched the design: the error acknowledge at start-up,
+       the first ``pclk`` edge after a core reset, the held read data; no errata rows.
+     - medium
+     - Resets and errata T4 and T5 rewritten.
+     - Reading
+   * - D3
+     - The read data still loaded on ``mem_done`` at an edge where the core first saw the
+       request low and raised no acknowledge (an APB reset during a delayed SRAM read).
+       The front end was not copying, so no port showed it, but the crossing entry's
+       reason was untrue.
+     - low
+     - The load also needs the request seen, as the acknowledge does.
+     - Reading; not reached in simulation
+   * - D4
+     - At start-up the model repeats an earlier answer by transfer number, the RTL by the
+       request level. They differ only while the front end has sampled the next setup
+       phase and the old request is still in the core's synchronizer, and the next
+       answer overwrites the model's before the transfer can end.
+     - low
+     - Not changed; no bench run shows a mismatch.
+     - All benches
+
+The crossing bench's author planted faults in copies of the RTL: a waiting transfer ended
+on the stale reset state again (both ``write_after_reset`` runs fail), an answered
+request answered with an error at start-up, start-up clearing the held read data (both
+``read_reset`` runs fail), and an error end without ``pready`` (time-outs reported). The
+same guard in the term that clears ``prdata`` at an error end is not visible at
+``pready``, since the read data is written again before the transfer ends; no bench can
+fail on it, and it is stated here. Not checked by the review: netlists, equivalence,
+crossings and scan after layout, which the sign-off runs check, and directed sweeps of
+``presetn`` low during a core reset, which only the random bench covered.

@@ -46,7 +46,9 @@ timing arcs to the port budgets at SS and FF. Nothing built is committed.
    * - Constraints
      - ``aeq_func.sdc``, ``aeq_shift.sdc``
      - functional and shift mode, each written from the final database in a session of its
-       own, with propagated clocks and the port budgets
+       own with both corners' parasitics, with propagated clocks and the port budgets, each
+       port delay counted from a reference register at the mean clock arrival
+       (``-reference_pin``), as sign-off counts it
 
 The timing views are written in the functional mode only. Shift mode is held by its SDC
 view (``scan_en`` at 1, both clocks at 100 MHz).
@@ -419,8 +421,18 @@ Known limits
   since the APB address is word aligned, none on ``paddr[1:0]``.
 * The Liberty writer leaves out internal exceptions given with ``-through`` or ``-to``,
   so the views' minimum periods may be tighter than the block's own timing.
-* Where ``check_views`` reads no figure, it checks only that the view is there: the GDS,
-  the SDC and the contents of the SPEF files.
+* Where ``check_views`` reads no figure, it checks only that the view is there: the GDS
+  and the contents of the SPEF files. ``check_views_sdc`` holds every port delay of the
+  SDC views to its budget, its clock and a reference register within 5 ps of the mean
+  clock arrival at SS and FF.
+* The SDC views delivered with releases 1.0 to 2.3 carry no reference pin, so with
+  propagated clocks their port budgets count from the edge at the block's clock pin, one
+  insertion earlier than sign-off counted them. A chip timed with them gives the symbol
+  outputs of releases 2.0 to 2.3 about 353 ps against a clock-to-output of up to 362.7 ps
+  at SS, and checks the ``clk`` inputs' hold against a capture clock 115 to 136 ps later at
+  FF. Use the port delays of release 2.4's views, or give those of an earlier release the
+  reference of its registers' mean arrival. ``make`` now writes the views of every
+  release with the reference.
 * No scan capture patterns (ATPG) exist, so stuck-at coverage is unknown.
 * Releases 1.0 to 2.0.1 have three errata that release 2.1 fixes: the start-up order, the
   core's reset state one ``clk`` edge early at the crossing, and the snapshot interval
@@ -636,6 +648,42 @@ through the APB pins of the netlist view. The spares that the change used are li
 ``eco/eco3/spares.txt``, with the gate that each implements, and ``check_floorplan``
 fails a spare that drives a load or has an input off its ties unless that list names it.
 
+Release 2.4
+-----------
+
+Release 2.4 (level ``aeq_1200c``) is revision C of the grade: release 2.3's function with
+errata T4 and T5 fixed (see :doc:`interface`, Resets and Errata of earlier releases), laid
+out anew from the patched sources with revision B's floorplan, settings and copy plan.
+For the chip, two outcomes of APB transfers that meet a core reset change. A read
+acknowledged before a core reset ends either with its data and ``pslverr`` = 0 or with
+``pslverr`` = 1 and ``prdata`` = 0, and a transfer set up at the first ``pclk`` edge after
+a core reset is either performed and ends with ``pslverr`` = 0, or ends with ``pslverr`` =
+1 and has no effect, so software may repeat it. A write that meets a core reset may
+still have taken effect, as before. The ports, pins, pin order,
+outline, clocks, port budgets, register map with ``EVENTS`` and ``COLDSTART``, resets,
+start-up rules and latencies are release 2.3's (the ``frozen`` check of
+``signoff/aeq_1200c.toml`` against release 2.2's final DEF, which release 2.3 kept).
+
+What else differs for the chip:
+
+* Every cell and wire inside is new, and so are the netlist, GDS, SPEF and both Liberty
+  files. The LEF abstract is release 2.2's (and 2.3's), byte for byte.
+* The SDC views give every port delay with the reference register at the mean clock
+  arrival (Views above). Release 2.3's views counted from the clock pin.
+* At SS the block's ``clk`` insertion in the views is 198.8 to 236.8 ps, and the
+  symbols' clock-to-output is 313.2 to 369.4 ps (release 2.3: 304.2 to 362.7 ps), with
+  182.3 ps of setup slack on the symbols under the rule of Port timing above
+  (``check_views``).
+* Scan chains 0 to 6 hold 1,312 or 1,313 flip-flops and chain 7 holds 91 (one more, the
+  front end's delayed request). The 56 spare groups (784 cells) are all unused, and every
+  point of the rows lies within 13.9 um of a complete group.
+* Power in the sustained window is 34.3 mW against 33.8 mW, and the static drop 0.68%.
+
+``make aeq_1200c`` writes the views into ``build/aeq_1200c/views`` with the same names,
+and ``make aeq_1200c-check-views`` reads them back like release 2.2's, with ``EVENTS``
+read through the APB pins of the netlist view and the SDC views held to the budgets and
+the reference register.
+
 Later changes
 -------------
 
@@ -656,8 +704,12 @@ for byte (run record R7). A later change is made as an ECO on that database:
   where the change is meant to leave them.
 * The ECO is signed off on its own configuration like the release, and its final
   database, GDS and views are written by the release's own scripts from the ECO's
-  database. ``eco/eco1`` is the first such change, and ``eco/eco2`` (release 2.1) the
-  second.
+  database. ``eco/eco1`` is the first such change, ``eco/eco2`` (release 2.1) the
+  second and ``eco/eco3`` (release 2.3) the third.
+* A change that an ECO cannot carry, or a revision of the layout, is laid out anew from
+  the patched sources on the same die, pins and pin order (revisions B and C of the
+  grade). An ECO that such a layout replaces leaves the build, and its scripts run at
+  its release's commit.
 
 Speed grade aeq_1200 (releases 2.0 and 2.0.1)
 ----------------------------------------------

@@ -593,3 +593,31 @@ the ``switch_path`` input, which carries two hold buffers, and +17.1 ps inside t
 hold at FF keeps +11.3 ps. Not taken: the 3,334 hold buffers (263 um2), most of them on
 scan paths (2,630 of their chains end at a scan input), which chains ordered by clock
 leaf might save, and clock gates inferred by synthesis.
+
+Revision C of the grade
+-----------------------
+
+Revision C (level ``aeq_1200c``, release 2.4) is release 2.3's function with two fixes of
+the APB crossing in the RTL (errata T4 and T5 of the interface specification), laid out
+anew with revision B's floorplan, settings, copy plan and spare cells. A change in metal
+was judged first and not taken. The read data register's hold across a core reset
+changes the load condition of 33 flip-flops, and the front end needs a flip-flop on
+``pclk``, while every spare flip-flop hangs on the ``clk`` tree. Release 2.3's metal
+change is not needed either, since ``COLDSTART`` now comes from the RTL.
+
+The fixes add four flip-flops: one that remembers an answered request, a two-bit count
+of the first edges out of reset in the register file, and one delayed copy of the
+request in the front end. Synthesis gives 51,897 cells against release 2.2's 52,333, and
+the copy plan settled in round 19 (nine for revision B), with 513 copies of 311
+registers of the delay line and the tap bank. The netlist starts at 53.08% of the frozen core.
+
+Outcome
+~~~~~~~
+
+The layout meets every target with more setup margin than revision B (run R16). Setup at
+SS keeps +20.2 ps on the ``switch_path`` input (revision B: +7.9 ps) and hold at FF +11.8
+ps. The shift mode's worst setup is +112.1 ps on the APB read crossing. The block draws
+34.3 mW in the sustained window, and its placed standard cells take 8,989.4 um2, both
+within revision B's goals. Clock insertion is 255.5 ps and skew 23.3 ps, 38 cells are
+SLVT, the largest register fan-out is 23, and no cell stands in a macro channel. The ECO
+stage found nothing to repair, and all 784 spare cells are free.

@@ -430,7 +430,7 @@ command's worst setup slack at SS in ``func`` and Hold its worst hold slack at F
      - 58,390
      - 8,989
    * - R16c release 2.4, clean clone, ``make signoff-aeq_1200c`` with ``--record``
-     - 79a2379 and 5d2553c, record in RECORD_COMMIT
+     - 79a2379 and 5d2553c, record in dbd64f2
      - 5
      - sign-off of ``aeq_1200c``: SIGNOFF PASS, 29 checks (the lock not compared outside the project's folder); own checks pass
      - +20.2

@@ -1,33 +1,45 @@
 # Grinnell-AEQ
 
 Grinnell-AEQ (`aeq`) is the adaptive 2x2 MIMO equalizer for one digital subcarrier of a
-coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 to 2.3) it takes a pair of half-symbol-spaced 6-bit samples per
+coherent DSP. Every `clk` cycle (1.0 GHz in releases 1.0 and 1.1, 1.2 GHz in releases 2.0 to 2.4) it takes a pair of half-symbol-spaced 6-bit samples per
 polarization, filters them with a butterfly of four complex 5-tap FIRs and returns one
 9-bit dual-polarization symbol. The taps adapt by a block gradient, pilot-referenced or
 constant-modulus, and are restored from per-path snapshots when the line switches fiber.
 The block is flat on ASAP7 with four SRAM macros and an APB register interface.
 
-![Routed layout of release 2.3 (aeq_1200b_eco3, run R15c): the SRAM macros framed in blue, the 19 spare cells that the change in metal used in red, lettered by group, and the wires that it added in magenta](doc/aeq_1200b_eco3_layout.png)
+![Routed layout of release 2.4 (aeq_1200c, run R16c): the SRAM macros framed in blue and the 56 groups of spare cells in red](doc/aeq_1200c_layout.png)
 
-This is **release 2.3** of the block (level `aeq_1200b_eco3`): release 2.2 with the
-`COLDSTART` register at 0x02C, which records every centre-spike load that a switch
-sequence makes (`doc/interface.rst`, Cold starts), added by a change in metal alone on
-release 2.2's routed database (`eco/eco3`, `runs/r15_release23.rst`). The change rewires
-19 of release 2.2's spare cells: no cell was added, removed, moved or resized, every base
-layer and M5 to M9 are release 2.2's, and seven masks change (M1 for via landings, V1, M2,
-V2, M3, V3 and M4; `doc/integration.rst`, Release 2.3). Ports, pins, outline, clocks, port
-budgets, resets, latencies and the LEF are release 2.2's.
+This is **release 2.4** of the block (level `aeq_1200c`, revision C of the 1.2 GHz grade):
+release 2.3's function with two faults of the APB crossing fixed, laid out anew from the
+patched sources on revision B's die, pins, pin order, settings and copy plan
+(`grade/aeq_1200c`, `runs/r16_release24.rst`). A read acknowledged before a core reset
+now ends with its data or with `pslverr` = 1 and `prdata` = 0, never with `pslverr` = 0
+and lost data (T4), and a transfer set up at the first `pclk` edge after a short core
+reset is either performed with `pslverr` = 0 or ends with `pslverr` = 1 and no effect
+(T5) (`doc/interface.rst`, Resets and Errata of earlier releases). The hand-off SDC views
+of every release now count the port budgets from the reference register at the mean
+clock arrival, as sign-off does, instead of from the clock pin (`doc/integration.rst`,
+Views). Ports, pins, pin order, outline, clocks, port budgets, register map and latencies
+are release 2.3's.
 
-**Release 2.3 is signed off.** In a clean clone with an empty build folder, releases 1.0,
-1.1, 2.0.1, 2.1 and 2.2 were rebuilt to their recorded bytes and release 2.3 was built
-beside them (run R15c); `make signoff-aeq_1200b_eco3 SIGNOFF_ARGS=--record` gave SIGNOFF
-PASS with 30 checks and every own check passed, and the release run (R15d, `signoff run
-signoff/aeq_1200b_eco3.toml --release` on the same build) gave SIGNOFF PASS with 31 checks. Release 2.3's
-final netlist is 6152d094... and its GDS a2e18567.... On the same build the configurations
-of releases 1.0, 1.1, 2.0.1, 2.1 and 2.2 gave SIGNOFF PASS again (30, 31, 31, 31 and 31 checks, R15e). The release commit is
-`7a9299e` (tag `v2.3`). CI (`.ci/run`) in a fresh clone of it, with an empty `HOME` on an
-otherwise idle machine, passed 20 steps and failed none in 8 min 14 s, release 2.3's
-function and cold-start steps included.
+**Release 2.4 is signed off.** In a clean clone with an empty build folder, releases 1.0,
+1.1, 2.0.1, 2.1 and 2.2 were rebuilt to their recorded bytes and release 2.4 was built
+beside them, equal to the working build byte for byte (run R16c); `make
+signoff-aeq_1200c SIGNOFF_ARGS=--record` gave SIGNOFF PASS with 29 checks (the lock is
+compared only inside the project's folder) and every own check passed, and the release
+run (R16d, `signoff run signoff/aeq_1200c.toml --release` on the same build, lock
+compared) gave SIGNOFF PASS with 31 checks. Release 2.4's final netlist is aed48150...
+and its GDS 83c6b3df...; its LEF is release 2.2's, byte for byte. On the same build the configurations of releases 1.0, 1.1, 2.0.1, 2.1 and 2.2 gave SIGNOFF PASS again (30, 31, 31, 31 and 31 checks, R16e). The release
+commit is the one tagged `v2.4`.
+
+Release 2.3 (release commit `7a9299e`, tag `v2.3`, run R15) added the `COLDSTART`
+register at 0x02C to release 2.2 by a change in metal alone on release 2.2's routed
+database, rewiring 19 spare cells (`eco/eco3`, `runs/r15_release23.rst`). It was signed
+off in R15d (SIGNOFF PASS, 31 checks), with its final netlist 6152d094... and GDS
+a2e18567.... Release 2.4 takes the register from the RTL, so the ECO 3 stage
+(`eco/eco3`: change list, spare plan, stage, reference netlist and checks) and
+`signoff/aeq_1200b_eco3.toml` stay in the tree outside the build and CI; they run at
+commit `7a9299e`, whose Makefile has their targets.
 
 Release 2.2 (release commit `15373a9`, tag `v2.2`, run R14) is revision B of the grade
 (level `aeq_1200b`): release 2.1's function laid out anew on the same die, core, pins and
@@ -69,8 +81,9 @@ Releases 1.0 and 1.1 stay buildable and keep their records. Release 1.0 (commit
 `7c96ef3`, tag `v1.0`, run R8) is the block at 1.0 GHz. Release 1.1 (commit `62dbc23`, tag
 `v1.1`, run R9) adds the `EVENTS` register at 0x024 by an ECO on the routed release 1.0
 (`eco/eco1`, `doc/eco1_cells.png`). A plain `make` still builds release 1.0 and `make
-eco1` release 1.1 to their recorded bytes, `make aeq_1200` builds the grade (release
-2.0.1), `make eco2` release 2.1, `make aeq_1200b` release 2.2 and `make eco3` release 2.3. The
+eco1` release 1.1, `make aeq_1200` builds the grade (release 2.0.1), `make eco2` release
+2.1, `make aeq_1200b` release 2.2 and `make aeq_1200c` release 2.4; their SDC views now
+carry the reference pin, and every other file is rebuilt to its recorded bytes. The
 outline is fixed: a die of 180.144 x 112.590 um (1.600:1) around a core of 177.984 x
 110.430 um.
 
@@ -86,38 +99,38 @@ where a figure changed, from run R12 (`make signoff` on a clean clone of `705a1a
 then `--record`, R12b, and `--release`, R12c). Release 2.1's column comes from run R13c
 (`signoff run signoff/aeq_1200_eco2.toml --release` on the clean build of R13) and the
 project's own scripts on that build (R13b), with the mutants of `--seed 2` from a run of
-their own on the same sources. Release 2.2's column comes from run R14c (`signoff run signoff/aeq_1200b.toml --record` on the clean build of R14) and the project's own scripts on that build, and its verdict from the release run R14d. Release 2.3's column comes from run R15c (`make signoff-aeq_1200b_eco3 SIGNOFF_ARGS=--record` on the clean build of R15: the sign-off command and the project's own scripts), and its verdict from the release run R15d; the ECO's own paths are timed by the flow on the final database. The grade is timed at 1.2 GHz against the same limits with
+their own on the same sources. Release 2.2's column comes from run R14c (`signoff run signoff/aeq_1200b.toml --record` on the clean build of R14) and the project's own scripts on that build, and its verdict from the release run R14d. Release 2.3's column comes from run R15c (`make signoff-aeq_1200b_eco3 SIGNOFF_ARGS=--record` on the clean build of R15: the sign-off command and the project's own scripts), and its verdict from the release run R15d; the ECO's own paths are timed by the flow on the final database. Release 2.4's column comes from run R16c (`make signoff-aeq_1200c SIGNOFF_ARGS=--record` on the clean build of R16c: the sign-off command and the project's own scripts), and its verdict from the release run R16d. The grade is timed at 1.2 GHz against the same limits with
 the period at 0.833 ns.
 Runs are described in `runs/`.
 
-| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) | Release 2.2, aeq_1200b (R14) | Release 2.3, aeq_1200b_eco3, ECO 3 (R15) |
-|---|---|---|---|---|---|---|---|
-| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing | +7.9 ps (func, 1.2 GHz, the `switch_path` input with two hold buffers; +17.1 ps inside the block), +99.6 ps (shift) | +8.3 ps (func, 1.2 GHz, the `switch_path` input as in 2.2), +77.5 ps (shift: the taps on the APB decode take 22 ps from the read crossing); the ECO's own paths +72.6 ps at the flow's timing |
-| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF | +24.4 ps SS, +11.3 ps FF | +28.2 ps SS, +11.3 ps FF (a spare buffer gave back 1.2 ps that the new wires took from the `scan_in[6]` path); the ECO's own paths +21.9 ps FF at the flow's timing |
-| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` | the same, R14c and `make aeq_1200b-check-views` with the `presetn` arc; symbols 304.2 to 362.7 ps clock-to-output at SS | the same, R15c and `make eco3-check-views`; release 2.2's arcs and insertion |
-| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) | 236.7 ps (`check_clock`), the SRAM clock pins at 206 to 211 ps behind their gates | 236.7 ps (`check_clock`) |
-| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) | 20.3 ps (`check_clock`) | 20.3 ps (`check_clock`) |
-| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 | 13 | 13 |
-| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
-| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 | largest 23 (`check_fanout`) | largest 23 (`check_fanout`) |
-| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) |
-| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same | the same | the same |
-| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check against release 2.1); 53.21% at the start (floorplan check passes) | the same die and core, placement and base layers (frozen check against release 2.2); 53.21% at the start |
-| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) | pass, pins and their order those of release 2.1 (frozen check) | pass, pins and their order those of release 2.2 (frozen check) |
-| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) | no cell inside, on the placed and the final database (`check_floorplan`) | no cell inside (`check_floorplan` on the final database) |
-| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
-| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | 0.67% (4.7 mV) | 0.67% (4.7 mV) |
-| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 | 58,495 placed, 52,333 synthesized with 1,732 register copies (release 2.1: 2,354) and 784 spare cells | 58,495 placed, none added; 19 of the 784 spare cells used |
-| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) | no ECO; the ECO stage found nothing to repair; 56 spare groups, every row point within 13.9 um (`check_floorplan`) | 0 added, 0 removed, 0 moved, 0 resized, 50 nets rerouted (bound 53: 49 in the change list); masks M1, V1, M2, V2, M3, V3 and M4, M5 to M9 and base layers held; 765 spare cells left |
-| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90% | pass (11 locked runs, 12 of the release 2.1 bench, 28 of the cold-start bench), 100% lines and branches, 100% and 90%; no mutant of the draw in a changed line |
-| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) | 33.7 s at 0.833 ns for the eleven locked runs (R14d, the runs' wall times added) | 17.7 s at 0.833 ns for the eleven locked runs (R15d, the runs' wall times added) |
-| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) | rtl check passes (270 of 30,092 points on random cycles) | rtl check passes (118 of 30,098 points on random cycles) |
-| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass, with the spare cells | equiv check passes against release 2.2's synthesized netlist with the change list applied; own proof against the patched sources passes |
-| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed | 7 x 1,310 or 1,311 on clk, 90 on pclk; every chain flushed; the 56 spare flip-flops off the chains | chains 5 and 6 one longer (1,311 and 1,312) with the two new flip-flops; every chain flushed |
-| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) | 33.8 mW (32.6 mW with the specification's SRAM figures alone), goal <= 46.0 mW | 33.8 mW (goal <= 46.0 mW) |
-| Placed standard-cell area | release 2.2: <= 9,200 um2 (spare cells included) | 9,038.1 um2 | 9,043.4 um2 | 9,222.2 um2 | 9,225.4 um2 | 8,982.5 um2, 91.4 um2 of them spare cells | 8,982.5 um2 (no cell added) |
+| Target (requirements) | Limit | Release 1.0 (R8a) | Release 1.1 (R9b) | Releases 2.0 and 2.0.1, aeq_1200 (R11b; R12 where named) | Release 2.1, aeq_1200 with ECO 2 (R13) | Release 2.2, aeq_1200b (R14) | Release 2.3, aeq_1200b_eco3, ECO 3 (R15) | Release 2.4, aeq_1200c, revision C (R16) |
+|---|---|---|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV, 30 ps uncertainty | >= 0 | +48.1 ps (func, 1.0 GHz), +247.6 ps (shift) | +48.1 ps (func, 1.0 GHz), +236.8 ps (shift, 10.8 ps less on the APB read crossing, see R9) | +24.9 ps (func, 1.2 GHz), +86.9 ps (shift, APB read crossing bounded to 833 ps) | +24.9 ps (func, 1.2 GHz), +86.1 ps (shift, 0.8 ps less); the ECO's own paths +76.8 ps at the flow's timing | +7.9 ps (func, 1.2 GHz, the `switch_path` input with two hold buffers; +17.1 ps inside the block), +99.6 ps (shift) | +8.3 ps (func, 1.2 GHz, the `switch_path` input as in 2.2), +77.5 ps (shift: the taps on the APB decode take 22 ps from the read crossing); the ECO's own paths +72.6 ps at the flow's timing | +20.2 ps (func, 1.2 GHz, the `switch_path` input), +112.1 ps (shift, the APB read crossing) |
+| Hold slack at SS and FF, 8 ps uncertainty | >= 0 | +32.1 ps SS, +11.2 ps FF | +32.1 ps SS, +11.2 ps FF | +33.2 ps SS, +10.1 ps FF | +33.2 ps SS, +10.1 FF | +24.4 ps SS, +11.3 ps FF | +28.2 ps SS, +11.3 ps FF (a spare buffer gave back 1.2 ps that the new wires took from the `scan_in[6]` path); the ECO's own paths +21.9 ps FF at the flow's timing | +31.5 ps SS, +11.8 ps FF |
+| Port budgets (400, 450, 550 ps, 4.5 ns) | in SDC | sdc, constrained, clocks checks pass; views read back | the same, R9b and `make eco1-check-views` | the same, R11b and `make aeq_1200-check-views`; the chip must clock carrier recovery with the block's insertion (`doc/integration.rst`) | the same, R13b and `make eco2-check-views`, which also holds the new setup arc from `presetn` to `clk` | the same, R14c and `make aeq_1200b-check-views` with the `presetn` arc; symbols 304.2 to 362.7 ps clock-to-output at SS | the same, R15c and `make eco3-check-views`; release 2.2's arcs and insertion | the same, R16 and `make aeq_1200c-check-views`, which now also holds the SDC views to the budgets and to a reference register at the mean arrival (worst 0.14 ps off); symbols 313.2 to 369.4 ps clock-to-output at SS |
+| Clock insertion, every sink with SRAM pins | <= 350 ps | 245.0 ps | 245.0 ps, with the 5 new sinks (`check_clock`) | 253.3 ps (`check_clock`) | 253.3 ps, with the 3 new sinks (`check_clock`) | 236.7 ps (`check_clock`), the SRAM clock pins at 206 to 211 ps behind their gates | 236.7 ps (`check_clock`) | 255.5 ps (`check_clock`) |
+| Clock skew, every sink with SRAM pins | <= 80 ps | 27.4 ps | 27.4 ps (`check_clock`) | 25.8 ps (`check_clock`) | 25.8 ps (`check_clock`) | 20.3 ps (`check_clock`) | 20.3 ps (`check_clock`) | 23.3 ps (`check_clock`) |
+| Filter latency, port to port | <= 8 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| Update latency, oldest sample to tap in use | <= 16 cycles | 13 | 13 | 13 | 13 | 13 | 13 | 13 |
+| Throughput | 1 symbol per cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 |
+| Register fan-out after placement | <= 24 loads | largest 24 | largest 24 (`check_fanout`) | largest 24 (`check_fanout`) | largest 24 (`check_fanout`); reset replicas at most 17 | largest 23 (`check_fanout`) | largest 23 (`check_fanout`) | largest 23 (`check_fanout`) |
+| SLVT share | <= 25% of cells | 0% | 0% (`check_vt`) | 0.07%, 41 of 59,265 (`check_vt`) | 0.07%, 41 of 59,292 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) | 0.03%, 15 of 58,495 (`check_vt`) | 0.07%, 38 of 58,390 (`check_vt`) |
+| Modes | func and scan shift | both timed at SS, TT and FF | the same | the same | the same | the same | the same | the same |
+| Outline, fixed at RTL freeze | die 20,280 to 20,285 um2, 1.6:1 | die 180.144 x 112.590 um (20,282.4 um2), 53.92% at the start | the same die and core (frozen check) | the same die and core (frozen check); 54.77% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check); 55.04% at the start, over the floorplan check's own 54.5% (listed) | the same die and core (frozen check against release 2.1); 53.21% at the start (floorplan check passes) | the same die and core, placement and base layers (frozen check against release 2.2); 53.21% at the start | the same die and core (frozen check against release 2.2, whose outline release 2.3 kept); 53.08% at the start |
+| Pin edges | samples W, symbols E, APB and framer S | pass | pass, pins and their order frozen | pass, pins and their order those of release 1.0 (frozen check) | pass, pins and their order those of release 2.0.1 (frozen check) | pass, pins and their order those of release 2.1 (frozen check) | pass, pins and their order those of release 2.2 (frozen check) | pass, pins and their order those of releases 2.2 and 2.3 (frozen check) |
+| Macro channels | 5 um keep-out on pin edges | no logic inside | no logic inside (`check_floorplan`) | no logic inside (`check_floorplan`) | one cell of release 2.0.1 in the south-east template SRAM's channel on the final database, as in 2.0.1's (listed) | no cell inside, on the placed and the final database (`check_floorplan`) | no cell inside (`check_floorplan` on the final database) | no cell inside (`check_floorplan` on the placed and final database) |
+| Routing layers | signals M1 to M7, M8 and M9 power | pass | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) | pass (sign-off and `check_floorplan`) |
+| Static IR drop | <= 2% per rail | 0.83% (5.8 mV) | 0.83% (5.8 mV) | 0.95% (6.7 mV) | 0.95% (6.7 mV) | 0.67% (4.7 mV) | 0.67% (4.7 mV) | 0.68% (4.75 mV) |
+| Size | about 50,000 placed cells | 57,568 placed, 52,242 synthesized | 57,611 placed (43 added), 52,848 synthesized with the register copies of 1.0 | 59,265 placed, 53,670 synthesized | 59,292 placed (27 added), 54,730 synthesized with the register copies of 2.0.1 | 58,495 placed, 52,333 synthesized with 1,732 register copies (release 2.1: 2,354) and 784 spare cells | 58,495 placed, none added; 19 of the 784 spare cells used | 58,390 placed, 51,897 synthesized with 784 spare cells |
+| ECO targets (own) | ECO 1: added <= 1,204, none moved, rerouted <= 95 | | 43 added, 0 moved, 0 removed, 0 resized, 79 nets rerouted | | 27 added, 0 moved, 0 removed, 0 resized, 57 nets rerouted (limits 2,120, 0 and 71) | no ECO; the ECO stage found nothing to repair; 56 spare groups, every row point within 13.9 um (`check_floorplan`) | 0 added, 0 removed, 0 moved, 0 resized, 50 nets rerouted (bound 53: 49 in the change list); masks M1, V1, M2, V2, M3, V3 and M4, M5 to M9 and base layers held; 765 spare cells left | no ECO; the ECO stage found nothing to repair; 56 spare groups unused, every row point within 13.9 um (`check_floorplan`) |
+| DRC, LVS | clean | 0 judged markers in 170 of 228 windows (nine draws), LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass | 0 judged markers in the default 46 windows, LVS pass |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and branches, 100% and 90% | pass (11 runs with `events`), 100% lines and branches, 100% and 90% | 2.0.1: all 11 runs pass at 0.833 ns on the RTL and both netlists, 100% lines and branches, 100% and 90% (R12a); in 2.0 four runs could not judge that period | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90%; `--seed 2` 96.7% and 100% | pass (11 locked runs, and 12 of the release 2.1 bench), 100% lines and branches, 100% and 90% | pass (11 locked runs, 12 of the release 2.1 bench, 28 of the cold-start bench), 100% lines and branches, 100% and 90%; no mutant of the draw in a changed line | pass (11 locked runs, 12 of the release 2.1 bench, 28 of the cold-start bench, 4 of the crossing bench), 100% lines and branches, 100% and 90%; no mutant of the draw in a changed line |
+| Bench time, all runs | 40 s | 24.1 s (ten runs, R8b); 26.5 s with the restored samples (R9a) | 28.3 s (eleven runs with `events`) | 33.0 s at 0.833 ns (R12c); 42 s in R12a beside other checks, noted by the command over its 40 s aim | 36.9 s at 0.833 ns for the eleven locked runs (R13c); the release 2.1 bench adds about 70 s of its own (12 runs, loaded machine) | 33.7 s at 0.833 ns for the eleven locked runs (R14d, the runs' wall times added) | 17.7 s at 0.833 ns for the eleven locked runs (R15d, the runs' wall times added) | 24.7 s at 0.833 ns for the eleven locked runs (R16d, the runs' wall times added, beside two other sign-off runs); 16.7 s in R16c |
+| RTL against final netlist | proved | rtl check passes (258 of 31,894 points on random cycles) | rtl check passes (257 of 31,909 points on random cycles) | rtl check passes (272 of 31,981 points on random cycles) | rtl check passes (269 of 31,987 points on random cycles) | rtl check passes (270 of 30,092 points on random cycles) | rtl check passes (118 of 30,098 points on random cycles) | rtl check passes (9,831 of 9,949 registers proved, the rest by 64 random runs of 20,000 cycles) |
+| Equivalence with the synthesized netlist | proved | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass | equiv check and own proof pass, with the spare cells | equiv check passes against release 2.2's synthesized netlist with the change list applied; own proof against the patched sources passes | equiv check and own proof pass, with the spare cells |
+| Scan | 8 chains, shift through each | 7 x 1,396 or 1,397 on clk, 90 on pclk | chain 5 has 1,401 with the 5 new flip-flops; every chain flushed | 7 x 1,400 or 1,401 on clk, 90 on pclk; every chain flushed | chain 5 has 1,403 with the 3 new flip-flops; every chain flushed | 7 x 1,310 or 1,311 on clk, 90 on pclk; every chain flushed; the 56 spare flip-flops off the chains | chains 5 and 6 one longer (1,311 and 1,312) with the two new flip-flops; every chain flushed | 7 x 1,312 or 1,313 on clk, 91 on pclk; every chain flushed; the 56 spare flip-flops off the chains |
+| Power in the sustained window | none | 40.9 mW (29.6 mW with the specification's SRAM figures alone) | 40.9 mW (29.6 mW) | 48.4 mW (35.0 mW) | 48.4 mW (35.0 mW) | 33.8 mW (32.6 mW with the specification's SRAM figures alone), goal <= 46.0 mW | 33.8 mW (goal <= 46.0 mW) | 34.3 mW (goal <= 46.0 mW) |
+| Placed standard-cell area | release 2.2: <= 9,200 um2 (spare cells included) | 9,038.1 um2 | 9,043.4 um2 | 9,222.2 um2 | 9,225.4 um2 | 8,982.5 um2, 91.4 um2 of them spare cells | 8,982.5 um2 (no cell added) | 8,989.4 um2, 91.4 um2 of them spare cells |
 
 The signed-off power holds the SRAMs' own Liberty power, about 2.8 mW for each macro at
 1.0 GHz and 3.4 mW at 1.2 GHz, with the specification's 1.2 and 0.7 mW added on top for
@@ -128,7 +141,36 @@ because the kit's macro views are typical only. ASAP7 has one set of extraction 
 the SS and FF parasitics are the same. The design is flat, so flat timing across a
 hierarchy has nothing to judge.
 
+## Closed for release 2.4
+
+- A read acknowledged before a core reset keeps its data: the core holds the read data
+  and the error flag from the acknowledge until it sees the request low, through the
+  reset, changes them only with a new acknowledge, and after the reset repeats the answer
+  it gave (T4). The crossing entry of the sign-off configuration says so, and that of each
+  earlier release now states the clear that those releases make.
+- A transfer set up at the first `pclk` edge after a short core reset is no longer
+  performed and ended with `pslverr` = 1: the front end no longer ends a waiting transfer
+  on a reset state sampled before its request rose, and the core answers with an error
+  every request that it first sees within two edges of leaving reset (T5). The
+  specification states the outcome at that edge in Resets.
+- A crossing bench (`grade/aeq_1200c/aeq_crossing_tb.sv`), written from the
+  specification apart from the RTL: register and template reads met by core resets of 3,
+  12 and 40 edges at every edge over five `pclk` periods after the acknowledge, and writes
+  set up just after core resets of 3 edges and of a little over one `pclk` period, at 10:1
+  and 12:1. It fails on release 2.3's RTL (64, 72, 11 and 13 failed cases in its four
+  runs) and passes on release 2.4's; a fault case of the sign-off configuration shows the
+  first. A review of the patches found four points, fixed or stated (`doc/design_review.rst`,
+  D1 to D4).
+- The hand-off SDC views are written with the reference of the signed-off timing, and
+  `check_views_sdc` holds every port delay to its budget and to a reference register
+  within 5 ps of the mean clock arrival at SS and FF. It fails on the views as releases
+  1.0 to 2.3 wrote them and passes on the new ones; a fault case shows it.
+- Release 2.4 is laid out anew, so the metal change of release 2.3 leaves the build and
+  CI (it runs at `7a9299e`).
+
 ## Closed for release 2.3
+
+The `eco3` targets named here are those of commit `7a9299e`.
 
 - `COLDSTART` at 0x02C (RW1C): bit 0 is set one edge after every centre-spike load of a
   switch sequence, holds until a write of 1 clears it, and is cleared through the core
@@ -277,7 +319,32 @@ What release 1.0 closed is listed in its README (tag `v1.0`) and in `runs/r8_rel
 
 ## Open points and known limits
 
-For release 2.3:
+For release 2.4:
+
+- The crossing bench runs integer clock ratios (10:1 and 12:1) with `presetn` high, so the
+  acknowledge meets the `pclk` edges at one phase and only the reset edge is swept; APB
+  resets around a core reset are covered only by a random bench of the review (90 runs of
+  3,000 transfers at asynchronous clock ratios, all passing), which is not part of the
+  project's runs.
+- The guard that keeps a stale reset state from clearing `prdata` while a transfer waits
+  cannot be seen at `pready`, since the read data is written again before the transfer
+  ends; no bench fails without it (design review, Release 2.4).
+- At start-up the model repeats an earlier answer by transfer number and the RTL by the
+  request level; no run can tell them apart (D4).
+- The read data's load on `mem_done` now needs the request seen (D3); no simulation
+  reached the edge where it mattered.
+- No mutant of the draw lies in a changed line; the changes are held by the crossing
+  bench, the planted faults of its author and the proofs.
+- `check_views_sdc` accepts a reference register within 5 ps of the mean at SS and FF; it
+  does not prove that it is the register that sign-off picked.
+- The copy plan settles in round 19 of at most 24 on these sources (about 16 minutes of
+  synthesis); a source change may need more rounds.
+- The SDC views delivered with releases 1.0 to 2.3 count the port budgets from the clock
+  pin (`doc/integration.rst`, Known limits). Rebuilt at this commit, those releases' SDC
+  views carry the reference; every other file of theirs is rebuilt to its recorded bytes.
+- CI runs release 2.4's function step, not its layout.
+
+For release 2.3 (no longer built at this commit; `7a9299e`):
 
 - The taps on the APB decode slow the read crossing into `acknowledge_rdata`: the shift
   mode's worst setup at SS is +77.5 ps against +99.6 ps (review E6). The spare groups
@@ -430,8 +497,11 @@ own simulations (four-state reset check, scan shift), then the bench of release 
 the same bench on the grade's sources at 0.833 ns (`make aeq_1200-sources`, then
 `signoff run signoff/aeq_1200.toml --only lock,design,bench`) and on release 2.1's fixed
 sources (`make eco2-sources`, then `signoff run signoff/aeq_1200_eco2.toml --only
-lock,design,bench`), and on release 2.2's sources (`make aeq_1200b-sources`, then `signoff
-run signoff/aeq_1200b.toml --only lock,design,bench`). A sign-off step passes
+lock,design,bench`), on release 2.2's sources (`make aeq_1200b-sources`, then `signoff
+run signoff/aeq_1200b.toml --only lock,design,bench`) and on release 2.4's (`make
+aeq_1200c-sources`, then `signoff run signoff/aeq_1200c.toml --only lock,design,bench`,
+which also runs release 2.1's, the cold-start and the crossing benches), and the
+cold-start and crossing benches once more through `make aeq_1200c-bench`. A sign-off step passes
 only when every check that ran passed. A failing own check that is listed in
 `signoff/pending` is reported as open. The last line is `N passed, N failed`. On an otherwise idle machine, `.ci/run` in a fresh
 clone of the release commit `15373a9` with an empty `HOME` took 17 min 25 s: 17 passed, 0
@@ -444,13 +514,15 @@ Liberty, netlist, SPEF, SDC) in `build/`. Stage targets are `synth`, `floorplan`
 `make eco1` builds release 1.1 in `build/eco1`: it applies the patches of `eco/eco1` to a
 copy of the sources (`make eco1-sources`), synthesizes the copy with the project's script,
 runs `eco/eco1/eco.tcl` on a copy of the released database and writes the final database,
-GDS and views with the release's own scripts. `make signoff` rebuilds all five releases
+GDS and views with the release's own scripts. `make signoff` rebuilds six releases
 and runs the whole sign-off of `signoff/aeq.toml`, `signoff/aeq_eco1.toml`,
-`signoff/aeq_1200.toml`, `signoff/aeq_1200_eco2.toml` and `signoff/aeq_1200b.toml` with the project's own scripts on each (placed and routed checks,
+`signoff/aeq_1200.toml`, `signoff/aeq_1200_eco2.toml`, `signoff/aeq_1200b.toml` and
+`signoff/aeq_1200c.toml` with the project's own scripts on each (placed and routed checks,
 equivalence, scan shift on the final netlist, four-state check, view read-back, for
 releases 1.1 and 2.0 an APB read of `EVENTS` on the netlist view, and for release 1.1
 the testbench at six clock periods, `make bench-periods`). `make signoff-release`, `make signoff-eco1`, `make
-signoff-aeq_1200`, `make signoff-eco2` and `make signoff-aeq_1200b` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
+signoff-aeq_1200`, `make signoff-eco2`, `make signoff-aeq_1200b` and `make
+signoff-aeq_1200c` run one of them. `SIGNOFF_ARGS` passes one of `--record` or `--release`
 to the command, which takes them only in runs of their own.
 
 `make aeq_1200` builds release 2.0, the speed grade, in `build/aeq_1200`: it applies
@@ -479,7 +551,14 @@ aeq_1200b-synth`), and runs the grade's flow with revision B's settings
 `doc/aeq_1200b_layout.png`, `make aeq_1200b-spares SPARE_AT="x y"` lists the nearest
 spare of each kind, and `make signoff-aeq_1200b` signs it off with
 `signoff/aeq_1200b.toml` and its own checks (the floorplan check on the placed and the
-final database among them). `make signoff` rebuilds and signs off all five releases.
+final database among them).
+`make aeq_1200c` builds release 2.4 in `build/aeq_1200c` in the same way, from the
+patches of release 2.2, of `eco/eco3` (the RTL and model patches) and of `grade/aeq_1200c`,
+with revision B's settings. `make aeq_1200c-image` draws `doc/aeq_1200c_layout.png`, `make
+aeq_1200c-bench` runs the cold-start and crossing benches run by run as the sign-off
+configuration lists them, and `make signoff-aeq_1200c` signs it off with
+`signoff/aeq_1200c.toml` and its own checks. `make signoff` rebuilds and signs off six
+releases; release 2.3 is signed off at its own commit.
 `make bench-periods` runs every run of release 1.1's testbench on its patched RTL at
 0.556, 0.625, 0.714, 0.833, 1.0 and 1.25 ns (9 to 4 `clk` periods in half a `pclk`
 period, `pclk` at 10 ns each time), one simulation at a time, and prints a line per run;
@@ -487,7 +566,8 @@ a failing run whose `bench_periods:period=P/test=T` row stands in `signoff/pendi
 as open, any other fails the target. `BENCH_PERIODS_DESIGN` names another design.json.
 `make check-views` reads the views back as the chip takes them (a top with one `aeq`,
 linked against the LEF and both Liberty files) and holds them to the RTL ports, the pin
-plan and the port budgets. `CHECK_VIEWS=DIR` points it at another folder of views.
+plan and the port budgets, and the SDC views to the budgets and to a reference register
+at the mean clock arrival. `CHECK_VIEWS=DIR` points it at another folder of views.
 
 Each own check has a fault case in `tests/cases/`, a short script that damages the copy of
 the build that the sign-off command makes for it. The `[[fault]]` entries of
@@ -519,16 +599,17 @@ the `check-built-%`, `equiv-built`, `scan-sim-built`, `xcheck-built` and
 | `make eco2-check-views` | `views_presetn_core` (in `signoff/aeq_1200_eco2.toml`) | release 2.0.1's Liberty views, which have no `presetn` arc to `clk` |
 | `make aeq_1200b-check-final-floorplan` | `floorplan_release21_final` (in `signoff/aeq_1200b.toml`) | release 2.1's final database and netlist in place of release 2.2's: logic in every channel, 55.04% at the start, no spare cells |
 | `make aeq_1200b-events-view`, `aeq_1200b-startup`, bench at six periods, `aeq_1200b-check-views` | (in `signoff/aeq_1200b.toml`) | the cases of release 2.1's configuration, on release 2.2's files |
-| `make eco3-check-final-floorplan` | `spares_list_short` (in `signoff/aeq_1200b_eco3.toml`) | the ECO's list of used spares without the gate G16: its spare is used but not listed |
-| `make eco3-bench` | `cold_start_bench_release22_rtl` (in `signoff/aeq_1200b_eco3.toml`) | release 2.2's RTL under the cold-start bench: 0x02C ends with `pslverr` = 1 |
-| `make eco3-events-view`, `eco2-startup` on the ECO's reference, bench at six periods, `eco3-check-views` | (in `signoff/aeq_1200b_eco3.toml`) | the cases of release 2.2's configuration, on release 2.3's files |
+| `make aeq_1200c-bench` | `crossing_bench_release23_rtl` (in `signoff/aeq_1200c.toml`) | release 2.3's RTL under the crossing bench: reads met by a core reset end with `pslverr` = 0 and `prdata` = 0 |
+| `make aeq_1200c-bench` | `cold_start_bench_release22_rtl` (in `signoff/aeq_1200c.toml`) | release 2.2's RTL under the cold-start bench: 0x02C ends with `pslverr` = 1 |
+| `make check-views` (`check_views_sdc`) | `views_sdc_reference` (in `signoff/aeq_1200c.toml`) | release 2.4's functional SDC view without its reference pins, as releases 1.0 to 2.3 wrote them |
+| `make aeq_1200c-events-view`, `eco2-startup`, bench at six periods, `aeq_1200c-check-views` | (in `signoff/aeq_1200c.toml`) | the cases of release 2.2's configuration, on release 2.4's files |
 
 The cases on the routed database and the views are marked `release = true`, so they run
 in a release run (`--release` refuses `--only`).
 
 The project needs these installed tools: `signoff` (the sign-off command, configured in
 `signoff/aeq.toml`, `signoff/aeq_eco1.toml`, `signoff/aeq_1200.toml` and
-`signoff/aeq_1200_eco2.toml`, `signoff/aeq_1200b.toml` and `signoff/aeq_1200b_eco3.toml` with the locked
+`signoff/aeq_1200_eco2.toml`, `signoff/aeq_1200b.toml` and `signoff/aeq_1200c.toml` with the locked
 limits in `signoff/aeq.limits.toml`, `signoff/aeq_1200.limits.toml` and `signoff/aeq_1200b.limits.toml`), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, Verilator,
 OpenROAD and KLayout, and the ASAP7 platform of the OpenROAD flow. `build/` holds every
