@@ -30,7 +30,9 @@ compared only inside the project's folder) and every own check passed, and the r
 run (R16d, `signoff run signoff/aeq_1200c.toml --release` on the same build, lock
 compared) gave SIGNOFF PASS with 31 checks. Release 2.4's final netlist is aed48150...
 and its GDS 83c6b3df...; its LEF is release 2.2's, byte for byte. On the same build the configurations of releases 1.0, 1.1, 2.0.1, 2.1 and 2.2 gave SIGNOFF PASS again (30, 31, 31, 31 and 31 checks, R16e). The release
-commit is the one tagged `v2.4`.
+commit is `fe35ef3` (tag `v2.4`). CI (`.ci/run`) in a fresh clone of it, with an empty `HOME` on an
+otherwise idle machine, passed 20 steps and failed none in 7 min 17 s, release 2.4's
+function and bench steps included.
 
 Release 2.3 (release commit `7a9299e`, tag `v2.3`, run R15) added the `COLDSTART`
 register at 0x02C to release 2.2 by a change in metal alone on release 2.2's routed
